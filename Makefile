@@ -1,0 +1,12 @@
+# Ratchaburi-SFA build: bench, flow and sign-off of sfa_tile and sfa_top
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+export TMPDIR ?= /tmp
+
+.PHONY: all test
+all: signoff
+
+include mk/bench.mk
+include mk/flow.mk
+include mk/signoff.mk
