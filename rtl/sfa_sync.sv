@@ -1,0 +1,18 @@
+// Two-flop synchronizer for single-bit or independent signals.
+module sfa_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] meta;
+
+  // No reset, so the first stage feeds only the second
+  always_ff @(posedge clk) begin
+    meta <= async_in;
+    sync_out <= meta;
+  end
+
+endmodule
