@@ -97,7 +97,6 @@ module sfa_feeder (
 
   logic       alloc_valid;
   logic [2:0] alloc_tile;
-  logic [7:0] allocated;
   logic [7:0] job_started;
   logic [7:0] job_complete;
 
@@ -110,7 +109,6 @@ module sfa_feeder (
     .job_sent    (job_complete),
     .alloc_valid (alloc_valid),
     .alloc_tile  (alloc_tile),
-    .allocated   (allocated),
     .started     (job_started)
   );
 

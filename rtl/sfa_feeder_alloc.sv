@@ -8,11 +8,11 @@ module sfa_feeder_alloc (
   input  logic [7:0] job_sent,     // pulse when job_valid leaves for a tile
   output logic       alloc_valid,
   output logic [2:0] alloc_tile,
-  output logic [7:0] allocated,
   output logic [7:0] started      // job_valid sent, tile has not taken it yet
 );
 
   logic [7:0] eligible;
+  logic [7:0] allocated;
   logic [2:0] last;
   logic       pick_valid;
   logic [2:0] pick;
