@@ -23,9 +23,9 @@ module sfa_score (
   logic        terms_valid;
   logic        terms_taken;
   logic [6:0]  terms_offset;
-  logic [39:0] variance_i;
-  logic [39:0] variance_r;
-  logic [40:0] covariance;
+  logic [79:0] radicand;
+  logic        negative;
+  logic [39:0] magnitude;
   logic        terms_busy;
 
   sfa_score_terms u_terms (
@@ -43,9 +43,9 @@ module sfa_score (
     .terms_valid  (terms_valid),
     .terms_taken  (terms_taken),
     .terms_offset (terms_offset),
-    .variance_i   (variance_i),
-    .variance_r   (variance_r),
-    .covariance   (covariance),
+    .radicand     (radicand),
+    .negative     (negative),
+    .magnitude    (magnitude),
     .busy         (terms_busy)
   );
 
@@ -81,9 +81,9 @@ module sfa_score (
       .start         (engine_start[e]),
       .ready         (engine_ready[e]),
       .start_offset  (terms_offset),
-      .variance_i    (variance_i),
-      .variance_r    (variance_r),
-      .covariance    (covariance),
+      .radicand      (radicand),
+      .negative      (negative),
+      .magnitude     (magnitude),
       .result_valid  (result_valid[e]),
       .result_taken  (result_taken[e]),
       .result_offset (result_offset[e]),

@@ -1,4 +1,4 @@
-// Score engine: radicand product, square root and divide of one offset at a time.
+// Score engine: square root and divide of one offset at a time.
 module sfa_score_engine (
   input  logic        clk,
   input  logic        rst_n,
@@ -6,9 +6,9 @@ module sfa_score_engine (
   input  logic        start,
   output logic        ready,
   input  logic [6:0]  start_offset,
-  input  logic [39:0] variance_i,
-  input  logic [39:0] variance_r,
-  input  logic [40:0] covariance,    // signed
+  input  logic [79:0] radicand,
+  input  logic        negative,
+  input  logic [39:0] magnitude,     // |covariance|
   output logic        result_valid,  // held until result_taken
   input  logic        result_taken,
   output logic [6:0]  result_offset,
@@ -28,52 +28,6 @@ module sfa_score_engine (
     .gated_clk   (gated_clk)
   );
 
-  // RADICAND
-  logic        product_busy;
-  logic        product_done;
-  logic        product_held;
-  logic        product_valid;
-  logic [79:0] radicand;
-  logic [6:0]  product_offset;
-  logic [40:0] product_covariance;
-  logic        product_negative;
-  logic [39:0] product_magnitude;
-  logic        sqrt_start;
-
-  sfa_score_multiply #(.A_WIDTH(40), .B_WIDTH(40)) u_radicand (
-    .clk          (gated_clk),
-    .rst_n        (rst_n),
-    .start        (start),
-    .multiplicand (variance_r),
-    .multiplier   (variance_i),
-    .busy         (product_busy),
-    .done         (product_done),
-    .product      (radicand)
-  );
-
-  assign product_valid = product_done || product_held;
-  assign ready = !product_busy && !product_valid;
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      product_held <= 1'b0;
-    end else begin
-      product_held <= product_valid && !sqrt_start;
-    end
-  end
-
-  // |covariance| never exceeds the root, so 40 bits hold the magnitude.
-  always_ff @(posedge gated_clk) begin
-    if (start) begin
-      product_offset <= start_offset;
-      product_covariance <= covariance;
-    end
-    if (product_busy) begin
-      product_negative <= product_covariance[40];
-      product_magnitude <= product_covariance[40] ? 40'(-product_covariance) : product_covariance[39:0];
-    end
-  end
-
   // SQUARE ROOT
   logic        sqrt_busy;
   logic        sqrt_last;
@@ -82,12 +36,12 @@ module sfa_score_engine (
   logic        sqrt_negative;
   logic [39:0] sqrt_magnitude;
 
-  assign sqrt_start = product_valid && (!sqrt_busy || sqrt_last);
+  assign ready = !sqrt_busy || sqrt_last;
 
   sfa_score_sqrt u_sqrt (
     .clk      (gated_clk),
     .rst_n    (rst_n),
-    .start    (sqrt_start),
+    .start    (start),
     .radicand (radicand),
     .busy     (sqrt_busy),
     .last     (sqrt_last),
@@ -95,10 +49,10 @@ module sfa_score_engine (
   );
 
   always_ff @(posedge gated_clk) begin
-    if (sqrt_start) begin
-      sqrt_offset <= product_offset;
-      sqrt_negative <= product_negative;
-      sqrt_magnitude <= product_magnitude;
+    if (start) begin
+      sqrt_offset <= start_offset;
+      sqrt_negative <= negative;
+      sqrt_magnitude <= magnitude;
     end
   end
 
@@ -168,6 +122,6 @@ module sfa_score_engine (
     end
   end
 
-  assign busy = product_busy || product_valid || sqrt_busy || divide_busy || divide_done || result_valid;
+  assign busy = sqrt_busy || divide_busy || divide_done || result_valid;
 
 endmodule

@@ -25,6 +25,13 @@ module sfa_score_sqrt (
   logic [41:0] rest1;
   logic [41:0] rest2;
   logic [41:0] rest3;
+  logic        fits1;
+  logic        fits2;
+  logic        fits3;
+  logic        choose0;
+  logic        choose1;
+  logic        choose2;
+  logic        choose3;
   logic [1:0]  digit;
   logic [41:0] next_remainder;
   logic [39:0] next_partial;
@@ -42,26 +49,18 @@ module sfa_score_sqrt (
   assign rest2 = shifted[41:0] - target2[41:0];
   assign rest3 = shifted[41:0] - target3[41:0];
 
-  always_comb begin
-    if (shifted >= target3) begin
-      digit = 2'd3;
-    end else if (shifted >= target2) begin
-      digit = 2'd2;
-    end else if (shifted >= target1) begin
-      digit = 2'd1;
-    end else begin
-      digit = 2'd0;
-    end
-  end
+  assign fits3 = shifted >= target3;
+  assign fits2 = shifted >= target2;
+  assign fits1 = shifted >= target1;
+  assign digit = fits3 ? 2'd3 : (fits2 ? 2'd2 : (fits1 ? 2'd1 : 2'd0));
 
-  always_comb begin
-    case (digit)
-      2'd3: next_remainder = rest3;
-      2'd2: next_remainder = rest2;
-      2'd1: next_remainder = rest1;
-      default: next_remainder = shifted[41:0];
-    endcase
-  end
+  // An AND-OR select keeps synthesis from sharing one subtractor behind the digit mux.
+  assign choose3 = fits3;
+  assign choose2 = fits2 && !fits3;
+  assign choose1 = fits1 && !fits2;
+  assign choose0 = !fits1;
+  assign next_remainder = ({42{choose3}} & rest3) | ({42{choose2}} & rest2) | ({42{choose1}} & rest1)
+                        | ({42{choose0}} & shifted[41:0]);
 
   assign next_partial = {partial[37:0], digit};
 

@@ -1,4 +1,4 @@
-// Variance and covariance terms of one offset, formed from its sums.
+// Variance terms, radicand and covariance magnitude of one offset, formed from its sums.
 module sfa_score_terms (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,9 +14,9 @@ module sfa_score_terms (
   output logic        terms_valid,    // held until terms_taken
   input  logic        terms_taken,
   output logic [6:0]  terms_offset,
-  output logic [39:0] variance_i,
-  output logic [39:0] variance_r,
-  output logic [40:0] covariance,     // signed
+  output logic [79:0] radicand,
+  output logic        negative,
+  output logic [39:0] magnitude,      // |covariance|, never above the root
   output logic        busy
 );
 
@@ -25,7 +25,7 @@ module sfa_score_terms (
   logic [2:0] product_done;
   logic multiply_busy;
   logic multiply_done;
-  logic held;
+  logic [6:0]  products_offset;
   logic [27:0] sum_ii_q;
   logic [27:0] sum_rr_q;
   logic [27:0] sum_ir_q;
@@ -80,29 +80,77 @@ module sfa_score_terms (
 
   always_ff @(posedge gated_clk) begin
     if (load) begin
-      terms_offset <= load_offset;
+      products_offset <= load_offset;
       sum_ii_q <= sum_ii;
       sum_rr_q <= sum_rr;
       sum_ir_q <= sum_ir;
     end
   end
 
-  // HAND-OFF
-  // The differences are left unregistered because the engine captures them at once.
+  // VARIANCES
+  // The differences are left unregistered because the radicand multiplier captures them at once.
+  logic        products_valid;
+  logic        products_held;
+  logic        products_taken;
+  logic [39:0] variance_i;
+  logic [39:0] variance_r;
+  logic [40:0] covariance;
+  logic [40:0] covariance_q;
+
   assign variance_i = {sum_ii_q, 12'b0} - square_i;
   assign variance_r = {sum_rr_q, 12'b0} - square_r;
   assign covariance = {1'b0, sum_ir_q, 12'b0} - {1'b0, product_ir};
 
-  assign terms_valid = multiply_done || held;
-  assign ready = !multiply_busy && !terms_valid;
-  assign busy = multiply_busy || terms_valid;
+  assign products_valid = multiply_done || products_held;
+  assign ready = !multiply_busy && !products_valid;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      held <= 1'b0;
+      products_held <= 1'b0;
     end else begin
-      held <= terms_valid && !terms_taken;
+      products_held <= products_valid && !products_taken;
     end
   end
+
+  // RADICAND
+  logic radicand_busy;
+  logic radicand_done;
+  logic radicand_held;
+
+  assign products_taken = products_valid && !radicand_busy && (!terms_valid || terms_taken);
+
+  sfa_score_multiply #(.A_WIDTH(40), .B_WIDTH(40)) u_radicand (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .start        (products_taken),
+    .multiplicand (variance_r),
+    .multiplier   (variance_i),
+    .busy         (radicand_busy),
+    .done         (radicand_done),
+    .product      (radicand)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (products_taken) begin
+      terms_offset <= products_offset;
+      covariance_q <= covariance;
+    end
+    if (radicand_busy) begin
+      negative <= covariance_q[40];
+      magnitude <= covariance_q[40] ? 40'(-covariance_q) : covariance_q[39:0];
+    end
+  end
+
+  assign terms_valid = radicand_done || radicand_held;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      radicand_held <= 1'b0;
+    end else begin
+      radicand_held <= terms_valid && !terms_taken;
+    end
+  end
+
+  assign busy = multiply_busy || products_valid || radicand_busy || terms_valid;
 
 endmodule
