@@ -117,7 +117,7 @@ module sfa_score_terms (
   logic radicand_done;
   logic radicand_held;
 
-  assign products_taken = products_valid && !radicand_busy && (!terms_valid || terms_taken);
+  assign products_taken = products_valid && !radicand_busy && !terms_valid;
 
   sfa_score_multiply #(.A_WIDTH(40), .B_WIDTH(40)) u_radicand (
     .clk          (gated_clk),
