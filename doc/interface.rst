@@ -414,7 +414,8 @@ Control registers
 -----------------
 
 The AHB-Lite slave runs on ``hclk``. Only 32-bit accesses at word addresses are legal. IDLE and BUSY
-transfers get a zero-wait OKAY. Reserved bits read 0 and ignore writes.
+transfers get a zero-wait OKAY. Every NONSEQ or SEQ transfer takes one wait state, and an erroneous
+one takes one wait state before the two-cycle ERROR response. Reserved bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +458,10 @@ transfers get a zero-wait OKAY. Reserved bits read 0 and ignore writes.
        LAST_ID accessed during the compute reset
 
 - The reset value of SCORE_MIN is -32768, so no record is flagged low until it is written.
-- Tile t is busy from its allocation until its subfield SRAM is released after the gather. STATUS[8]
-  is 1 when no tile is busy and both stream queues are empty.
+- Tile t is busy while any of its ``job_free``, ``sf_free`` or ``ref_free`` is low, while its
+  ``job_valid`` waits to be taken, and from the first beat written to either of its SRAMs. An
+  allocation alone does not make a tile busy, because the allocator takes every free enabled tile
+  ahead of the data. STATUS[8] is 1 when no tile is busy and the merge is idle.
 - STATUS[10] is 1 from a write to CTRL or SCORE_MIN, or a resend after a reset, until the compute
   side acknowledges it.
 - STATUS[9] is the compute reset as the fabric sees it through its synchronizer. While it is set,
@@ -496,8 +499,8 @@ Where requests meet
        grows, which can happen only when subfields arrive faster than one per 4,762 cycles.
    * - AHB access during a compute reset
      - While STATUS[9] is set, DONE_COUNT and LAST_ID get ERROR and set ERROR[2]. CTRL, SCORE_MIN,
-       STATUS and ERROR work as usual, and a CTRL or SCORE_MIN write completes without wait
-       states. Its value reaches the compute side with the resend at the end of the reset.
+       STATUS and ERROR work as usual, and a CTRL or SCORE_MIN write completes without the
+       crossing hold. Its value reaches the compute side with the resend at the end of the reset.
    * - write to CTRL or SCORE_MIN while a previous update is crossing
      - The write is held with ``hreadyout`` low until the crossing acknowledges, then completes and
        starts its own crossing. At most one update is in flight, and updates apply in write order.
