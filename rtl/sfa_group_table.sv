@@ -81,7 +81,7 @@ module sfa_group_table #(
   assign first_offset = first_table[group];
   assign size = size_table[group];
   assign first_row = row_table[group];
-  assign start_half = row_table[group][0] ^ group[0];
+  assign start_half = first_row[0] ^ group[0];
   assign two_rows = two_rows_table[group];
   assign last = group == 4'(GROUPS - 1);
   assign lane_dxp4 = dxp4_table[group];

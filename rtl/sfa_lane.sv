@@ -83,11 +83,10 @@ module sfa_lane (
     .product(ir_product)
   );
 
-  sfa_mul8x8 u_rr_mul (
-    .clk    (lane_clk),
-    .a      (operand),
-    .b      (operand),
-    .product(rr_product)
+  sfa_square8 u_rr_square (
+    .clk   (lane_clk),
+    .a     (operand),
+    .square(rr_product)
   );
 
   // SR

@@ -58,11 +58,10 @@ module sfa_pixel_sums (
   end
 
   // SII
-  sfa_mul8x8 u_ii_mul (
-    .clk    (sums_clk),
-    .a      (pixel_2),
-    .b      (pixel_2),
-    .product(ii_product)
+  sfa_square8 u_ii_square (
+    .clk   (sums_clk),
+    .a     (pixel_2),
+    .square(ii_product)
   );
 
   always_ff @(posedge sums_clk) begin

@@ -6,30 +6,40 @@ module sfa_refrf_port (
   input  logic         row_half,
   input  logic [3:0]   dxp4,
   input  logic         row_b,
-  input  logic         valid,        // pixel in address_q is valid for this lane
+  input  logic         valid,        // pixel in the address register is valid for this lane
   output logic [7:0]   operand
 );
 
-  logic [4:0] column;
-  logic [5:0] address_q;
-  logic [15:0][31:0] entry_word;
-  logic [31:0] read_word;
-  logic [3:0][7:0] read_pixels;
-  logic [7:0] read_byte;
+  logic [4:0]       column;
+  logic [5:0]       address;         // {half, slot, byte}
+  logic [7:0]       address_high_q;  // one-hot {half, slot[2:1]}
+  logic [7:0]       address_low_q;   // one-hot {slot[0], byte}
+  logic [63:0][7:0] pixels;
+  logic [7:0]       read_byte;
 
   // ADDRESS REGISTER
   // The low five bits of x + dx + 4 give the slot (chunk mod 8) and the byte in the chunk.
+  // The register holds the address as two one-hot halves, so the read mux is a single
+  // AND-OR level without a decoder in the read cycle.
   assign column = pixel_x + {1'b0, dxp4};
+  assign address = {row_half ^ row_b, column};
 
   always_ff @(posedge clk) begin
-    address_q <= {row_half ^ row_b, column};
+    for (int i = 0; i < 8; i++) begin
+      address_high_q[i] <= address[5:3] == 3'(i);
+      address_low_q[i] <= address[2:0] == 3'(i);
+    end
   end
 
   // READ MUX
-  assign entry_word = entries;
-  assign read_word = entry_word[address_q[5:2]];
-  assign read_pixels = read_word;
-  assign read_byte = read_pixels[address_q[1:0]];
+  assign pixels = entries;
+
+  always_comb begin
+    read_byte = 8'd0;
+    for (int i = 0; i < 64; i++) begin
+      read_byte = read_byte | (pixels[i] & {8{address_high_q[i / 8] && address_low_q[i % 8]}});
+    end
+  end
 
   // OPERAND REGISTER
   // Invalid cycles carry zero, so the products and SR add nothing for them.

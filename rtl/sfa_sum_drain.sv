@@ -21,6 +21,10 @@ module sfa_sum_drain #(
   logic       busy_q;
   logic [3:0] group_q;
   logic [3:0] lane_q;
+  logic [LANES-1:0] lane_select_q;  // one-hot copy of lane_q for the output mux
+  logic [19:0] select_r;
+  logic [27:0] select_rr;
+  logic [27:0] select_ir;
   logic [6:0] first_offset;
   logic [3:0] size;
   logic       take;
@@ -49,6 +53,7 @@ module sfa_sum_drain #(
       busy_q <= 1'b0;
       group_q <= 4'd0;
       lane_q <= 4'd0;
+      lane_select_q <= '0;
       sum_valid <= 1'b0;
     end else if (start) begin
       busy_q <= 1'b0;
@@ -59,8 +64,10 @@ module sfa_sum_drain #(
       if (hold_load) begin
         busy_q <= 1'b1;
         lane_q <= 4'd0;
+        lane_select_q <= LANES'(1);
       end else if (take) begin
         lane_q <= lane_q + 4'd1;
+        lane_select_q <= lane_select_q << 1;
         if (lane_q == size - 4'd1) begin
           busy_q <= 1'b0;
           group_q <= group_q + 4'd1;
@@ -76,12 +83,23 @@ module sfa_sum_drain #(
   end
 
   // OUTPUT REGISTERS
+  always_comb begin
+    select_r = 20'd0;
+    select_rr = 28'd0;
+    select_ir = 28'd0;
+    for (int k = 0; k < LANES; k++) begin
+      select_r = select_r | (hold_r[k] & {20{lane_select_q[k]}});
+      select_rr = select_rr | (hold_rr[k] & {28{lane_select_q[k]}});
+      select_ir = select_ir | (hold_ir[k] & {28{lane_select_q[k]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
       sum_offset <= first_offset + 7'(lane_q);
-      sum_r <= hold_r[lane_q];
-      sum_rr <= hold_rr[lane_q];
-      sum_ir <= hold_ir[lane_q];
+      sum_r <= select_r;
+      sum_rr <= select_rr;
+      sum_ir <= select_ir;
     end
   end
 

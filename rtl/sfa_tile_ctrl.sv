@@ -27,6 +27,8 @@ module sfa_tile_ctrl (
   logic   sf_held_q;
   logic   ref_held_q;
 
+  // The job starts in the cycle that job_valid leaves the boundary register.
+  assign job_start = state_q == IDLE && job_valid;
   assign record_load = state_q == RUN && fit_valid;
 
   always_ff @(posedge clk) begin
@@ -34,17 +36,14 @@ module sfa_tile_ctrl (
       state_q <= IDLE;
       sf_held_q <= 1'b0;
       ref_held_q <= 1'b0;
-      job_start <= 1'b0;
       rec_valid <= 1'b0;
       gather_start <= 1'b0;
     end else begin
-      job_start <= 1'b0;
       gather_start <= 1'b0;
 
       case (state_q)
         IDLE: begin
           if (job_valid) begin
-            job_start <= 1'b1;
             sf_held_q <= 1'b1;
             ref_held_q <= 1'b1;
             state_q <= RUN;
@@ -74,8 +73,7 @@ module sfa_tile_ctrl (
         end
       endcase
 
-      // ref_done still shows the previous job while job_start is high, so it is ignored then.
-      if (state_q != IDLE && ref_done && !job_start) begin
+      if (state_q != IDLE && ref_done) begin
         ref_held_q <= 1'b0;
       end
     end
