@@ -37,10 +37,8 @@ module sfa_gather (
   logic [7:0] offset_x;
   logic [7:0] offset_y;
   logic [3:0] weight_x;
-  logic [4:0] weight_x_left;
   logic [3:0] weight_y;
-  logic [4:0] weight_y_top;
-  logic [9:0] slice_select;        // one-hot, slice starts at pixel 11 + m of the 48-pixel window
+  logic [3:0] slice_shift;         // slice starts at pixel 11 + slice_shift of the window
   logic signed [3:0] start_shift_y;
 
   assign offset_x = -dx16;
@@ -50,12 +48,8 @@ module sfa_gather (
   always_ff @(posedge gated_clk) begin
     if (start) begin
       weight_x <= offset_x[3:0];
-      weight_x_left <= 5'd16 - 5'(offset_x[3:0]);
       weight_y <= offset_y[3:0];
-      weight_y_top <= 5'd16 - 5'(offset_y[3:0]);
-      for (int m = 0; m < 10; m++) begin
-        slice_select[m] <= 4'(signed'(offset_x[7:4]) + 4'sd5) == 4'(m);
-      end
+      slice_shift <= offset_x[7:4] + 4'd5;
     end
   end
 
@@ -122,30 +116,25 @@ module sfa_gather (
   // of that word goes to the newest slice register. The slice four steps older is the
   // same word of the previous source row.
   logic [127:0] newer_word;
-  logic [127:0] older_word;
+  logic [39:0]  older_tail;        // pixels 11 to 15 of the older word, the only ones a slice uses
   logic [135:0] slices [5];
   logic [1:0]   centre_word;
-  logic [127:0] left_words;
+  logic [39:0]  left_tail;
   logic [127:0] right_words;
-  logic [383:0] window;
+  logic [295:0] window;            // pixels 11 to 47 of the three words
   logic [135:0] slice;
 
   assign centre_word = step[1:0];
-  assign left_words = (centre_word == 2'd0) ? {16{newer_word[7:0]}} : older_word;
+  assign left_tail = (centre_word == 2'd0) ? {5{newer_word[7:0]}} : older_tail;
   assign right_words = (centre_word == 2'd3) ? {16{newer_word[127:120]}} : sf_rdata;
-  assign window = {right_words, newer_word, left_words};
+  assign window = {right_words, newer_word, left_tail};
 
-  always_comb begin
-    slice = '0;
-    for (int m = 0; m < 10; m++) begin
-      slice = slice | ({136{slice_select[m]}} & window[8*(11+m) +: 136]);
-    end
-  end
+  assign slice = 136'(window >> {slice_shift, 3'b0});
 
   always_ff @(posedge gated_clk) begin
     if (running) begin
       newer_word <= sf_rdata;
-      older_word <= newer_word;
+      older_tail <= newer_word[127:88];
       slices[0] <= slice;
       for (int k = 1; k < 5; k++) begin
         slices[k] <= slices[k-1];
@@ -169,9 +158,7 @@ module sfa_gather (
     .top           (slices[4]),
     .bottom        (slices[0]),
     .weight_x      (weight_x),
-    .weight_x_left (weight_x_left),
     .weight_y      (weight_y),
-    .weight_y_top  (weight_y_top),
     .busy          (blend_busy),
     .out_valid     (px_valid),
     .out_pixels    (px_data)
