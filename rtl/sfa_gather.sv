@@ -99,8 +99,12 @@ module sfa_gather (
     end
   end
 
+  // The address is reset so that the tile's read port never shows an unknown value.
   always_ff @(posedge gated_clk) begin
-    if (start || (running && read_word == 2'd3)) begin
+    if (!rst_n) begin
+      sf_addr <= '0;
+      read_word <= '0;
+    end else if (start || (running && read_word == 2'd3)) begin
       read_row <= next_row;
       sf_addr <= {clamped_row, 2'd0};
       read_word <= 2'd0;

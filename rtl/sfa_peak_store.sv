@@ -35,13 +35,6 @@ module sfa_peak_store (
   end
 
   // READ
-  always_comb begin
-    read_score = '0;
-    for (int o = 0; o < OFFSETS; o++) begin
-      if (read_offset == 7'(o)) begin
-        read_score = entries[o];
-      end
-    end
-  end
+  assign read_score = (read_offset < 7'(OFFSETS)) ? entries[read_offset] : '0;
 
 endmodule
