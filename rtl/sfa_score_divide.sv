@@ -12,6 +12,7 @@ module sfa_score_divide (
 
   logic [40:0] remainder;
   logic [3:0]  count;
+  logic        first;
 
   // STEP
   // The first step compares the magnitude itself, which gives quotient bit 15.
@@ -19,7 +20,7 @@ module sfa_score_divide (
   logic [41:0] difference;
   logic        bit_set;
 
-  assign shifted = (count == 4'd0) ? remainder : {remainder[39:0], 1'b0};
+  assign shifted = first ? remainder : {remainder[39:0], 1'b0};
   assign difference = {1'b0, shifted} - {2'b0, divisor};
   assign bit_set = !difference[41];
 
@@ -46,6 +47,7 @@ module sfa_score_divide (
 
   // DATAPATH
   always_ff @(posedge clk) begin
+    first <= start;
     if (start) begin
       remainder <= {1'b0, magnitude};
     end else if (busy) begin
