@@ -1,0 +1,58 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Shift mode holds scan enable high, which also forces every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {px_* rec_*}]
+
+# PORT BUDGETS
+# Every tile port is registered at the tile boundary, so the top keeps 600 ps of each
+# cycle for its side (SRAM access, wires, muxes and hold buffers) and the tile keeps
+# 370 ps for a clock-to-output or a setup through its own pin wire.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set top_share 600
+
+# Feeder
+set_input_delay {*}$outside -max $top_share [get_ports {job_valid job_id[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {job_valid job_id[*]}]
+set_output_delay {*}$outside -max $top_share [get_ports {job_free sf_free ref_free}]
+set_output_delay {*}$outside -min 0 [get_ports {job_free sf_free ref_free}]
+
+# SRAM read ports
+set_input_delay {*}$outside -max $top_share [get_ports {sfm_rdata[*] rfm_rdata[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {sfm_rdata[*] rfm_rdata[*]}]
+set_output_delay {*}$outside -max $top_share [get_ports {sfm_rd sfm_addr[*] rfm_rd rfm_addr[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {sfm_rd sfm_addr[*] rfm_rd rfm_addr[*]}]
+
+# Result stream to the merge
+set_input_delay {*}$outside -max $top_share [get_ports px_ready]
+set_input_delay {*}$outside -min 0 [get_ports px_ready]
+set_output_delay {*}$outside -max $top_share [get_ports {px_valid px_data[*] rec_valid rec_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {px_valid px_data[*] rec_valid rec_data[*]}]
+
+# Reset
+set_input_delay {*}$outside -max $top_share [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
+
+# Scan chains
+# The top threads the four tile chains into one and may carry them across the die, so
+# it gets 4000 ps of the 10000 ps shift cycle on each side of the tile.
+set scan_share 4000
+set_input_delay {*}$outside -max $scan_share [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_share [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
