@@ -44,15 +44,10 @@ set_input_delay {*}$outside -min 0 [get_ports px_ready]
 set_output_delay {*}$outside -max $top_share [get_ports {px_valid px_data[*] rec_valid rec_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {px_valid px_data[*] rec_valid rec_data[*]}]
 
-# Reset
-set_input_delay {*}$outside -max $top_share [get_ports {rst_n scan_en}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
-
-# Scan chains
-# The top threads the four tile chains into one and may carry them across the die, so
-# it gets 4000 ps of the 10000 ps shift cycle on each side of the tile.
-set scan_share 4000
-set_input_delay {*}$outside -max $scan_share [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $scan_share [get_ports {scan_out[*]}]
+# Reset and scan
+# The top share stays 600 ps at the 10000 ps shift period, so the chains that the top
+# threads between tiles keep more than 9 ns.
+set_input_delay {*}$outside -max $top_share [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $top_share [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
