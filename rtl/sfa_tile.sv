@@ -26,8 +26,10 @@ module sfa_tile #(
 );
 
   // BOUNDARY INPUTS
-  // rst_n and scan_en are not registered here: rst_n arrives from a flop of the top's reset
-  // pipe, and scan_en is the test enable of the clock gates, which a scan flop cannot carry.
+  // scan_en is not registered, because it is the test enable of the clock gates and a scan
+  // flop cannot carry it. rst_n is registered like every other input, so its fanout tree
+  // starts from a flop and not from the 600 ps port budget.
+  logic         reset_n_q;
   logic         job_valid_q;
   logic [15:0]  job_id_q;
   logic         px_ready_q;
@@ -36,7 +38,11 @@ module sfa_tile #(
   logic [127:0] sfm_rdata_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_n_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
       job_valid_q <= 1'b0;
       px_ready_q <= 1'b0;
       sfm_capture_q <= 1'b0;
@@ -57,7 +63,7 @@ module sfa_tile #(
   // Subfield data is captured in the cycle after each read leaves the tile.
   sfa_clock_gate u_sfm_gate (
     .clk        (clk),
-    .enable     (sfm_capture_q || !rst_n),
+    .enable     (sfm_capture_q || !reset_n_q),
     .test_enable(scan_en),
     .gated_clk  (sfm_capture_clk)
   );
@@ -80,7 +86,7 @@ module sfa_tile #(
 
   sfa_tile_ctrl u_ctrl (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n_q),
     .job_valid   (job_valid_q),
     .ref_done    (ref_done),
     .fit_valid   (fit_valid),
@@ -119,7 +125,7 @@ module sfa_tile #(
     .LANES(LANES)
   ) u_loader (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n_q),
     .scan_en     (scan_en),
     .start       (job_start),
     .sf_read     (loader_sf_read),
@@ -153,7 +159,7 @@ module sfa_tile #(
     .LANES(LANES)
   ) u_refrf (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n_q),
     .scan_en    (scan_en),
     .write_valid(write_valid),
     .write_slot (write_slot),
@@ -175,7 +181,7 @@ module sfa_tile #(
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     sfa_lane u_lane (
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (reset_n_q),
       .scan_en (scan_en),
       .active  (lane_active[k]),
       .valid   (lane_valid[k]),
@@ -196,7 +202,7 @@ module sfa_tile #(
 
   sfa_pixel_sums u_pixel_sums (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (reset_n_q),
     .scan_en(scan_en),
     .valid  (group0_valid),
     .first  (group_first),
@@ -216,7 +222,7 @@ module sfa_tile #(
   logic [27:0] sum_ir;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       last_delay_q <= 4'd0;
     end else begin
       last_delay_q <= {last_delay_q[2:0], group_last};
@@ -227,7 +233,7 @@ module sfa_tile #(
     .LANES(LANES)
   ) u_drain (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n_q),
     .start     (job_start),
     .hold_load (last_delay_q[3]),
     .hold_r    (hold_r),
@@ -251,7 +257,7 @@ module sfa_tile #(
 
   sfa_score u_score (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n_q),
     .scan_en     (scan_en),
     .sum_valid   (sum_valid),
     .sum_ready   (sum_ready),
@@ -280,7 +286,7 @@ module sfa_tile #(
 
   sfa_peak_fit u_peak_fit (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n_q),
     .scan_en     (scan_en),
     .job_start   (job_start),
     .score_valid (score_valid),
@@ -306,7 +312,7 @@ module sfa_tile #(
 
   sfa_gather u_gather (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n_q),
     .scan_en (scan_en),
     .start   (gather_start),
     .dx16    (rec_data[7:0]),
@@ -322,7 +328,7 @@ module sfa_tile #(
   // BOUNDARY OUTPUTS
   // While the tile is in reset the feeder keeps both SRAM ports and no allocation is offered.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       job_free <= 1'b0;
       sf_free <= 1'b1;
       ref_free <= 1'b1;
