@@ -75,8 +75,8 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [lis
 # TRACKS
 # M6 tracks start at 0.012 um like those of M4, not at the platform's 0.016 um. A tile
 # mirrored about the x axis has pins on both layers, and with offsets that differ by
-# an odd multiple of 4 nm no position puts both on tracks. The tile uses the same M6
-# tracks, so both orientations land on them.
+# an odd multiple of 4 nm no position puts both on tracks. The tile must use the same
+# M6 tracks, so that both orientations land on them.
 source $platform_dir/openRoad/make_tracks.tcl
 set m6 [[ord::get_db_tech] findLayer M6]
 odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
@@ -224,7 +224,7 @@ dict for {index parts} $slices {
   }
 }
 if {$total_off} {
-  puts "floorplan: warning, $total_off block pins are off their tracks"
+  error "$total_off block pins are off their tracks"
 }
 
 set core_area [expr {$core_width * $core_height}]
