@@ -67,7 +67,6 @@ package sfa_model_pkg;
     int sum_ir;
     int i_value;
     int r_value;
-    int row_i;
     int row_r;
 
     sum_i = 0;
@@ -84,16 +83,13 @@ package sfa_model_pkg;
       sum_r = 0;
       sum_rr = 0;
       sum_ir = 0;
-      for (int y = 0; y < SF_SIDE; y++) begin
-        row_i = y * SF_SIDE;
-        row_r = (y + offset_dy(o) + 4) * WIN_SIDE + offset_dx(o) + 4;
-        for (int x = 0; x < SF_SIDE; x++) begin
-          i_value = int'(sf[row_i + x]);
-          r_value = int'(win[row_r + x]);
-          sum_r += r_value;
-          sum_rr += r_value * r_value;
-          sum_ir += i_value * r_value;
-        end
+      row_r = (offset_dy(o) + 4) * WIN_SIDE + offset_dx(o) + 4;
+      for (int p = 0; p < PIXELS; p++) begin
+        i_value = int'(sf[p]);
+        r_value = int'(win[row_r + (p / SF_SIDE) * WIN_SIDE + p % SF_SIDE]);
+        sum_r += r_value;
+        sum_rr += r_value * r_value;
+        sum_ir += i_value * r_value;
       end
       sr[o] = longint'(sum_r);
       srr[o] = longint'(sum_rr);
@@ -258,26 +254,22 @@ package sfa_model_pkg;
                                  input logic [7:0] dy16, output subfield_t pixels);
     int shift_x = int'($signed(dx16));
     int shift_y = int'($signed(dy16));
-    for (int y = 0; y < SF_SIDE; y++) begin
-      int q = 16 * y - shift_y;
-      int iy = q >>> 4;
-      int fy = q & 15;
-      int row0 = clamp_coordinate(iy) * SF_SIDE;
-      int row1 = clamp_coordinate(iy + 1) * SF_SIDE;
-      for (int x = 0; x < SF_SIDE; x++) begin
-        int p = 16 * x - shift_x;
-        int ix = p >>> 4;
-        int fx = p & 15;
-        int col0 = clamp_coordinate(ix);
-        int col1 = clamp_coordinate(ix + 1);
-        int blend;
-        blend = (16 - fx) * (16 - fy) * int'(sf[row0 + col0])
-              + fx * (16 - fy) * int'(sf[row0 + col1])
-              + (16 - fx) * fy * int'(sf[row1 + col0])
-              + fx * fy * int'(sf[row1 + col1])
-              + 128;
-        pixels[y * SF_SIDE + x] = 8'(blend >> 8);
-      end
+    for (int p = 0; p < PIXELS; p++) begin
+      int u = 16 * (p % SF_SIDE) - shift_x;
+      int v = 16 * (p / SF_SIDE) - shift_y;
+      int fx = u & 15;
+      int fy = v & 15;
+      int row0 = clamp_coordinate(v >>> 4) * SF_SIDE;
+      int row1 = clamp_coordinate((v >>> 4) + 1) * SF_SIDE;
+      int col0 = clamp_coordinate(u >>> 4);
+      int col1 = clamp_coordinate((u >>> 4) + 1);
+      int blend;
+      blend = (16 - fx) * (16 - fy) * int'(sf[row0 + col0])
+            + fx * (16 - fy) * int'(sf[row0 + col1])
+            + (16 - fx) * fy * int'(sf[row1 + col0])
+            + fx * fy * int'(sf[row1 + col1])
+            + 128;
+      pixels[p] = 8'(blend >> 8);
     end
   endfunction
 

@@ -76,26 +76,23 @@ package sfa_pattern_pkg;
 
   function automatic window_t texture_window(texture_t texture);
     window_t win;
-    for (int v = 0; v < WIN_SIDE; v++) begin
-      for (int u = 0; u < WIN_SIDE; u++) begin
-        win[v * WIN_SIDE + u] = clamp_byte(int'($floor(texture_level(texture, real'(u), real'(v)) + 0.5)));
-      end
+    for (int p = 0; p < WIN_PIXELS; p++) begin
+      win[p] = clamp_byte(int'($floor(texture_level(texture, real'(p % WIN_SIDE), real'(p / WIN_SIDE)) + 0.5)));
     end
     return win;
   endfunction
 
   // Subfield pixel (x, y) is the texture at window position (x + 4 + shift_x, y + 4 + shift_y)
+  // Loops run over whole images, since Verilator unrolls short ones
   function automatic subfield_t texture_subfield(texture_t texture, real shift_x, real shift_y, int noise);
     subfield_t sf;
-    for (int y = 0; y < SF_SIDE; y++) begin
-      for (int x = 0; x < SF_SIDE; x++) begin
-        real level = texture_level(texture, real'(x) + 4.0 + shift_x, real'(y) + 4.0 + shift_y);
-        int value = int'($floor(level + 0.5));
-        if (noise > 0) begin
-          value += random_range(-noise, noise);
-        end
-        sf[y * SF_SIDE + x] = clamp_byte(value);
+    for (int p = 0; p < PIXELS; p++) begin
+      real level = texture_level(texture, real'(p % SF_SIDE) + 4.0 + shift_x, real'(p / SF_SIDE) + 4.0 + shift_y);
+      int value = int'($floor(level + 0.5));
+      if (noise > 0) begin
+        value += random_range(-noise, noise);
       end
+      sf[p] = clamp_byte(value);
     end
     return sf;
   endfunction
@@ -103,10 +100,8 @@ package sfa_pattern_pkg;
   // SIMPLE IMAGES
   function automatic subfield_t window_crop(window_t win, int dx, int dy);
     subfield_t sf;
-    for (int y = 0; y < SF_SIDE; y++) begin
-      for (int x = 0; x < SF_SIDE; x++) begin
-        sf[y * SF_SIDE + x] = win[(y + dy + 4) * WIN_SIDE + (x + dx + 4)];
-      end
+    for (int p = 0; p < PIXELS; p++) begin
+      sf[p] = win[(p / SF_SIDE + dy + 4) * WIN_SIDE + (p % SF_SIDE + dx + 4)];
     end
     return sf;
   endfunction
@@ -154,14 +149,12 @@ package sfa_pattern_pkg;
   // Vertical lines every 7 px, the same in every row
   function automatic window_t line_window();
     window_t win;
-    for (int v = 0; v < WIN_SIDE; v++) begin
-      for (int u = 0; u < WIN_SIDE; u++) begin
-        case (u % 7)
-          0: win[v * WIN_SIDE + u] = 8'd230;
-          1, 6: win[v * WIN_SIDE + u] = 8'd120;
-          default: win[v * WIN_SIDE + u] = 8'd30;
-        endcase
-      end
+    for (int p = 0; p < WIN_PIXELS; p++) begin
+      case (p % WIN_SIDE % 7)
+        0: win[p] = 8'd230;
+        1, 6: win[p] = 8'd120;
+        default: win[p] = 8'd30;
+      endcase
     end
     return win;
   endfunction

@@ -1,0 +1,1516 @@
+module sfa_tb;
+
+  import sfa_model_pkg::*;
+  import sfa_pattern_pkg::*;
+
+  localparam int MAX_JOBS = 48;
+  localparam int TILES = 8;
+  localparam int RATED_PERIOD = 4762;
+  localparam int TILE_PERIOD_LIMIT = 38095;
+  localparam real COMPUTE_RESET_NS = 24.0;
+  localparam int FABRIC_RESET_CYCLES = 4;
+  localparam real SCORE_MIN_SETTLE_NS = 200.0;
+
+  localparam logic [7:0] ADDR_CTRL = 8'h00;
+  localparam logic [7:0] ADDR_SCORE_MIN = 8'h04;
+  localparam logic [7:0] ADDR_STATUS = 8'h08;
+  localparam logic [7:0] ADDR_DONE_COUNT = 8'h0c;
+  localparam logic [7:0] ADDR_LAST_ID = 8'h10;
+  localparam logic [7:0] ADDR_ERROR = 8'h14;
+
+  localparam logic [31:0] CTRL_RESET = 32'h0000_ff01;
+  localparam logic [31:0] SCORE_MIN_RESET = 32'h0000_8000;
+
+  typedef enum int {
+    JOB_TEXTURE,      // random texture, subpixel shift, noise
+    JOB_SHIFT,        // texture along the axes, known subpixel shift
+    JOB_INTEGER,      // exact copy at an integer offset
+    JOB_BRIGHT,       // all-zero window, one bright pixel at (3, 0)
+    JOB_LINES,        // y-invariant vertical lines
+    JOB_BLANK,
+    JOB_WHITE,
+    JOB_ANTI,         // inverted copy
+    JOB_NOISE         // unrelated noise
+  } job_kind_t;
+
+  typedef enum int {
+    JOB_NEW,          // streams not complete
+    JOB_SENT,         // both streams complete, waiting for the record
+    JOB_DONE,
+    JOB_LOST          // cut by a compute reset
+  } job_state_t;
+
+  // CLOCKS
+  real clk_period_ns = 1.0;
+  real hclk_period_ns = 4.0;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  longint cycle = 0;
+  longint cycle_limit = 200000;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // An odd phase keeps hclk edges away from clk edges
+  initial begin
+    void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
+    #(0.37 * hclk_period_ns / 4.0);
+    forever begin
+      #(hclk_period_ns / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // DUT
+  logic         rst_n = 1'b0;
+  logic         hresetn = 1'b0;
+  logic         sf_valid = 1'b0;
+  logic [255:0] sf_data = '0;
+  logic [15:0]  sf_id = '0;
+  logic         ref_valid = 1'b0;
+  logic [255:0] ref_data = '0;
+  logic         hsel = 1'b0;
+  logic [7:0]   haddr = '0;
+  logic [1:0]   htrans = 2'b00;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize = 3'b010;
+  logic [31:0]  hwdata = '0;
+  wire          hready;
+  wire          sf_ready;
+  wire          ref_ready;
+  wire          px_valid;
+  wire  [127:0] px_data;
+  wire          rec_valid;
+  wire  [63:0]  rec_data;
+  wire          hreadyout;
+  wire          hresp;
+  wire  [31:0]  hrdata;
+  wire  [8:0]   scan_out;
+
+  // Single slave, so the bus ready is the slave's own
+  assign hready = hreadyout;
+
+  sfa_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .scan_en   (1'b0),
+    .scan_in   (9'd0),
+    .scan_out  (scan_out),
+    .sf_valid  (sf_valid),
+    .sf_ready  (sf_ready),
+    .sf_data   (sf_data),
+    .sf_id     (sf_id),
+    .ref_valid (ref_valid),
+    .ref_ready (ref_ready),
+    .ref_data  (ref_data),
+    .px_valid  (px_valid),
+    .px_data   (px_data),
+    .rec_valid (rec_valid),
+    .rec_data  (rec_data),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  // ERRORS AND VERDICT
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  bit finished = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR at %0t ps, cycle %0d: %s", $time, cycle, message);
+    end
+  endfunction
+
+  // JOBS
+  job_kind_t   job_kind [MAX_JOBS];
+  string       job_label [MAX_JOBS];
+  int          job_shift_x [MAX_JOBS];
+  int          job_shift_y [MAX_JOBS];
+  logic [15:0] job_id [MAX_JOBS];
+  subfield_t   job_subfield [MAX_JOBS];
+  window_t     job_window [MAX_JOBS];
+  subfield_t   job_pixels [MAX_JOBS];
+  fit_t        job_fit [MAX_JOBS];
+  job_state_t  job_state [MAX_JOBS];
+  longint      job_release [MAX_JOBS];
+  logic [7:0]  job_tiles_allowed [MAX_JOBS];
+  longint      sf_last_cycle [MAX_JOBS];
+  longint      ref_last_cycle [MAX_JOBS];
+  longint      record_cycle [MAX_JOBS];
+  int          job_tile [MAX_JOBS];
+  int          job_count = 0;
+  logic [7:0]  tiles_allowed = 8'hff;
+
+  // Heavy model work runs in an always block, which Verilator compiles
+  // with optimization, and not inline in the initial block, which it does not
+  int  model_job = 0;
+  bit  model_request = 1'b0;
+  bit  model_done = 1'b0;
+
+  always @(model_request) begin
+    build_job(model_job);
+    model_done = model_request;
+  end
+
+  function automatic void build_job(int j);
+    texture_t texture;
+    tile_result_t result;
+    subfield_t sf;
+    window_t win;
+    case (job_kind[j])
+      JOB_TEXTURE: begin
+        texture = random_texture(1'b0);
+        win = texture_window(texture);
+        sf = texture_subfield(texture, real'(job_shift_x[j]) / 16.0, real'(job_shift_y[j]) / 16.0, 3);
+      end
+      JOB_SHIFT: begin
+        texture = random_texture(1'b1);
+        win = texture_window(texture);
+        sf = texture_subfield(texture, real'(job_shift_x[j]) / 16.0, real'(job_shift_y[j]) / 16.0, 0);
+      end
+      JOB_INTEGER: begin
+        texture = random_texture(1'b0);
+        win = texture_window(texture);
+        sf = window_crop(win, job_shift_x[j], job_shift_y[j]);
+      end
+      JOB_BRIGHT: begin
+        win = constant_window(0);
+        sf = constant_subfield(0);
+        sf[3] = 8'd255;
+      end
+      JOB_LINES: begin
+        win = line_window();
+        sf = window_crop(win, job_shift_x[j], 0);
+      end
+      JOB_BLANK: begin
+        win = constant_window(97);
+        sf = constant_subfield(97);
+      end
+      JOB_WHITE: begin
+        win = constant_window(255);
+        sf = constant_subfield(255);
+      end
+      JOB_ANTI: begin
+        texture = random_texture(1'b0);
+        win = texture_window(texture);
+        sf = invert_subfield(window_crop(win, job_shift_x[j], job_shift_y[j]));
+      end
+      default: begin
+        win = random_window();
+        sf = random_subfield();
+      end
+    endcase
+    job_window[j] = win;
+    job_subfield[j] = sf;
+    run_tile(sf, win, result, job_pixels[j]);
+    job_fit[j] = result.fit;
+  endfunction
+
+  task automatic add_job(job_kind_t kind, int shift_x, int shift_y, string label = "");
+    int j = job_count;
+    if (j >= MAX_JOBS) begin
+      fail("job table full");
+      return;
+    end
+    job_kind[j] = kind;
+    job_label[j] = label;
+    job_shift_x[j] = shift_x;
+    job_shift_y[j] = shift_y;
+    job_id[j] = 16'(32'h3c5a + j * 32'h0923 + seed * 32'h0101);
+    job_state[j] = JOB_NEW;
+    job_release[j] = 0;
+    job_tiles_allowed[j] = tiles_allowed;
+    sf_last_cycle[j] = -1;
+    ref_last_cycle[j] = -1;
+    record_cycle[j] = -1;
+    job_tile[j] = -1;
+    model_job = j;
+    model_request = ~model_request;
+    wait (model_done == model_request);
+    job_count = j + 1;
+  endtask
+
+  task automatic add_texture_jobs(int count);
+    repeat (count) begin
+      add_job(JOB_TEXTURE, random_range(-60, 60), random_range(-60, 60));
+    end
+  endtask
+
+  function automatic int find_job(logic [15:0] id);
+    for (int j = 0; j < job_count; j++) begin
+      if (job_id[j] == id) begin
+        return j;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit jobs_settled();
+    for (int j = 0; j < job_count; j++) begin
+      if (job_state[j] == JOB_NEW || job_state[j] == JOB_SENT) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Median of the peak scores of jobs first..last, a threshold that flags about half of them
+  function automatic logic [15:0] median_score(int first, int last);
+    int scores [$];
+    for (int j = first; j <= last; j++) begin
+      scores.push_back(int'($signed(job_fit[j].score)));
+    end
+    scores.sort();
+    return 16'(scores[scores.size() / 2]);
+  endfunction
+
+  // TIMING RANDOMNESS
+  // Kept apart from the image generator, so images do not depend on timing
+  int unsigned timing_state = 32'h9e37_79b9;
+
+  function automatic int timing_random(int span);
+    timing_state = timing_state ^ (timing_state << 13);
+    timing_state = timing_state ^ (timing_state >> 17);
+    timing_state = timing_state ^ (timing_state << 5);
+    return int'(timing_state % span);
+  endfunction
+
+  // WEST STREAMS
+  int sf_job = 0;
+  int sf_beat = 0;
+  int ref_job = 0;
+  int ref_beat = 0;
+  int sf_gap_percent = 0;
+  int ref_gap_percent = 0;
+  bit sf_hold = 1'b0;
+  bit ref_hold = 1'b0;
+  bit stream_reset_done = 1'b0;
+  longint sf_beats_accepted = 0;
+  longint ref_beats_accepted = 0;
+
+  function automatic void stream_done(int j);
+    if (sf_last_cycle[j] >= 0 && ref_last_cycle[j] >= 0 && job_state[j] == JOB_NEW) begin
+      job_state[j] = JOB_SENT;
+    end
+  endfunction
+
+  // A compute reset loses every job with a beat sent and no record, and the
+  // sources restart after them on a subfield boundary
+  function automatic void streams_restart();
+    int restart = sf_job + (sf_beat != 0 ? 1 : 0);
+    if (ref_job + (ref_beat != 0 ? 1 : 0) > restart) begin
+      restart = ref_job + (ref_beat != 0 ? 1 : 0);
+    end
+    for (int j = 0; j < restart; j++) begin
+      if (job_state[j] == JOB_NEW || job_state[j] == JOB_SENT) begin
+        job_state[j] = JOB_LOST;
+      end
+    end
+    sf_job = restart;
+    ref_job = restart;
+    sf_beat = 0;
+    ref_beat = 0;
+  endfunction
+
+  // The sources drop the jobs they have not started
+  function automatic void drop_unsent_jobs();
+    for (int j = sf_job; j < job_count; j++) begin
+      job_state[j] = JOB_LOST;
+    end
+    sf_job = job_count;
+    ref_job = job_count;
+  endfunction
+
+  function automatic bit stream_may_send(int j, bit hold, int gap_percent);
+    if (j >= job_count || hold || cycle < job_release[j]) begin
+      return 1'b0;
+    end
+    return gap_percent == 0 || timing_random(100) >= gap_percent;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sf_valid <= 1'b0;
+      ref_valid <= 1'b0;
+      if (!stream_reset_done) begin
+        streams_restart();
+        stream_reset_done = 1'b1;
+      end
+    end else begin
+      stream_reset_done = 1'b0;
+
+      // Subfield beats
+      if (sf_valid && sf_ready) begin
+        sf_beats_accepted++;
+        if (sf_beat == SF_BEATS - 1) begin
+          sf_last_cycle[sf_job] = cycle;
+          stream_done(sf_job);
+          sf_job++;
+          sf_beat = 0;
+        end else begin
+          sf_beat++;
+        end
+      end
+      if (stream_may_send(sf_job, sf_hold, sf_gap_percent)) begin
+        logic [255:0] data;
+        for (int k = 0; k < 32; k++) begin
+          data[8 * k +: 8] = job_subfield[sf_job][32 * sf_beat + k];
+        end
+        sf_valid <= 1'b1;
+        sf_data <= data;
+        // Only beat 0 carries the ID, so the others carry noise
+        sf_id <= (sf_beat == 0) ? job_id[sf_job] : 16'(timing_random(65536));
+      end else begin
+        sf_valid <= 1'b0;
+      end
+
+      // Window beats
+      if (ref_valid && ref_ready) begin
+        ref_beats_accepted++;
+        if (ref_beat == REF_BEATS - 1) begin
+          ref_last_cycle[ref_job] = cycle;
+          stream_done(ref_job);
+          ref_job++;
+          ref_beat = 0;
+        end else begin
+          ref_beat++;
+        end
+      end
+      if (stream_may_send(ref_job, ref_hold, ref_gap_percent)) begin
+        logic [255:0] data;
+        for (int k = 0; k < 32; k++) begin
+          data[8 * k +: 8] = job_window[ref_job][32 * ref_beat + k];
+        end
+        ref_valid <= 1'b1;
+        ref_data <= data;
+      end else begin
+        ref_valid <= 1'b0;
+      end
+    end
+  end
+
+  // The sources present beat 0 in the first cycle after the reset ends
+  always @(posedge rst_n) begin
+    if (sf_job < job_count && !sf_hold) begin
+      logic [255:0] data;
+      for (int k = 0; k < 32; k++) begin
+        data[8 * k +: 8] = job_subfield[sf_job][k];
+      end
+      sf_valid <= 1'b1;
+      sf_data <= data;
+      sf_id <= job_id[sf_job];
+    end
+    if (ref_job < job_count && !ref_hold) begin
+      logic [255:0] data;
+      for (int k = 0; k < 32; k++) begin
+        data[8 * k +: 8] = job_window[ref_job][k];
+      end
+      ref_valid <= 1'b1;
+      ref_data <= data;
+    end
+  end
+
+  // WEST PORT RULES
+  bit sf_ready_before = 1'b0;
+  bit ready_seen_in_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n && (sf_ready || ref_ready)) begin
+      fail("sf_ready or ref_ready high during the compute reset");
+    end
+    if (sf_ready && sf_ready_before) begin
+      fail("sf_ready high in two consecutive cycles");
+    end
+    sf_ready_before = sf_ready;
+  end
+
+  // The gate after the ready flops acts at once, between clock edges
+  always @(negedge rst_n) begin
+    #(0.1);
+    if (!rst_n && (sf_ready || ref_ready)) begin
+      fail("sf_ready or ref_ready still high 100 ps after rst_n fell");
+    end
+  end
+
+  // EAST PORT
+  int     packet_job = -1;
+  int     packet_beat = 0;
+  int     records_since_reset = 0;
+  int     records_total = 0;
+  logic [15:0] last_record_id = '0;
+  bit     reset_window = 1'b0;
+  int     reset_edges = 0;
+  longint beats_total = 0;
+  int     pixel_errors = 0;
+
+  // SCORE_MIN in force on the compute side, as a history of changes
+  real        score_min_time [$];
+  logic [15:0] score_min_value [$];
+
+  function automatic void score_min_changed(logic [15:0] value);
+    score_min_time.push_back($realtime);
+    score_min_value.push_back(value);
+  endfunction
+
+  function automatic bit low_flag_allowed(fit_t fit, bit flag);
+    int last = score_min_value.size() - 1;
+    real now = $realtime;
+    for (int k = last; k >= 0; k--) begin
+      if (score_min_time[k] <= now) begin
+        if (flag == low_score(fit, score_min_value[k])) begin
+          return 1'b1;
+        end
+        // An update still crossing may or may not apply yet
+        if (k > 0 && now - score_min_time[k] < SCORE_MIN_SETTLE_NS) begin
+          return flag == low_score(fit, score_min_value[k - 1]);
+        end
+        return 1'b0;
+      end
+    end
+    return flag == low_score(fit, 16'h8000);
+  endfunction
+
+  always @(negedge rst_n) begin
+    reset_window = 1'b1;
+    reset_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_window) begin
+      reset_edges++;
+      // Outputs may stay high until the third edge after rst_n falls
+      if (reset_edges >= 4) begin
+        if (px_valid || rec_valid) begin
+          fail("px_valid or rec_valid high from the third clk edge after rst_n fell");
+        end
+        packet_job = -1;
+        records_since_reset = 0;
+        if (rst_n) begin
+          reset_window = 1'b0;
+        end
+      end
+    end
+
+    if (packet_job >= 0 && !px_valid) begin
+      if (reset_window) begin
+        packet_job = -1;
+      end else begin
+        fail($sformatf("packet of job %0d ended after %0d beats", packet_job, packet_beat));
+        packet_job = -1;
+      end
+    end
+
+    if (rec_valid) begin
+      if (packet_job >= 0) begin
+        fail($sformatf("rec_valid during beat %0d of the packet of job %0d", packet_beat, packet_job));
+      end
+      if (!px_valid) begin
+        fail("rec_valid without px_valid");
+      end
+      check_record();
+    end else if (px_valid && packet_job < 0) begin
+      fail("px_valid outside a packet");
+    end
+
+    if (px_valid && packet_job >= 0) begin
+      check_beat();
+    end
+  end
+
+  function automatic void check_record();
+    logic [15:0] id;
+    int j;
+    int tile;
+    fit_t fit;
+    id = rec_data[63:48];
+    tile = int'(rec_data[39:37]);
+    j = find_job(id);
+    if (j < 0) begin
+      fail($sformatf("record with unknown subfield ID %h", id));
+      return;
+    end
+    if (job_state[j] == JOB_DONE) begin
+      fail($sformatf("second record for job %0d", j));
+      return;
+    end
+    if (job_state[j] == JOB_NEW) begin
+      fail($sformatf("record for job %0d before both of its streams were complete", j));
+    end
+    if (job_state[j] == JOB_LOST && !reset_window) begin
+      fail($sformatf("record for job %0d, which a compute reset cut", j));
+    end
+
+    fit = job_fit[j];
+    if (rec_data[35:0] !== {fit.sat, fit.flat, fit.edge_y, fit.edge_x, fit.score, fit.dy16, fit.dx16}) begin
+      fail($sformatf("job %0d record %h: dx16 %0d dy16 %0d score %0d flags %b, expected dx16 %0d dy16 %0d score %0d flags %b",
+                     j, rec_data, $signed(rec_data[7:0]), $signed(rec_data[15:8]), $signed(rec_data[31:16]),
+                     rec_data[35:32], $signed(fit.dx16), $signed(fit.dy16), $signed(fit.score),
+                     {fit.sat, fit.flat, fit.edge_y, fit.edge_x}));
+    end
+    if (!low_flag_allowed(fit, rec_data[36])) begin
+      fail($sformatf("job %0d low-score flag %0d for score %0d", j, rec_data[36], $signed(fit.score)));
+    end
+    if (!job_tiles_allowed[j][tile]) begin
+      fail($sformatf("job %0d on tile %0d, outside mask %h", j, tile, job_tiles_allowed[j]));
+    end
+    if (rec_data[47:40] !== 8'(records_since_reset)) begin
+      fail($sformatf("record sequence number %0d, expected %0d", rec_data[47:40], 8'(records_since_reset)));
+    end
+    for (int k = 0; k < job_count; k++) begin
+      if (k != j && job_state[k] == JOB_DONE && job_tile[k] == tile && record_cycle[k] > 0
+          && cycle - record_cycle[k] < 36864) begin
+        fail($sformatf("tile %0d sent jobs %0d and %0d only %0d cycles apart", tile, k, j, cycle - record_cycle[k]));
+      end
+    end
+
+    job_state[j] = JOB_DONE;
+    job_tile[j] = tile;
+    record_cycle[j] = cycle;
+    records_since_reset++;
+    records_total++;
+    last_record_id = id;
+    packet_job = j;
+    packet_beat = 0;
+    if (job_label[j] != "") begin
+      $display("case %s: dx16 %0d dy16 %0d score %0d edge x %0d edge y %0d flat %0d sat %0d low %0d tile %0d",
+               job_label[j], $signed(rec_data[7:0]), $signed(rec_data[15:8]), $signed(rec_data[31:16]),
+               rec_data[32], rec_data[33], rec_data[34], rec_data[35], rec_data[36], tile);
+    end
+  endfunction
+
+  function automatic void check_beat();
+    logic [127:0] expected;
+    int base = 16 * packet_beat;
+    for (int k = 0; k < 16; k++) begin
+      expected[8 * k +: 8] = job_pixels[packet_job][base + k];
+    end
+    if (px_data !== expected) begin
+      pixel_errors++;
+      if (pixel_errors <= 4) begin
+        fail($sformatf("job %0d beat %0d: px_data %h, expected %h", packet_job, packet_beat, px_data, expected));
+      end else begin
+        errors++;
+      end
+    end
+    beats_total++;
+    packet_beat++;
+    if (packet_beat == PX_BEATS) begin
+      packet_job = -1;
+    end
+  endfunction
+
+  // AHB-LITE MASTER
+  localparam int AHB_MAX = 16;
+  bit          ahb_write_flag [AHB_MAX];
+  logic [7:0]  ahb_address [AHB_MAX];
+  logic [2:0]  ahb_size [AHB_MAX];
+  logic [1:0]  ahb_trans [AHB_MAX];
+  logic [31:0] ahb_wdata [AHB_MAX];
+  logic [31:0] ahb_rdata [AHB_MAX];
+  bit          ahb_error [AHB_MAX];
+  int          ahb_waits [AHB_MAX];
+  int          ahb_count = 0;
+  bit          ahb_release_reset = 1'b0;
+
+  function automatic void ahb_queue(bit write, logic [7:0] address, logic [31:0] data,
+                                    logic [2:0] size = 3'b010, logic [1:0] trans = 2'b10);
+    ahb_write_flag[ahb_count] = write;
+    ahb_address[ahb_count] = address;
+    ahb_wdata[ahb_count] = data;
+    ahb_size[ahb_count] = size;
+    ahb_trans[ahb_count] = trans;
+    ahb_waits[ahb_count] = 0;
+    ahb_count++;
+  endfunction
+
+  // An idle bus carries noise on every address-phase signal but htrans, so
+  // a slave that decodes them outside the address phase is seen to fail
+  function automatic void ahb_idle();
+    hsel <= 1'(timing_random(2));
+    htrans <= 2'b00;
+    hwrite <= 1'(timing_random(2));
+    haddr <= 8'(timing_random(256));
+    hsize <= 3'(timing_random(8));
+  endfunction
+
+  // Runs the queued transfers back to back, each address phase overlapping
+  // the data phase before it
+  task automatic ahb_run();
+    int next = 0;
+    int in_address = -1;
+    int in_data = -1;
+    @(posedge hclk);
+    if (ahb_release_reset) begin
+      hresetn <= 1'b1;
+      ahb_release_reset = 1'b0;
+    end
+    forever begin
+      if (in_address < 0 && next < ahb_count) begin
+        hsel <= 1'b1;
+        haddr <= ahb_address[next];
+        htrans <= ahb_trans[next];
+        hwrite <= ahb_write_flag[next];
+        hsize <= ahb_size[next];
+        in_address = next;
+        next++;
+      end else if (in_address < 0) begin
+        ahb_idle();
+      end
+      @(posedge hclk);
+      if (in_data >= 0 && !hreadyout) begin
+        ahb_waits[in_data]++;
+      end
+      if (hreadyout) begin
+        if (in_data >= 0) begin
+          ahb_rdata[in_data] = hrdata;
+          ahb_error[in_data] = hresp;
+        end
+        in_data = in_address;
+        in_address = -1;
+        if (in_data >= 0) begin
+          hwdata <= ahb_wdata[in_data];
+        end else if (next >= ahb_count) begin
+          ahb_idle();
+          break;
+        end
+      end
+    end
+    for (int n = 0; n < ahb_count; n++) begin
+      if (ahb_write_flag[n] && !ahb_error[n] && ahb_trans[n][1] && ahb_size[n] == 3'b010
+          && ahb_address[n] == ADDR_SCORE_MIN) begin
+        score_min_changed(ahb_wdata[n][15:0]);
+      end
+    end
+    ahb_count = 0;
+  endtask
+
+  task automatic ahb_write(logic [7:0] address, logic [31:0] data, bit expect_error = 1'b0);
+    ahb_queue(1'b1, address, data);
+    ahb_run();
+    if (ahb_error[0] != expect_error) begin
+      fail($sformatf("AHB write of %h to %h: response %0d, expected %0d", data, address, ahb_error[0], expect_error));
+    end
+  endtask
+
+  task automatic ahb_read(logic [7:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    ahb_queue(1'b0, address, '0);
+    ahb_run();
+    data = ahb_rdata[0];
+    if (ahb_error[0] != expect_error) begin
+      fail($sformatf("AHB read of %h: response %0d, expected %0d", address, ahb_error[0], expect_error));
+    end
+  endtask
+
+  task automatic ahb_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+    end
+  endtask
+
+  // Waits until the crossing has taken the last update (STATUS[10] clear)
+  task automatic wait_update_taken();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[10] && polls < 50);
+    if (status[10]) begin
+      fail("configuration update still pending after 50 polls");
+    end
+  endtask
+
+  // AHB-LITE RULES
+  bit hreadyout_before = 1'b1;
+  bit hresp_before = 1'b0;
+  int hresetn_low_edges = 0;
+
+  // The first edge of hresetn clears the slave, so hreadyout is checked from the second on
+  always @(posedge hclk) begin
+    hresetn_low_edges = hresetn ? 0 : hresetn_low_edges + 1;
+    if (hresetn_low_edges >= 2 && !hreadyout) begin
+      fail("hreadyout low during hresetn");
+    end
+    if (hreadyout && hresp && !(hresp_before && !hreadyout_before)) begin
+      fail("ERROR response without its first cycle");
+    end
+    if (!hreadyout_before && hresp_before && !(hreadyout && hresp)) begin
+      fail("ERROR response without its second cycle");
+    end
+    hreadyout_before = hreadyout;
+    hresp_before = hresp;
+  end
+
+  // RESETS
+  // rst_n falls and rises between clk edges, at a phase drawn from the seed.
+  // New jobs are made once the sources have dropped the old ones, so the
+  // sources can present beat 0 in the first cycle after the release.
+  task automatic compute_reset(real length_ns, int new_jobs = 0);
+    realtime fall;
+    @(posedge clk);
+    #(0.13 + 0.1 * real'(timing_random(8)));
+    rst_n = 1'b0;
+    fall = $realtime;
+    @(posedge clk);
+    #(0.01);
+    if (new_jobs > 0) begin
+      drop_unsent_jobs();
+      add_texture_jobs(new_jobs);
+    end
+    #(length_ns - ($realtime - fall));
+    rst_n = 1'b1;
+  endtask
+
+  // Leaves hresetn low for cycles edges, the last of which is the next
+  // ahb_run's, which issues its first transfer in the first cycle after it
+  task automatic fabric_reset_hold(int cycles);
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    repeat (cycles - 1) @(posedge hclk);
+    ahb_release_reset = 1'b1;
+    score_min_changed(SCORE_MIN_RESET[15:0]);
+  endtask
+
+  task automatic fabric_reset(int cycles);
+    fabric_reset_hold(cycles);
+    ahb_run();
+  endtask
+
+  // Jobs first..last go again from the start, their streams not yet sent
+  function automatic void requeue_jobs(int first, int last);
+    for (int j = first; j <= last; j++) begin
+      job_state[j] = JOB_NEW;
+      sf_last_cycle[j] = -1;
+      ref_last_cycle[j] = -1;
+    end
+    sf_job = first;
+    ref_job = first;
+  endfunction
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (8) @(posedge hclk);
+    hresetn <= 1'b1;
+    #(1.13);
+    rst_n = 1'b1;
+    score_min_changed(SCORE_MIN_RESET[15:0]);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_records(int count);
+    wait (records_since_reset >= count);
+  endtask
+
+  task automatic wait_jobs(longint timeout);
+    longint deadline = cycle + timeout;
+    while (!jobs_settled() && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (!jobs_settled()) begin
+      for (int j = 0; j < job_count; j++) begin
+        if (job_state[j] == JOB_NEW || job_state[j] == JOB_SENT) begin
+          fail($sformatf("job %0d (state %s) has no record after %0d cycles", j, job_state[j].name(), timeout));
+        end
+      end
+    end
+    while (packet_job >= 0 && cycle < deadline + PX_BEATS) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+  endtask
+
+  // Checks the records of jobs first..last follow round-robin order over mask
+  function automatic void check_round_robin(int first, int last, logic [7:0] mask);
+    int previous = -1;
+    for (int j = first; j <= last; j++) begin
+      if (job_state[j] != JOB_DONE) begin
+        continue;
+      end
+      if (previous >= 0) begin
+        int expected = job_tile[previous];
+        do begin
+          expected = (expected + 1) % TILES;
+        end while (!mask[expected]);
+        if (job_tile[j] != expected) begin
+          fail($sformatf("job %0d on tile %0d, expected tile %0d after job %0d", j, job_tile[j], expected, previous));
+        end
+        if (record_cycle[j] < record_cycle[previous]) begin
+          fail($sformatf("job %0d left before job %0d", j, previous));
+        end
+      end
+      previous = j;
+    end
+  endfunction
+
+  // Compares DONE_COUNT, LAST_ID and STATUS with what the east port showed
+  task automatic check_status_registers(bit expect_idle);
+    logic [31:0] status;
+    #(100.0);
+    ahb_expect(ADDR_DONE_COUNT, 32'(records_since_reset));
+    ahb_expect(ADDR_LAST_ID, records_since_reset == 0 ? 32'd0 : {16'd0, last_record_id});
+    ahb_read(ADDR_STATUS, status);
+    if (expect_idle && (status[8:0] !== 9'h100 || status[10:9] !== 2'b00)) begin
+      fail($sformatf("STATUS %h when idle", status));
+    end
+  endtask
+
+  function automatic void latency_report(int first, int last, bit must_be_constant);
+    longint low = -1;
+    longint high = -1;
+    for (int j = first; j <= last; j++) begin
+      longint latency;
+      if (job_state[j] != JOB_DONE) begin
+        continue;
+      end
+      latency = record_cycle[j] - (sf_last_cycle[j] > ref_last_cycle[j] ? sf_last_cycle[j] : ref_last_cycle[j]);
+      if (low < 0 || latency < low) begin
+        low = latency;
+      end
+      if (latency > high) begin
+        high = latency;
+      end
+    end
+    $display("latency from the later last input beat to rec_valid: %0d to %0d cycles", low, high);
+    if (must_be_constant && low != high) begin
+      fail($sformatf("latency varies from %0d to %0d cycles", low, high));
+    end
+    if (must_be_constant) begin
+      $display("FIGURE latency_cycles %0d", high);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("records %0d, pixel beats %0d, subfield beats %0d, window beats %0d, cycles %0d",
+             records_total, beats_total, sf_beats_accepted, ref_beats_accepted, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (cycle > cycle_limit && !finished) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // TESTS
+  task automatic test_workload();
+    longint period_high = 0;
+    longint period_low = 0;
+    int periods = 0;
+    cycle_limit = 90000;
+    add_texture_jobs(16);
+    start_up();
+    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(0, 15)});
+
+    wait_cycles(20000);
+    begin
+      logic [31:0] status;
+      ahb_read(ADDR_STATUS, status);
+      if (status[8:0] !== 9'h0ff) begin
+        fail($sformatf("STATUS %h with every tile working", status));
+      end
+    end
+
+    wait_jobs(80000);
+    check_status_registers(1'b1);
+    check_round_robin(0, job_count - 1, 8'hff);
+
+    for (int j = 0; j + TILES < job_count; j++) begin
+      longint period;
+      if (job_state[j] != JOB_DONE || job_state[j + TILES] != JOB_DONE || job_tile[j] != job_tile[j + TILES]) begin
+        fail($sformatf("jobs %0d and %0d did not run on one tile", j, j + TILES));
+        continue;
+      end
+      period = record_cycle[j + TILES] - record_cycle[j];
+      $display("tile %0d period %0d cycles", job_tile[j], period);
+      if (periods == 0 || period > period_high) begin
+        period_high = period;
+      end
+      if (periods == 0 || period < period_low) begin
+        period_low = period;
+      end
+      periods++;
+    end
+    if (periods > 0) begin
+      $display("tile period %0d to %0d cycles at %0.3f ns", period_low, period_high, clk_period_ns);
+      $display("FIGURE tile_period_cycles %0d", period_high);
+      $display("FIGURE subfields_per_second %0d",
+               longint'(real'(TILES) * 1.0e9 / (real'(period_high) * clk_period_ns)));
+      if (period_high > TILE_PERIOD_LIMIT) begin
+        fail($sformatf("tile period %0d cycles is over the limit of %0d", period_high, TILE_PERIOD_LIMIT));
+      end
+    end
+    latency_report(0, job_count - 1, 1'b0);
+  endtask
+
+  task automatic test_rated();
+    longint base;
+    cycle_limit = 85000;
+    add_texture_jobs(9);
+    start_up();
+    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(0, 8)});
+    base = cycle + 100;
+    for (int j = 0; j < job_count; j++) begin
+      job_release[j] = base + longint'(j) * RATED_PERIOD;
+    end
+    wait_jobs(84000);
+    check_round_robin(0, job_count - 1, 8'hff);
+    latency_report(0, job_count - 1, 1'b1);
+    check_status_registers(1'b1);
+  endtask
+
+  task automatic test_review();
+    cycle_limit = 85000;
+    add_job(JOB_BRIGHT, 0, 0, "zero reference, bright pixel at (3, 0)");
+    add_job(JOB_LINES, 0, 0, "vertical lines");
+    add_job(JOB_BLANK, 0, 0, "blank");
+    add_job(JOB_WHITE, 0, 0, "all 255");
+    add_job(JOB_ANTI, 0, 0, "anti-correlated");
+    add_job(JOB_INTEGER, 4, 0, "edge at dx +4");
+    add_job(JOB_INTEGER, 1, -4, "edge at dy -4");
+    add_job(JOB_INTEGER, -4, -4, "corner at (-4, -4)");
+    add_job(JOB_INTEGER, 4, 4, "corner at (+4, +4)");
+    add_job(JOB_SHIFT, 24, -36, "shift (+1.5, -2.25)");
+    add_job(JOB_SHIFT, -8, 12, "shift (-0.5, +0.75)");
+    add_job(JOB_SHIFT, 55, -55, "shift (+3.4375, -3.4375)");
+    add_job(JOB_SHIFT, 1, 0, "shift (+0.0625, 0)");
+    add_job(JOB_LINES, 2, 0, "vertical lines shifted by 2");
+    add_job(JOB_NOISE, 0, 0, "unrelated noise");
+    add_job(JOB_ANTI, -2, 3, "anti-correlated at (-2, +3)");
+    start_up();
+    ahb_write(ADDR_SCORE_MIN, 32'h0000_0000);
+    wait_jobs(84000);
+    check_round_robin(0, job_count - 1, 8'hff);
+    latency_report(0, job_count - 1, 1'b0);
+    for (int j = 0; j < job_count; j++) begin
+      if (job_kind[j] == JOB_SHIFT) begin
+        int error_x = int'($signed(job_fit[j].dx16)) - job_shift_x[j];
+        int error_y = int'($signed(job_fit[j].dy16)) - job_shift_y[j];
+        if (error_x < -1 || error_x > 1 || error_y < -1 || error_y > 1) begin
+          fail($sformatf("case %s found (%0d, %0d) sixteenths", job_label[j], $signed(job_fit[j].dx16), $signed(job_fit[j].dy16)));
+        end
+      end
+    end
+    check_status_registers(1'b1);
+  endtask
+
+  // Compute reset alone: while loading, then in the middle of the packets,
+  // then a clean round
+  task automatic test_reset_compute();
+    cycle_limit = 95000;
+    add_texture_jobs(8);
+    start_up();
+    wait_cycles(300 + timing_random(1500));
+
+    fork
+      compute_reset(COMPUTE_RESET_NS, 8);
+      sample_reset_status();
+    join
+    if (status_reset_seen == 0) begin
+      fail("STATUS[9] never set during a 24 ns compute reset");
+    end
+
+    // First hclk cycle after the release: an error while the fabric still
+    // sees the reset, else the cleared count
+    ahb_queue(1'b0, ADDR_DONE_COUNT, '0);
+    ahb_run();
+    if (!ahb_error[0] && ahb_rdata[0] != 0) begin
+      fail($sformatf("DONE_COUNT %0d right after the compute reset", ahb_rdata[0]));
+    end
+    ahb_write(ADDR_ERROR, 32'h7);
+    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(8, 15)});
+
+    wait_records(1 + timing_random(5));
+    wait_cycles(timing_random(250));
+    $display("compute reset at cycle %0d after %0d records of this round", cycle, records_since_reset);
+    compute_reset(COMPUTE_RESET_NS, 8);
+    check_status_registers(1'b0);
+    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(16, 23)});
+    wait_jobs(40000);
+    check_status_registers(1'b1);
+    check_round_robin(16, 23, 8'hff);
+  endtask
+
+  // Fabric reset alone, several times while jobs run, with an access in
+  // the first cycle after each
+  task automatic test_reset_fabric();
+    logic [15:0] threshold;
+    cycle_limit = 50000;
+    add_texture_jobs(8);
+    threshold = median_score(0, 7);
+    start_up();
+    ahb_write(ADDR_SCORE_MIN, {16'd0, threshold});
+    for (int n = 0; n < 6; n++) begin
+      if (n < 3) begin
+        wait_cycles(100 + timing_random(600));
+      end else if (n < 5) begin
+        wait_cycles(9000 + timing_random(3000));
+      end else begin
+        wait_records(2 + timing_random(4));
+        wait_cycles(timing_random(250));
+      end
+      $display("fabric reset at cycle %0d", cycle);
+      fabric_reset_hold(FABRIC_RESET_CYCLES + n % 2);
+      ahb_queue(1'b1, ADDR_SCORE_MIN, {16'd0, threshold});
+      ahb_queue(1'b0, ADDR_SCORE_MIN, '0);
+      ahb_queue(1'b0, ADDR_CTRL, '0);
+      ahb_queue(1'b0, ADDR_ERROR, '0);
+      ahb_run();
+      if (ahb_error[0] || ahb_rdata[1] !== {16'd0, threshold}) begin
+        fail($sformatf("SCORE_MIN write in the first cycle after hresetn: response %0d, reads %h",
+                       ahb_error[0], ahb_rdata[1]));
+      end
+      if (ahb_rdata[2] !== CTRL_RESET || ahb_rdata[3] !== 32'd0) begin
+        fail($sformatf("after hresetn CTRL %h ERROR %h", ahb_rdata[2], ahb_rdata[3]));
+      end
+    end
+    wait_jobs(45000);
+    check_status_registers(1'b1);
+    check_round_robin(0, 7, 8'hff);
+  endtask
+
+  // Both resets together while the tiles compute
+  task automatic test_reset_both();
+    cycle_limit = 55000;
+    add_texture_jobs(8);
+    start_up();
+    ahb_write(ADDR_SCORE_MIN, 32'h0000_1234);
+    ahb_write(ADDR_CTRL, 32'h0000_5501);
+    wait_cycles(2000 + timing_random(4000));
+    $display("both resets at cycle %0d", cycle);
+    fork
+      compute_reset(COMPUTE_RESET_NS, 8);
+      fabric_reset_hold(FABRIC_RESET_CYCLES + 1);
+    join
+    // Release hresetn with a read of CTRL in the first cycle
+    ahb_queue(1'b0, ADDR_CTRL, '0);
+    ahb_queue(1'b0, ADDR_SCORE_MIN, '0);
+    ahb_run();
+    if (ahb_rdata[0] !== CTRL_RESET || ahb_rdata[1] !== SCORE_MIN_RESET) begin
+      fail($sformatf("after both resets CTRL %h SCORE_MIN %h", ahb_rdata[0], ahb_rdata[1]));
+    end
+    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(8, 15)});
+    wait_jobs(42000);
+    check_status_registers(1'b1);
+    check_round_robin(8, 15, 8'hff);
+  endtask
+
+  // A reset of either side in each cycle of a configuration crossing
+  task automatic test_reset_crossing();
+    logic [15:0] threshold;
+    logic [31:0] data;
+    cycle_limit = 60000;
+    add_texture_jobs(8);
+    threshold = median_score(0, 7);
+    sf_hold = 1'b1;
+    ref_hold = 1'b1;
+    start_up();
+
+    // Compute reset 0 to 31 clk cycles after a SCORE_MIN or CTRL write
+    for (int phase = 0; phase < 32; phase++) begin
+      logic [31:0] value = (phase % 2 == 0) ? {16'd0, threshold ^ 16'(phase)} : 32'h0000_aa01 | 32'(phase % 4 << 8);
+      logic [7:0] address = (phase % 2 == 0) ? ADDR_SCORE_MIN : ADDR_CTRL;
+      ahb_write(address, value);
+      #(real'(phase) * clk_period_ns + 0.21);
+      rst_n = 1'b0;
+      #(COMPUTE_RESET_NS);
+      rst_n = 1'b1;
+      wait_update_taken();
+      ahb_expect(address, value);
+    end
+
+    // Fabric reset 0 to 11 hclk cycles after a write
+    for (int phase = 0; phase < 12; phase++) begin
+      ahb_write(phase % 2 == 0 ? ADDR_SCORE_MIN : ADDR_CTRL, 32'h0000_5a01 ^ 32'(phase));
+      repeat (phase) @(posedge hclk);
+      fabric_reset(FABRIC_RESET_CYCLES);
+      wait_update_taken();
+      ahb_expect(ADDR_CTRL, CTRL_RESET);
+      ahb_expect(ADDR_SCORE_MIN, SCORE_MIN_RESET);
+    end
+
+    // The last update is cut by a compute reset in mid-crossing, and the
+    // records must still show it
+    ahb_write(ADDR_CTRL, CTRL_RESET);
+    wait_update_taken();
+    ahb_write(ADDR_SCORE_MIN, {16'd0, threshold});
+    #(3.0 * clk_period_ns + 0.21);
+    rst_n = 1'b0;
+    #(COMPUTE_RESET_NS);
+    rst_n = 1'b1;
+    // Jobs start only now, so none is cut
+    requeue_jobs(0, job_count - 1);
+    sf_hold = 1'b0;
+    ref_hold = 1'b0;
+    wait_update_taken();
+    ahb_expect(ADDR_SCORE_MIN, {16'd0, threshold});
+    ahb_read(ADDR_ERROR, data);
+    $display("crossing iterations done at cycle %0d, ERROR %h", cycle, data);
+    wait_jobs(42000);
+    check_status_registers(1'b1);
+  endtask
+
+  // Branches of a fork use no variables of the task around them, since the
+  // simulator fails to place such variables when it traces or covers
+
+  int status_reset_seen = 0;
+
+  task automatic sample_reset_status();
+    logic [31:0] data;
+    status_reset_seen = 0;
+    wait_cycles(3);
+    repeat (4) begin
+      ahb_read(ADDR_STATUS, data);
+      if (data[9]) begin
+        status_reset_seen++;
+      end
+    end
+  endtask
+
+  task automatic access_during_reset();
+    logic [31:0] data;
+    #(30.0);
+    ahb_expect(ADDR_STATUS, 32'h0000_0200, 32'h0000_0200);
+    ahb_read(ADDR_DONE_COUNT, data, 1'b1);
+    ahb_read(ADDR_LAST_ID, data, 1'b1);
+    ahb_expect(ADDR_ERROR, 32'h0000_0004);
+    // Configuration written during the reset completes without the hold
+    ahb_write(ADDR_CTRL, CTRL_RESET);
+    if (ahb_waits[0] != 1) begin
+      fail($sformatf("CTRL write during the compute reset took %0d wait states", ahb_waits[0]));
+    end
+    ahb_write(ADDR_SCORE_MIN, 32'h0000_0777);
+  endtask
+
+  // Every register, reserved bits, errors, wait states and the view of a
+  // compute reset
+  task automatic test_ahb();
+    logic [31:0] data;
+    cycle_limit = 12000;
+    start_up();
+
+    ahb_expect(ADDR_CTRL, CTRL_RESET);
+    ahb_expect(ADDR_SCORE_MIN, SCORE_MIN_RESET);
+    ahb_expect(ADDR_DONE_COUNT, 32'd0);
+    ahb_expect(ADDR_LAST_ID, 32'd0);
+    ahb_expect(ADDR_ERROR, 32'd0);
+    ahb_expect(ADDR_STATUS, 32'h0000_0100, 32'h0000_03ff);
+
+    // One wait state for every NONSEQ transfer
+    ahb_read(ADDR_CTRL, data);
+    if (ahb_waits[0] != 1) begin
+      fail($sformatf("read took %0d wait states, expected 1", ahb_waits[0]));
+    end
+
+    // Reserved bits
+    ahb_write(ADDR_CTRL, 32'hffff_ffff);
+    wait_update_taken();
+    ahb_expect(ADDR_CTRL, 32'h0000_ff01);
+    ahb_write(ADDR_SCORE_MIN, 32'hffff_1234);
+    wait_update_taken();
+    ahb_expect(ADDR_SCORE_MIN, 32'h0000_1234);
+    ahb_write(ADDR_CTRL, 32'h0000_3c00);
+    wait_update_taken();
+    ahb_expect(ADDR_CTRL, 32'h0000_3c00);
+
+    // Write, then read the same register in the next address phase
+    ahb_queue(1'b1, ADDR_SCORE_MIN, 32'h0000_8765);
+    ahb_queue(1'b0, ADDR_SCORE_MIN, '0);
+    ahb_run();
+    if (ahb_rdata[1] !== 32'h0000_8765 || ahb_error[0] || ahb_error[1]) begin
+      fail($sformatf("read after write returned %h", ahb_rdata[1]));
+    end
+
+    // A second update while the first is crossing is held with wait states
+    ahb_queue(1'b1, ADDR_CTRL, 32'h0000_0f01);
+    ahb_queue(1'b1, ADDR_SCORE_MIN, 32'h0000_4000);
+    ahb_queue(1'b1, ADDR_CTRL, 32'h0000_f001);
+    ahb_queue(1'b0, ADDR_STATUS, '0);
+    ahb_run();
+    if (ahb_waits[1] < 2 || ahb_waits[2] < 2) begin
+      fail($sformatf("updates in flight held for only %0d and %0d wait states", ahb_waits[1], ahb_waits[2]));
+    end
+    if (!ahb_rdata[3][10]) begin
+      fail("STATUS[10] clear right after an update");
+    end
+    $display("updates held for %0d and %0d wait states", ahb_waits[1], ahb_waits[2]);
+    wait_update_taken();
+    ahb_expect(ADDR_CTRL, 32'h0000_f001);
+    ahb_expect(ADDR_SCORE_MIN, 32'h0000_4000);
+
+    // IDLE and BUSY transfers and a deselected slave change nothing
+    ahb_queue(1'b1, ADDR_SCORE_MIN, 32'h0000_0bad, 3'b010, 2'b00);
+    ahb_queue(1'b1, ADDR_SCORE_MIN, 32'h0000_0bad, 3'b010, 2'b01);
+    ahb_run();
+    if (ahb_error[0] || ahb_error[1]) begin
+      fail("IDLE or BUSY transfer got an error");
+    end
+    @(posedge hclk);
+    hsel <= 1'b0;
+    htrans <= 2'b10;
+    hwrite <= 1'b1;
+    haddr <= ADDR_SCORE_MIN;
+    @(posedge hclk);
+    htrans <= 2'b00;
+    hwdata <= 32'h0000_0bad;
+    @(posedge hclk);
+    ahb_expect(ADDR_SCORE_MIN, 32'h0000_4000);
+
+    // Errors: size, read-only, unmapped, and their ERROR bits
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) begin
+        continue;
+      end
+      ahb_queue(1'b0, ADDR_CTRL, '0, 3'(size));
+      ahb_run();
+      if (!ahb_error[0] || ahb_waits[0] != 2) begin
+        fail($sformatf("read of size %0d: error %0d after %0d wait states", size, ahb_error[0], ahb_waits[0]));
+      end
+    end
+    ahb_queue(1'b1, ADDR_SCORE_MIN, 32'h0000_0001, 3'b001);
+    ahb_run();
+    ahb_expect(ADDR_SCORE_MIN, 32'h0000_4000);
+    ahb_expect(ADDR_ERROR, 32'h0000_0002);
+    ahb_write(ADDR_ERROR, 32'h0000_0002);
+    ahb_expect(ADDR_ERROR, 32'h0000_0000);
+
+    ahb_write(ADDR_STATUS, 32'h0, 1'b1);
+    ahb_write(ADDR_DONE_COUNT, 32'h5, 1'b1);
+    ahb_write(ADDR_LAST_ID, 32'h5, 1'b1);
+    ahb_expect(ADDR_ERROR, 32'h0000_0002);
+    ahb_expect(ADDR_DONE_COUNT, 32'd0);
+    for (int address = 'h18; address < 'h100; address += 'h14) begin
+      ahb_read(8'(address), data, 1'b1);
+    end
+    ahb_write(8'hfc, 32'h1, 1'b1);
+    ahb_read(8'h02, data, 1'b1);
+    ahb_expect(ADDR_ERROR, 32'h0000_0003);
+    ahb_write(ADDR_ERROR, 32'h0000_0001);
+    ahb_expect(ADDR_ERROR, 32'h0000_0002);
+    ahb_write(ADDR_ERROR, 32'hffff_fffe);
+    ahb_expect(ADDR_ERROR, 32'h0000_0000);
+
+    // Erroneous access followed at once by a good one
+    ahb_queue(1'b1, 8'h40, 32'h1);
+    ahb_queue(1'b1, ADDR_SCORE_MIN, 32'h0000_2222);
+    ahb_run();
+    if (!ahb_error[0] || ahb_error[1]) begin
+      fail("error then write: wrong responses");
+    end
+    wait_update_taken();
+    ahb_expect(ADDR_SCORE_MIN, 32'h0000_2222);
+    ahb_write(ADDR_ERROR, 32'h7);
+
+    // A long compute reset as the fabric sees it
+    fork
+      compute_reset(200.0);
+      access_during_reset();
+    join
+    wait_update_taken();
+    ahb_expect(ADDR_STATUS, 32'h0000_0100, 32'h0000_07ff);
+    ahb_expect(ADDR_DONE_COUNT, 32'd0);
+    ahb_expect(ADDR_CTRL, CTRL_RESET);
+    ahb_expect(ADDR_SCORE_MIN, 32'h0000_0777);
+    ahb_expect(ADDR_ERROR, 32'h0000_0004);
+  endtask
+
+  // Gaps on both streams, windows well behind subfields, then subfields
+  // behind windows
+  task automatic test_stream();
+    cycle_limit = 50000;
+    add_texture_jobs(8);
+    start_up();
+    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(0, 7)});
+    sf_gap_percent = 35;
+    ref_gap_percent = 55;
+    ref_hold = 1'b1;
+    wait_cycles(700);
+    ref_hold = 1'b0;
+    wait (ref_job >= 5);
+    sf_hold = 1'b1;
+    wait (ref_job >= 7);
+    wait_cycles(200);
+    sf_hold = 1'b0;
+    wait_jobs(45000);
+    check_round_robin(0, 7, 8'hff);
+    latency_report(0, 7, 1'b0);
+    check_status_registers(1'b1);
+  endtask
+
+  // Tile mask and enable changes while subfields queue
+  task automatic test_mask();
+    logic [31:0] status;
+    int used [TILES];
+    cycle_limit = 60000;
+    add_texture_jobs(9);
+    // Settle CTRL while the compute side is still in reset
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (6) @(posedge hclk);
+    hresetn <= 1'b1;
+    @(posedge hclk);
+    ahb_write(ADDR_CTRL, 32'h0000_0001);
+    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(0, 7)});
+    #(7.13);
+    rst_n = 1'b1;
+
+    // All tiles masked: nothing moves
+    wait_cycles(400);
+    if (sf_beats_accepted != 0 || ref_beats_accepted != 0) begin
+      fail("beats taken with every tile masked");
+    end
+    ahb_expect(ADDR_STATUS, 32'h0000_0100, 32'h0000_01ff);
+
+    tiles_allowed = 8'h05;
+    for (int j = 0; j < 2; j++) begin
+      job_tiles_allowed[j] = 8'h05;
+    end
+    ahb_write(ADDR_CTRL, 32'h0000_0501);
+    wait (sf_job >= 1);
+    // Job 1 is queued for a tile that the new mask drops
+    for (int j = 2; j < 4; j++) begin
+      job_tiles_allowed[j] = 8'ha0;
+    end
+    ahb_write(ADDR_CTRL, 32'h0000_a001);
+    wait (sf_job >= 4 && ref_job >= 4);
+    wait_cycles(400);
+    if (sf_job != 4 || sf_beat != 0 || ref_beat != 0) begin
+      fail("subfield 4 taken with no enabled tile free");
+    end
+
+    // Enable cleared: nothing allocated even with every tile in the mask
+    ahb_write(ADDR_CTRL, 32'h0000_ff00);
+    wait_cycles(400);
+    if (sf_job != 4 || sf_beat != 0 || ref_beat != 0) begin
+      fail("subfield 4 taken with enable clear");
+    end
+    for (int j = 4; j < 8; j++) begin
+      job_tiles_allowed[j] = 8'h5a;
+    end
+    job_tiles_allowed[8] = 8'h00;
+    ahb_write(ADDR_CTRL, 32'h0000_ff01);
+    wait (sf_job >= 8 && ref_job >= 8);
+
+    // Enable cleared while the last jobs run: they finish, job 8 waits
+    wait_cycles(1000);
+    ahb_write(ADDR_CTRL, 32'h0000_ff00);
+    job_state[8] = JOB_LOST;
+    wait_jobs(45000);
+    wait_cycles(300);
+    if (sf_job != 8 || sf_beat != 0) begin
+      fail("subfield 8 taken with enable clear");
+    end
+    ahb_read(ADDR_STATUS, status);
+    if (status[8:0] !== 9'h100) begin
+      fail($sformatf("STATUS %h after the last packet", status));
+    end
+    for (int t = 0; t < TILES; t++) begin
+      used[t] = 0;
+    end
+    for (int j = 0; j < 8; j++) begin
+      if (job_tile[j] >= 0) begin
+        used[job_tile[j]]++;
+      end
+    end
+    for (int t = 0; t < TILES; t++) begin
+      if (used[t] != 1) begin
+        fail($sformatf("tile %0d ran %0d jobs, expected 1", t, used[t]));
+      end
+    end
+    check_status_registers(1'b1);
+  endtask
+
+  // Windows held until every subfield is in, so the eight jobs finish 162
+  // cycles apart and wait for each other at the merge
+  task automatic test_merge();
+    cycle_limit = 50000;
+    add_texture_jobs(8);
+    start_up();
+    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(0, 7)});
+    ref_hold = 1'b1;
+    wait (sf_job >= 8);
+    wait_cycles(3);
+    ref_hold = 1'b0;
+    wait_jobs(45000);
+    check_round_robin(0, 7, 8'hff);
+    latency_report(0, 7, 1'b0);
+    for (int j = 1; j < 8; j++) begin
+      if (job_state[j] == JOB_DONE && job_state[j - 1] == JOB_DONE && record_cycle[j] - record_cycle[j - 1] < PX_BEATS) begin
+        fail($sformatf("jobs %0d and %0d left %0d cycles apart", j - 1, j, record_cycle[j] - record_cycle[j - 1]));
+      end
+    end
+    check_status_registers(1'b1);
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
+    seed_random(seed * 32'h0001_0003 + 32'd11);
+    timing_state = timing_state ^ (seed * 32'h2c1b_3c6d);
+    $display("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period_ns, hclk_period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "rated": test_rated();
+      "review": test_review();
+      "reset_compute": test_reset_compute();
+      "reset_fabric": test_reset_fabric();
+      "reset_both": test_reset_both();
+      "reset_crossing": test_reset_crossing();
+      "ahb": test_ahb();
+      "stream": test_stream();
+      "mask": test_mask();
+      "merge": test_merge();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (!jobs_settled()) begin
+      fail("jobs still open at the end of the run");
+    end
+    finish_run();
+  end
+
+endmodule
