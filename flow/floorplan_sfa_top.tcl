@@ -181,11 +181,33 @@ place_pin_row [concat rec_valid [lreverse [ports rec_data*]] px_valid [lreverse 
   east M4 [expr {$die_height - 2.0}] 2.0
 
 # North, west to east: the AHB-Lite slave at the middle of the edge, above the
-# fabric registers, with its clock and reset at its centre.
+# fabric registers, with its clock and reset at its centre. place_pin_row takes its
+# tracks across the edge only on the south edge, so these pins are put on the M5
+# tracks here, 0.6 um apart.
 set ahb_pins [concat [ports haddr*] [ports htrans*] hsel hwrite [ports hsize*] [ports hwdata*] \
   hclk hresetn hready hreadyout hresp [ports hrdata*]]
-set ahb_span [expr {0.6 * [llength $ahb_pins]}]
-place_pin_row $ahb_pins north M5 [expr {($die_width - $ahb_span) / 2}] [expr {($die_width + $ahb_span) / 2}] $m5_straps
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_width [expr {double([$m5 getWidth]) / $dbu}]
+set m5_tracks [[$block findTrackGrid $m5] getGridX]
+set want [expr {($die_width - 0.6 * ([llength $ahb_pins] - 1)) / 2}]
+foreach port $ahb_pins {
+  set index [lsearch -sorted -integer -bisect $m5_tracks [expr {round($want * $dbu)}]]
+  while 1 {
+    set track [lindex $m5_tracks $index]
+    set free 1
+    foreach span $m5_straps {
+      lassign $span low high
+      if {$track >= $low * $dbu && $track <= $high * $dbu} {
+        set free 0
+      }
+    }
+    if {$free} break
+    incr index
+  }
+  place_pin -pin_name $port -layer M5 -location [list [expr {double($track) / $dbu}] [expr {$die_height - 0.1}]] \
+    -pin_size [list $m5_width 0.2]
+  set want [expr {$want + 0.6}]
+}
 
 # CHECKS
 # Every block must have its pins on the routing tracks of their layers.
