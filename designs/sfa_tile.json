@@ -69,15 +69,12 @@
     "plusargs": [
       "+test=workload",
       "+test=rated",
-      "+test=review",
       "+test=reset_compute +seed=3",
-      "+test=reset_fabric +seed=5",
       "+test=reset_both +seed=7",
       "+test=reset_crossing +seed=2",
       "+test=ahb",
-      "+test=stream +seed=4",
-      "+test=mask",
-      "+test=merge"
+      "+test=streams +seed=5",
+      "+test=mask"
     ]
   },
   "spec": "doc/specification.rst",

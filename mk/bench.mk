@@ -25,7 +25,7 @@ $(BENCH_OUT)/top/V$(BENCH_TOP): $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) $(BEN
 
 # A run passes when its last line before Verilator's own summary is BENCH PASS
 bench: $(BENCH_OUT)/top/V$(BENCH_TOP)
-	@mkdir -p $(BENCH_OUT)/runs
+	@rm -rf $(BENCH_OUT)/runs && mkdir -p $(BENCH_OUT)/runs
 	@period=$$(python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])'); \
 	failed=0; \
 	while read -r args; do \

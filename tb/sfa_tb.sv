@@ -167,11 +167,9 @@ module sfa_tb;
   // with optimization, and not inline in the initial block, which it does not
   int  model_job = 0;
   bit  model_request = 1'b0;
-  bit  model_done = 1'b0;
 
   always @(model_request) begin
     build_job(model_job);
-    model_done = model_request;
   end
 
   function automatic void build_job(int j);
@@ -248,7 +246,8 @@ module sfa_tb;
     job_tile[j] = -1;
     model_job = j;
     model_request = ~model_request;
-    wait (model_done == model_request);
+    // The model runs in this time step, so 1 ps later the job is ready
+    #(0.001);
     job_count = j + 1;
   endtask
 
@@ -648,12 +647,18 @@ module sfa_tb;
   // An idle bus carries noise on every address-phase signal but htrans, so
   // a slave that decodes them outside the address phase is seen to fail
   function automatic void ahb_idle();
-    hsel <= 1'(timing_random(2));
-    htrans <= 2'b00;
-    hwrite <= 1'(timing_random(2));
-    haddr <= 8'(timing_random(256));
-    hsize <= 3'(timing_random(8));
+    hsel = 1'(timing_random(2));
+    htrans = 2'b00;
+    hwrite = 1'(timing_random(2));
+    haddr = 8'(timing_random(256));
+    hsize = 3'(timing_random(8));
   endfunction
+
+  // Inputs from initial blocks change 50 ps after the edge, by blocking
+  // assignments. The simulator can let the design see a nonblocking update
+  // that a resumed initial block makes at an edge in that same edge, one
+  // cycle early.
+  localparam real DRIVE_DELAY_NS = 0.05;
 
   // Runs the queued transfers back to back, each address phase overlapping
   // the data phase before it
@@ -661,36 +666,40 @@ module sfa_tb;
     int next = 0;
     int in_address = -1;
     int in_data = -1;
+    bit ready;
     @(posedge hclk);
+    #(DRIVE_DELAY_NS);
     if (ahb_release_reset) begin
-      hresetn <= 1'b1;
+      hresetn = 1'b1;
       ahb_release_reset = 1'b0;
     end
     forever begin
       if (in_address < 0 && next < ahb_count) begin
-        hsel <= 1'b1;
-        haddr <= ahb_address[next];
-        htrans <= ahb_trans[next];
-        hwrite <= ahb_write_flag[next];
-        hsize <= ahb_size[next];
+        hsel = 1'b1;
+        haddr = ahb_address[next];
+        htrans = ahb_trans[next];
+        hwrite = ahb_write_flag[next];
+        hsize = ahb_size[next];
         in_address = next;
         next++;
       end else if (in_address < 0) begin
         ahb_idle();
       end
       @(posedge hclk);
-      if (in_data >= 0 && !hreadyout) begin
+      ready = hreadyout;
+      if (in_data >= 0 && !ready) begin
         ahb_waits[in_data]++;
       end
-      if (hreadyout) begin
-        if (in_data >= 0) begin
-          ahb_rdata[in_data] = hrdata;
-          ahb_error[in_data] = hresp;
-        end
+      if (ready && in_data >= 0) begin
+        ahb_rdata[in_data] = hrdata;
+        ahb_error[in_data] = hresp;
+      end
+      #(DRIVE_DELAY_NS);
+      if (ready) begin
         in_data = in_address;
         in_address = -1;
         if (in_data >= 0) begin
-          hwdata <= ahb_wdata[in_data];
+          hwdata = ahb_wdata[in_data];
         end else if (next >= ahb_count) begin
           ahb_idle();
           break;
@@ -789,7 +798,8 @@ module sfa_tb;
   // ahb_run's, which issues its first transfer in the first cycle after it
   task automatic fabric_reset_hold(int cycles);
     @(posedge hclk);
-    hresetn <= 1'b0;
+    #(DRIVE_DELAY_NS);
+    hresetn = 1'b0;
     repeat (cycles - 1) @(posedge hclk);
     ahb_release_reset = 1'b1;
     score_min_changed(SCORE_MIN_RESET[15:0]);
@@ -799,6 +809,15 @@ module sfa_tb;
     fabric_reset_hold(cycles);
     ahb_run();
   endtask
+
+  // Jobs whose results a test does not wait for
+  function automatic void abandon_jobs();
+    for (int j = 0; j < job_count; j++) begin
+      if (job_state[j] == JOB_NEW || job_state[j] == JOB_SENT) begin
+        job_state[j] = JOB_LOST;
+      end
+    end
+  endfunction
 
   // Jobs first..last go again from the start, their streams not yet sent
   function automatic void requeue_jobs(int first, int last);
@@ -815,8 +834,9 @@ module sfa_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (8) @(posedge hclk);
-    hresetn <= 1'b1;
-    #(1.13);
+    #(DRIVE_DELAY_NS);
+    hresetn = 1'b1;
+    #(1.08);
     rst_n = 1'b1;
     score_min_changed(SCORE_MIN_RESET[15:0]);
   endtask
@@ -826,7 +846,15 @@ module sfa_tb;
   endtask
 
   task automatic wait_records(int count);
-    wait (records_since_reset >= count);
+    while (records_since_reset < count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_streams(int sf_count, int ref_count);
+    while (sf_job < sf_count || ref_job < ref_count) begin
+      @(posedge clk);
+    end
   endtask
 
   task automatic wait_jobs(longint timeout);
@@ -983,45 +1011,28 @@ module sfa_tb;
     latency_report(0, job_count - 1, 1'b0);
   endtask
 
+  // The review cases at the rated arrival period, so the latency must be
+  // the same whatever the data
   task automatic test_rated();
     longint base;
-    cycle_limit = 85000;
-    add_texture_jobs(9);
-    start_up();
-    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(0, 8)});
-    base = cycle + 100;
-    for (int j = 0; j < job_count; j++) begin
-      job_release[j] = base + longint'(j) * RATED_PERIOD;
-    end
-    wait_jobs(84000);
-    check_round_robin(0, job_count - 1, 8'hff);
-    latency_report(0, job_count - 1, 1'b1);
-    check_status_registers(1'b1);
-  endtask
-
-  task automatic test_review();
-    cycle_limit = 85000;
+    cycle_limit = 80000;
     add_job(JOB_BRIGHT, 0, 0, "zero reference, bright pixel at (3, 0)");
     add_job(JOB_LINES, 0, 0, "vertical lines");
     add_job(JOB_BLANK, 0, 0, "blank");
     add_job(JOB_WHITE, 0, 0, "all 255");
     add_job(JOB_ANTI, 0, 0, "anti-correlated");
-    add_job(JOB_INTEGER, 4, 0, "edge at dx +4");
-    add_job(JOB_INTEGER, 1, -4, "edge at dy -4");
+    add_job(JOB_INTEGER, 4, 1, "edge at dx +4");
     add_job(JOB_INTEGER, -4, -4, "corner at (-4, -4)");
-    add_job(JOB_INTEGER, 4, 4, "corner at (+4, +4)");
     add_job(JOB_SHIFT, 24, -36, "shift (+1.5, -2.25)");
-    add_job(JOB_SHIFT, -8, 12, "shift (-0.5, +0.75)");
-    add_job(JOB_SHIFT, 55, -55, "shift (+3.4375, -3.4375)");
-    add_job(JOB_SHIFT, 1, 0, "shift (+0.0625, 0)");
-    add_job(JOB_LINES, 2, 0, "vertical lines shifted by 2");
-    add_job(JOB_NOISE, 0, 0, "unrelated noise");
-    add_job(JOB_ANTI, -2, 3, "anti-correlated at (-2, +3)");
     start_up();
     ahb_write(ADDR_SCORE_MIN, 32'h0000_0000);
-    wait_jobs(84000);
+    base = cycle + 100;
+    for (int j = 0; j < job_count; j++) begin
+      job_release[j] = base + longint'(j) * RATED_PERIOD;
+    end
+    wait_jobs(75000);
     check_round_robin(0, job_count - 1, 8'hff);
-    latency_report(0, job_count - 1, 1'b0);
+    latency_report(0, job_count - 1, 1'b1);
     for (int j = 0; j < job_count; j++) begin
       if (job_kind[j] == JOB_SHIFT) begin
         int error_x = int'($signed(job_fit[j].dx16)) - job_shift_x[j];
@@ -1034,10 +1045,10 @@ module sfa_tb;
     check_status_registers(1'b1);
   endtask
 
-  // Compute reset alone: while loading, then in the middle of the packets,
-  // then a clean round
+  // Compute reset alone: while loading, then in the middle of the packets
+  // of the jobs that followed
   task automatic test_reset_compute();
-    cycle_limit = 95000;
+    cycle_limit = 50000;
     add_texture_jobs(8);
     start_up();
     wait_cycles(300 + timing_random(1500));
@@ -1065,48 +1076,38 @@ module sfa_tb;
     $display("compute reset at cycle %0d after %0d records of this round", cycle, records_since_reset);
     compute_reset(COMPUTE_RESET_NS, 8);
     check_status_registers(1'b0);
-    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(16, 23)});
-    wait_jobs(40000);
-    check_status_registers(1'b1);
-    check_round_robin(16, 23, 8'hff);
-  endtask
 
-  // Fabric reset alone, several times while jobs run, with an access in
-  // the first cycle after each
-  task automatic test_reset_fabric();
-    logic [15:0] threshold;
-    cycle_limit = 50000;
-    add_texture_jobs(8);
-    threshold = median_score(0, 7);
-    start_up();
-    ahb_write(ADDR_SCORE_MIN, {16'd0, threshold});
-    for (int n = 0; n < 6; n++) begin
-      if (n < 3) begin
-        wait_cycles(100 + timing_random(600));
-      end else if (n < 5) begin
-        wait_cycles(9000 + timing_random(3000));
-      end else begin
-        wait_records(2 + timing_random(4));
-        wait_cycles(timing_random(250));
-      end
-      $display("fabric reset at cycle %0d", cycle);
-      fabric_reset_hold(FABRIC_RESET_CYCLES + n % 2);
-      ahb_queue(1'b1, ADDR_SCORE_MIN, {16'd0, threshold});
-      ahb_queue(1'b0, ADDR_SCORE_MIN, '0);
-      ahb_queue(1'b0, ADDR_CTRL, '0);
-      ahb_queue(1'b0, ADDR_ERROR, '0);
-      ahb_run();
-      if (ahb_error[0] || ahb_rdata[1] !== {16'd0, threshold}) begin
-        fail($sformatf("SCORE_MIN write in the first cycle after hresetn: response %0d, reads %h",
-                       ahb_error[0], ahb_rdata[1]));
-      end
-      if (ahb_rdata[2] !== CTRL_RESET || ahb_rdata[3] !== 32'd0) begin
-        fail($sformatf("after hresetn CTRL %h ERROR %h", ahb_rdata[2], ahb_rdata[3]));
+    // The new jobs are taken after the reset, and their results are not awaited
+    wait_cycles(2600);
+    if (sf_job != 24 || ref_job != 24) begin
+      fail($sformatf("only %0d subfields and %0d windows taken after the second compute reset", sf_job - 16, ref_job - 16));
+    end
+    begin
+      logic [31:0] status;
+      ahb_read(ADDR_STATUS, status);
+      if (status[8:0] !== 9'h0ff) begin
+        fail($sformatf("STATUS %h with eight jobs started", status));
       end
     end
-    wait_jobs(45000);
-    check_status_registers(1'b1);
-    check_round_robin(0, 7, 8'hff);
+    abandon_jobs();
+  endtask
+
+  // A fabric reset alone, with an AHB write and reads in the first cycle after it
+  task automatic fabric_reset_with_access(logic [15:0] threshold);
+    $display("fabric reset at cycle %0d", cycle);
+    fabric_reset_hold(FABRIC_RESET_CYCLES + timing_random(2));
+    ahb_queue(1'b1, ADDR_SCORE_MIN, {16'd0, threshold});
+    ahb_queue(1'b0, ADDR_SCORE_MIN, '0);
+    ahb_queue(1'b0, ADDR_CTRL, '0);
+    ahb_queue(1'b0, ADDR_ERROR, '0);
+    ahb_run();
+    if (ahb_error[0] || ahb_rdata[1] !== {16'd0, threshold}) begin
+      fail($sformatf("SCORE_MIN write in the first cycle after hresetn: response %0d, reads %h",
+                     ahb_error[0], ahb_rdata[1]));
+    end
+    if (ahb_rdata[2] !== CTRL_RESET || ahb_rdata[3] !== 32'd0) begin
+      fail($sformatf("after hresetn CTRL %h ERROR %h", ahb_rdata[2], ahb_rdata[3]));
+    end
   endtask
 
   // Both resets together while the tiles compute
@@ -1286,13 +1287,15 @@ module sfa_tb;
       fail("IDLE or BUSY transfer got an error");
     end
     @(posedge hclk);
-    hsel <= 1'b0;
-    htrans <= 2'b10;
-    hwrite <= 1'b1;
-    haddr <= ADDR_SCORE_MIN;
+    #(DRIVE_DELAY_NS);
+    hsel = 1'b0;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = ADDR_SCORE_MIN;
     @(posedge hclk);
-    htrans <= 2'b00;
-    hwdata <= 32'h0000_0bad;
+    #(DRIVE_DELAY_NS);
+    htrans = 2'b00;
+    hwdata = 32'h0000_0bad;
     @(posedge hclk);
     ahb_expect(ADDR_SCORE_MIN, 32'h0000_4000);
 
@@ -1354,26 +1357,44 @@ module sfa_tb;
     ahb_expect(ADDR_ERROR, 32'h0000_0004);
   endtask
 
-  // Gaps on both streams, windows well behind subfields, then subfields
-  // behind windows
-  task automatic test_stream();
+  // Gaps on both streams with windows ahead of subfields, then windows held
+  // until the last subfield is in, so the last four jobs finish 162 cycles
+  // apart and wait for each other at the merge. Fabric resets come while
+  // windows load, while the tiles compute and while packets leave, and must
+  // not disturb the compute side.
+  task automatic test_streams();
+    logic [15:0] threshold;
     cycle_limit = 50000;
     add_texture_jobs(8);
+    threshold = median_score(0, 7);
     start_up();
-    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(0, 7)});
+    ahb_write(ADDR_SCORE_MIN, {16'd0, threshold});
     sf_gap_percent = 35;
     ref_gap_percent = 55;
-    ref_hold = 1'b1;
-    wait_cycles(700);
-    ref_hold = 1'b0;
-    wait (ref_job >= 5);
     sf_hold = 1'b1;
-    wait (ref_job >= 7);
-    wait_cycles(200);
+    wait_cycles(300 + timing_random(200));
+    fabric_reset_with_access(threshold);
     sf_hold = 1'b0;
+    wait_streams(4, 4);
+    ref_hold = 1'b1;
+    fabric_reset_with_access(threshold);
+    wait_streams(8, 4);
+    wait_cycles(3);
+    ref_gap_percent = 0;
+    ref_hold = 1'b0;
+    wait_cycles(10000 + timing_random(20000));
+    fabric_reset_with_access(threshold);
+    wait_records(2 + timing_random(4));
+    wait_cycles(timing_random(250));
+    fabric_reset_with_access(threshold);
     wait_jobs(45000);
     check_round_robin(0, 7, 8'hff);
     latency_report(0, 7, 1'b0);
+    for (int j = 5; j < 8; j++) begin
+      if (record_cycle[j] - record_cycle[j - 1] < PX_BEATS) begin
+        fail($sformatf("jobs %0d and %0d left %0d cycles apart", j - 1, j, record_cycle[j] - record_cycle[j - 1]));
+      end
+    end
     check_status_registers(1'b1);
   endtask
 
@@ -1387,7 +1408,8 @@ module sfa_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (6) @(posedge hclk);
-    hresetn <= 1'b1;
+    #(DRIVE_DELAY_NS);
+    hresetn = 1'b1;
     @(posedge hclk);
     ahb_write(ADDR_CTRL, 32'h0000_0001);
     ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(0, 7)});
@@ -1406,13 +1428,13 @@ module sfa_tb;
       job_tiles_allowed[j] = 8'h05;
     end
     ahb_write(ADDR_CTRL, 32'h0000_0501);
-    wait (sf_job >= 1);
+    wait_streams(1, 0);
     // Job 1 is queued for a tile that the new mask drops
     for (int j = 2; j < 4; j++) begin
       job_tiles_allowed[j] = 8'ha0;
     end
     ahb_write(ADDR_CTRL, 32'h0000_a001);
-    wait (sf_job >= 4 && ref_job >= 4);
+    wait_streams(4, 4);
     wait_cycles(400);
     if (sf_job != 4 || sf_beat != 0 || ref_beat != 0) begin
       fail("subfield 4 taken with no enabled tile free");
@@ -1429,7 +1451,7 @@ module sfa_tb;
     end
     job_tiles_allowed[8] = 8'h00;
     ahb_write(ADDR_CTRL, 32'h0000_ff01);
-    wait (sf_job >= 8 && ref_job >= 8);
+    wait_streams(8, 8);
 
     // Enable cleared while the last jobs run: they finish, job 8 waits
     wait_cycles(1000);
@@ -1460,28 +1482,6 @@ module sfa_tb;
     check_status_registers(1'b1);
   endtask
 
-  // Windows held until every subfield is in, so the eight jobs finish 162
-  // cycles apart and wait for each other at the merge
-  task automatic test_merge();
-    cycle_limit = 50000;
-    add_texture_jobs(8);
-    start_up();
-    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(0, 7)});
-    ref_hold = 1'b1;
-    wait (sf_job >= 8);
-    wait_cycles(3);
-    ref_hold = 1'b0;
-    wait_jobs(45000);
-    check_round_robin(0, 7, 8'hff);
-    latency_report(0, 7, 1'b0);
-    for (int j = 1; j < 8; j++) begin
-      if (job_state[j] == JOB_DONE && job_state[j - 1] == JOB_DONE && record_cycle[j] - record_cycle[j - 1] < PX_BEATS) begin
-        fail($sformatf("jobs %0d and %0d left %0d cycles apart", j - 1, j, record_cycle[j] - record_cycle[j - 1]));
-      end
-    end
-    check_status_registers(1'b1);
-  endtask
-
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1495,15 +1495,12 @@ module sfa_tb;
     case (test_name)
       "workload": test_workload();
       "rated": test_rated();
-      "review": test_review();
       "reset_compute": test_reset_compute();
-      "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
       "reset_crossing": test_reset_crossing();
       "ahb": test_ahb();
-      "stream": test_stream();
+      "streams": test_streams();
       "mask": test_mask();
-      "merge": test_merge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -7,6 +7,11 @@ module sfa_tile_tb #(
 
   localparam int JOBS = 2;
 
+  // Inputs from initial blocks change 50 ps after the edge, since the
+  // simulator can let the tile see a nonblocking update made there at the
+  // same edge
+  localparam real DRIVE_DELAY_NS = 0.05;
+
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -215,10 +220,12 @@ module sfa_tile_tb #(
           fail("record changed or pixels left before the grant");
         end
       end
-      px_ready <= 1'b1;
+      #(DRIVE_DELAY_NS);
+      px_ready = 1'b1;
       granted_job = j;
       @(posedge clk);
-      px_ready <= 1'b0;
+      #(DRIVE_DELAY_NS);
+      px_ready = 1'b0;
       repeat (3) @(posedge clk);
       if (rec_valid) begin
         fail("rec_valid still high 4 cycles after the grant");
@@ -236,7 +243,8 @@ module sfa_tile_tb #(
     end
 
     repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
+    #(DRIVE_DELAY_NS);
+    rst_n = 1'b1;
 
     for (int j = 0; j < JOBS; j++) begin
       // Window first, as soon as the reference SRAM is free
@@ -246,11 +254,13 @@ module sfa_tile_tb #(
       wait (sf_free);
       @(posedge clk);
       load_subfield(j);
-      job_id <= job_ids[j];
-      job_valid <= 1'b1;
+      #(DRIVE_DELAY_NS);
+      job_id = job_ids[j];
+      job_valid = 1'b1;
       start_cycle[j] = cycle;
       @(posedge clk);
-      job_valid <= 1'b0;
+      #(DRIVE_DELAY_NS);
+      job_valid = 1'b0;
       // The job input is registered, so the tile takes its ports a few cycles later
       repeat (4) @(posedge clk);
       if (job_free || sf_free || ref_free) begin
