@@ -1,0 +1,126 @@
+source [file dirname [info script]]/setup.tcl
+
+read_db $out/2_pdn.odb
+read_constraints
+set_parasitics
+set_dont_use $dont_use_cells
+
+# TAPS
+# Every cell must lie within 30 um of a tap along its wells, so taps stand 25 um apart.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2
+require_supplies
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal M2-$::env(FLOW_TOP_LAYER) -clock M2-$::env(FLOW_TOP_LAYER)
+# Timing-driven placement keeps the buffers of its last repair, which join fences too.
+set before_placement [inst_names]
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+adopt_new_cells $before_placement
+
+source [file dirname [info script]]/scan_chains.tcl
+require_constrained
+write_db $out/3_global.odb
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+set before_repair [inst_names]
+repair_design
+adopt_new_cells $before_repair
+# The resizer puts a buffer in its driver's fence, where global placement did not
+# place it, and cells outside the fences may have been left inside one. The search
+# for a legal site therefore reaches across a lane strip and along the band.
+detailed_placement -max_displacement {80 80}
+optimize_mirroring
+
+# Tie cells left without a load by the scan outputs
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]] getNet]
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    delete_instance [$inst getName]
+    if {$net_name ne ""} {
+      delete_net $net_name
+    }
+  }
+}
+
+check_placement -verbose
+require_legal_macros
+require_supplies
+
+write_db $out/3_place.odb
+
+# REPORTS
+estimate_parasitics -placement
+set report $out/3_place_timing.txt
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+set wns [expr {1e12 * [sta::worst_slack_scene slow max]}]
+set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd slow max]}]
+set summary [format "timing: slow corner setup WNS %.1f ps, TNS %.1f ps" $wns $tns]
+exec echo $summary >> $report
+puts $summary
+
+# Cells and area of each unit, by the first part of the instance name
+set units [dict create]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set total 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match TAP* [$master getName]]} {
+    set unit taps
+  } elseif {[string match */* $name]} {
+    set unit [lindex [split $name /] 0]
+  } else {
+    set unit "($level)"
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  dict set units $unit cells [expr {([dict exists $units $unit cells] ? [dict get $units $unit cells] : 0) + 1}]
+  dict set units $unit area [expr {([dict exists $units $unit area] ? [dict get $units $unit area] : 0.0) + $area}]
+  set total [expr {$total + $area}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set handle [open $out/3_place_units.txt w]
+puts $handle [format "%-28s %8s %10s" unit cells area_um2]
+foreach unit [lsort [dict keys $units]] {
+  puts $handle [format "%-28s %8d %10.1f" $unit [dict get $units $unit cells] [dict get $units $unit area]]
+}
+puts $handle [format "%-28s %8d %10.1f" total [llength [$block getInsts]] $total]
+puts $handle [format "utilization %.1f%% of %.1f um2" [expr {100.0 * $total / $core_area}] $core_area]
+close $handle
+puts [exec cat $out/3_place_units.txt]
+
+# PICTURE
+# OpenROAD cannot write images without a display here, so KLayout draws the die, the
+# fences and the cells, coloured by fence or unit, from a list of boxes.
+proc um {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+set handle [open $out/3_place_boxes.txt w]
+set die [$block getDieArea]
+puts $handle "die die 0 0 [um [$die xMax]] [um [$die yMax]]"
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $handle "fence [$region getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match TAP* [[$inst getMaster] getName]]} continue
+  set group [$inst getGroup]
+  set name [string map {\\ {}} [$inst getName]]
+  set unit [expr {$group ne "NULL" ? [regsub {\d+$} [$group getName] {}] :
+                  [string match */* $name] ? [lindex [split $name /] 0] : "boundary and glue"}]
+  set box [$inst getBBox]
+  puts $handle "cell [string map {{ } _} $unit] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+}
+close $handle
+exec klayout -zz -r [file dirname [info script]]/layout_image.py -rd boxes=$out/3_place_boxes.txt -rd png=$out/3_place.png
+puts "picture: $out/3_place.png"

@@ -1,0 +1,63 @@
+# The clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# The scan inputs and scan output ports that a net reaches, through buffers
+proc scan_loads {net {depth 0}} {
+  set found {}
+  if {$net eq "NULL" || $depth > 4} { return $found }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+# The flops of a chain from scan_in to the end, and the end: a scan output port, or
+# a description of where the chain breaks
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set members {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set visited [dict create]
+  while 1 {
+    set next [scan_loads $net]
+    if {[llength $next] != 1} { return [list $members "a fork or break after [llength $members] flops"] }
+    set next [lindex $next 0]
+    if {[string match scan_out* $next]} { return [list $members $next] }
+    if {[dict exists $visited $next]} { return [list $members "a loop"] }
+    dict set visited $next 1
+    lappend members $next
+    set net [[$next findITerm QN] getNet]
+  }
+}

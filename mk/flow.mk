@@ -1,0 +1,83 @@
+# PHYSICAL FLOW
+# Each stage reads the previous checkpoint under $(BUILD)/flow/LEVEL and writes its
+# own. A stage runs again only when the content of its inputs changes: its stamp holds
+# a hash of them and is rewritten only when the hash differs.
+FLOW_OUT := $(BUILD)/flow
+FLOW_LEVELS := sfa_tile sfa_top
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON := flow/platform.tcl flow/setup.tcl
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+sfa_tile_MACROS :=
+sfa_tile_BLACKBOXES :=
+sfa_tile_TOP_LAYER := M6
+sfa_top_MACROS := fakeram_256x128 fakeram7_256x256
+sfa_top_BLACKBOXES := sfa_tile
+sfa_top_TOP_LAYER := M7
+
+.PHONY: FORCE
+FORCE:
+
+# $(1) level, $(2) stage, $(3) input files
+define flow_stamp
+$(FLOW_OUT)/$(1)/$(2).stamp: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$$($(1)_ENV)'; cat $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(1) log, then the command; the log's tail is shown when the tool fails
+flow_run = $(2) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+
+define flow_level
+$(1)_DIR := $(FLOW_OUT)/$(1)
+$(1)_ENV := FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_OUT)/$(1) FLOW_SDC=constraints/$(1)_func.sdc \
+  FLOW_CLOCK_PS=1000 FLOW_MACROS="$$($(1)_MACROS)" FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+  FLOW_TOP_LAYER=$$($(1)_TOP_LAYER) \
+  FLOW_RTL="$(FLOW_RTL)"
+
+$(eval $(call flow_stamp,$(1),synth,$(FLOW_RTL) flow/synth.tcl flow/platform.tcl))
+$(eval $(call flow_stamp,$(1),scan,$(FLOW_OUT)/$(1)/1_synth.v flow/scan.tcl $(FLOW_COMMON)))
+$(eval $(call flow_stamp,$(1),floorplan,$(FLOW_OUT)/$(1)/1_scan.odb flow/floorplan.tcl flow/floorplan_$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,$(1),pdn,$(FLOW_OUT)/$(1)/2_floorplan.odb flow/pdn.tcl flow/pdn_$(1).tcl $(FLOW_COMMON)))
+$(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/2_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/layout_image.py constraints/$(1)_func.sdc $(FLOW_COMMON)))
+
+$(FLOW_OUT)/$(1)/1_synth.v: $(FLOW_OUT)/$(1)/synth.stamp
+	@echo "synth $(1)"
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/1_synth.log,$$($(1)_ENV) yosys -c flow/synth.tcl)
+
+$(FLOW_OUT)/$(1)/1_scan.odb: $(FLOW_OUT)/$(1)/scan.stamp
+	@echo "scan $(1)"
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/1_scan.log,$$($(1)_ENV) $(OPENROAD) flow/scan.tcl)
+
+$(FLOW_OUT)/$(1)/2_floorplan.odb: $(FLOW_OUT)/$(1)/floorplan.stamp
+	@echo "floorplan $(1)"
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/2_floorplan.log,$$($(1)_ENV) $(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_OUT)/$(1)/2_pdn.odb: $(FLOW_OUT)/$(1)/pdn.stamp
+	@echo "pdn $(1)"
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/2_pdn.log,$$($(1)_ENV) $(OPENROAD) flow/pdn.tcl)
+
+$(FLOW_OUT)/$(1)/3_place.odb: $(FLOW_OUT)/$(1)/place.stamp
+	@echo "place $(1)"
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/3_place.log,$$($(1)_ENV) $(OPENROAD) flow/place.tcl)
+
+.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1)
+synth-$(1): $(FLOW_OUT)/$(1)/1_synth.v
+scan-$(1): $(FLOW_OUT)/$(1)/1_scan.odb
+floorplan-$(1): $(FLOW_OUT)/$(1)/2_floorplan.odb
+pdn-$(1): $(FLOW_OUT)/$(1)/2_pdn.odb
+place-$(1): $(FLOW_OUT)/$(1)/3_place.odb
+
+check-floorplan-$(1): $(FLOW_OUT)/$(1)/3_place.odb
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/check_floorplan.log,$$($(1)_ENV) FLOW_ODB=$$< $(OPENROAD) flow/check_floorplan.tcl)
+	@tail -n 25 $(FLOW_OUT)/$(1)/check_floorplan.log
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Register-file read distance of every lane (requirements, item 7)
+.PHONY: check-rf-distance
+check-rf-distance: $(FLOW_OUT)/sfa_tile/3_place.odb
+	@$(call flow_run,$(FLOW_OUT)/sfa_tile/rf_distance.log,$(sfa_tile_ENV) FLOW_ODB=$< $(OPENROAD) flow/rf_distance.tcl)
+	@cat $(FLOW_OUT)/sfa_tile/rf_distance.log | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'
