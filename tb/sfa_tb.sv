@@ -1186,7 +1186,7 @@ module sfa_tb;
     wait_update_taken();
     ahb_expect(ADDR_SCORE_MIN, {16'd0, threshold});
     ahb_read(ADDR_ERROR, data);
-    $display("crossing iterations done at cycle %0d, ERROR %h", cycle, data);
+    $display("crossing iterations done at cycle %0d, error register %h", cycle, data);
     wait_jobs(42000);
     check_status_registers(1'b1);
   endtask
