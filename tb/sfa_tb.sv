@@ -37,7 +37,7 @@ module sfa_tb;
     JOB_NEW,          // streams not complete
     JOB_SENT,         // both streams complete, waiting for the record
     JOB_DONE,
-    JOB_LOST          // cut by a compute reset
+    JOB_LOST          // cut by a compute reset, or dropped by the test
   } job_state_t;
 
   // CLOCKS
@@ -433,7 +433,6 @@ module sfa_tb;
 
   // WEST PORT RULES
   bit sf_ready_before = 1'b0;
-  bit ready_seen_in_reset = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n && (sf_ready || ref_ready)) begin
@@ -1365,7 +1364,9 @@ module sfa_tb;
   task automatic test_streams();
     logic [15:0] threshold;
     cycle_limit = 50000;
-    add_texture_jobs(8);
+    add_texture_jobs(3);
+    add_job(JOB_NOISE, 0, 0);
+    add_texture_jobs(4);
     threshold = median_score(0, 7);
     start_up();
     ahb_write(ADDR_SCORE_MIN, {16'd0, threshold});
