@@ -15,6 +15,12 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $di
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $x0 $y0 $x1 $y1] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
+# M6 tracks start at 0.012 um like those of M4 and of the top, not at the platform's
+# 0.016 um, so that pins on both layers land on the top's tracks in both orientations
+# of the tile.
+odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.064
+
 # UNITS
 # The lanes, the register-file storage and each lane's read port are fenced. The west
 # and east units, the boundary registers and the glue of the tile's own level are
