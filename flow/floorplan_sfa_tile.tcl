@@ -1,7 +1,8 @@
 # DIE
-# The tile takes the height of both SRAMs, so that a slice of two SRAMs and a tile
-# lines up, and its width follows from the area.
-set die_height 84.0
+# The tile takes the height of its two SRAMs stacked, so that a slice of two SRAMs and
+# a tile lines up, and its width follows from the area. At 84 um the tile came out
+# 269 um wide and the top 4.3:1.
+set die_height 168.0
 set margin 0.54
 set core_height [expr {floor(($die_height - 2 * $margin) / $row_height) * $row_height}]
 set core_width [expr {ceil($cell_area * $growth / $utilization / $core_height / $site_width) * $site_width}]
@@ -135,14 +136,16 @@ proc strap_spans {origin low high limit} {
 set m5_straps [strap_spans $x0 0.24 0.55 $x1]
 set m6_straps [strap_spans $y0 0.37 1.04 $y1]
 
-# West, south to north: reference and subfield read data at the heights of the SRAM
-# read pins (0.144 um apart, from 0.06 um), the job and free signals, then addresses
-# and read enables beside the SRAM address pins.
+# West, south to north: the reference SRAM's side (0 to 84 um) with its read data at
+# the heights of its read pins (0.144 um apart, from 0.06 um), the job and free signals
+# and its address, then the subfield SRAM's side (84 to 168 um), stacked above it, with
+# its read data and address beside its own pins.
 set top_edge [expr {$die_height - 0.3}]
 place_pin_row [ports rfm_rdata*] west M4 0.060 [expr {0.060 + 0.144 * 255}]
-place_pin_row [ports sfm_rdata*] west M6 0.060 [expr {0.060 + 0.144 * 127}] $m6_straps
+place_pin_row [ports sfm_rdata*] west M6 84.060 [expr {84.060 + 0.144 * 127}] $m6_straps
 place_pin_row [concat job_valid [ports job_id*] job_free sf_free ref_free] west M4 44.0 74.0
-place_pin_row [concat sfm_rd [ports sfm_addr*] rfm_rd [ports rfm_addr*]] west M4 78.0 $top_edge
+place_pin_row [concat rfm_rd [ports rfm_addr*]] west M4 78.0 83.0
+place_pin_row [concat sfm_rd [ports sfm_addr*]] west M4 150.0 $top_edge
 
 # East, north to south in the order of the result bus in the channel beside the tile
 place_pin_row [concat px_ready rec_valid [lreverse [ports rec_data*]] px_valid [lreverse [ports px_data*]]] \
