@@ -1091,6 +1091,23 @@ module sfa_tb;
     abandon_jobs();
   endtask
 
+  // STATUS shows exactly count busy tiles, consecutive in round-robin order
+  task automatic check_busy_run(int count);
+    logic [31:0] status;
+    logic [15:0] doubled;
+    bit found = 1'b0;
+    ahb_read(ADDR_STATUS, status);
+    doubled = {status[7:0], status[7:0]};
+    for (int t = 0; t < TILES; t++) begin
+      if (doubled[t +: 8] == 8'((1 << count) - 1)) begin
+        found = 1'b1;
+      end
+    end
+    if (!found || status[8]) begin
+      fail($sformatf("STATUS %h with %0d tiles holding data", status, count));
+    end
+  endtask
+
   // A fabric reset alone, with an AHB write and reads in the first cycle after it
   task automatic fabric_reset_with_access(logic [15:0] threshold);
     $display("fabric reset at cycle %0d", cycle);
@@ -1375,6 +1392,15 @@ module sfa_tb;
     sf_hold = 1'b1;
     wait_cycles(300 + timing_random(200));
     fabric_reset_with_access(threshold);
+
+    // Windows alone make their tiles busy, allocations do not
+    while (ref_job < 3 || ref_beat < 20) begin
+      @(posedge clk);
+    end
+    ref_hold = 1'b1;
+    wait_cycles(60);
+    check_busy_run(4);
+    ref_hold = 1'b0;
     sf_hold = 1'b0;
     wait_streams(4, 4);
     ref_hold = 1'b1;
