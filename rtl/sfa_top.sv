@@ -1,7 +1,5 @@
 // Subfield assembler top with eight correlation tiles, their SRAMs, feeder, merge and registers.
-module sfa_top #(
-  parameter int LANES = 9
-) (
+module sfa_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         hclk,
@@ -407,9 +405,7 @@ module sfa_top #(
     assign scan_out[t] = tile_scan_out[t][3];
   end
 
-  sfa_tile #(
-    .LANES (LANES)
-  ) u_tile0 (
+  sfa_tile u_tile0 (
     .clk       (clk),
     .rst_n     (row_reset[0]),
     .scan_en   (scan_en),
@@ -433,9 +429,7 @@ module sfa_top #(
     .px_data   (tile_px_data[0])
   );
 
-  sfa_tile #(
-    .LANES (LANES)
-  ) u_tile1 (
+  sfa_tile u_tile1 (
     .clk       (clk),
     .rst_n     (row_reset[0]),
     .scan_en   (scan_en),
@@ -459,9 +453,7 @@ module sfa_top #(
     .px_data   (tile_px_data[1])
   );
 
-  sfa_tile #(
-    .LANES (LANES)
-  ) u_tile2 (
+  sfa_tile u_tile2 (
     .clk       (clk),
     .rst_n     (row_reset[0]),
     .scan_en   (scan_en),
@@ -485,9 +477,7 @@ module sfa_top #(
     .px_data   (tile_px_data[2])
   );
 
-  sfa_tile #(
-    .LANES (LANES)
-  ) u_tile3 (
+  sfa_tile u_tile3 (
     .clk       (clk),
     .rst_n     (row_reset[0]),
     .scan_en   (scan_en),
@@ -511,9 +501,7 @@ module sfa_top #(
     .px_data   (tile_px_data[3])
   );
 
-  sfa_tile #(
-    .LANES (LANES)
-  ) u_tile4 (
+  sfa_tile u_tile4 (
     .clk       (clk),
     .rst_n     (row_reset[1]),
     .scan_en   (scan_en),
@@ -537,9 +525,7 @@ module sfa_top #(
     .px_data   (tile_px_data[4])
   );
 
-  sfa_tile #(
-    .LANES (LANES)
-  ) u_tile5 (
+  sfa_tile u_tile5 (
     .clk       (clk),
     .rst_n     (row_reset[1]),
     .scan_en   (scan_en),
@@ -563,9 +549,7 @@ module sfa_top #(
     .px_data   (tile_px_data[5])
   );
 
-  sfa_tile #(
-    .LANES (LANES)
-  ) u_tile6 (
+  sfa_tile u_tile6 (
     .clk       (clk),
     .rst_n     (row_reset[1]),
     .scan_en   (scan_en),
@@ -589,9 +573,7 @@ module sfa_top #(
     .px_data   (tile_px_data[6])
   );
 
-  sfa_tile #(
-    .LANES (LANES)
-  ) u_tile7 (
+  sfa_tile u_tile7 (
     .clk       (clk),
     .rst_n     (row_reset[1]),
     .scan_en   (scan_en),
