@@ -9,4 +9,5 @@ all: signoff
 
 include mk/bench.mk
 include mk/flow.mk
+include mk/views.mk
 include mk/signoff.mk
