@@ -45,6 +45,17 @@ proc macro_views {kind} {
   return $views
 }
 
+# Hardened blocks are read from the views that their own flow writes under the build:
+# an abstract LEF, and one Liberty model per corner. Synthesis keeps them as black boxes.
+proc block_views {kind {corner slow}} {
+  set views {}
+  foreach name [expr {[info exists ::env(FLOW_BLOCKS)] ? $::env(FLOW_BLOCKS) : {}}] {
+    set folder [file dirname $::env(FLOW_DIR)]/$name/views
+    lappend views [expr {$kind eq "lef" ? "$folder/$name.lef" : "$folder/${name}_$corner.lib"}]
+  }
+  return $views
+}
+
 # Kept away from every tool: DFFHQx4 has no scan twin, and the xp and x1p sizes crowd
 # the lower metals. Latches, clock gates and the set-reset flop come only from the RTL.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DHL*_ASAP7* DLL*_ASAP7* DFFASR*_ASAP7* ICG*_ASAP7*}

@@ -5,7 +5,7 @@ set out $::env(FLOW_DIR)
 
 # VIEWS
 read_lef $tech_lef
-foreach lef [concat [cell_lefs] [macro_views lef]] {
+foreach lef [concat [cell_lefs] [macro_views lef] [block_views lef]] {
   read_lef $lef
 }
 
@@ -16,7 +16,7 @@ source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
 define_corners slow fast
 foreach {corner tag} $corner_tags {
-  foreach lib [concat [cell_libs $tag] [macro_views lib]] {
+  foreach lib [concat [cell_libs $tag] [macro_views lib] [block_views lib $corner]] {
     read_liberty -corner $corner $lib
   }
 }

@@ -13,6 +13,7 @@ sfa_tile_BLACKBOXES :=
 sfa_tile_TOP_LAYER := M6
 sfa_top_MACROS := fakeram_256x128 fakeram7_256x256
 sfa_top_BLACKBOXES := sfa_tile
+sfa_top_BLOCKS := sfa_tile
 sfa_top_TOP_LAYER := M7
 
 .PHONY: FORCE
@@ -34,6 +35,7 @@ $(1)_DIR := $(FLOW_OUT)/$(1)
 $(1)_ENV := FLOW_LEVEL=$(1) FLOW_DIR=$(FLOW_OUT)/$(1) FLOW_SDC=constraints/$(1)_func.sdc \
   FLOW_CLOCK_PS=1000 FLOW_MACROS="$$($(1)_MACROS)" FLOW_BLACKBOXES="$$($(1)_BLACKBOXES)" \
   FLOW_TOP_LAYER=$$($(1)_TOP_LAYER) \
+  $$(if $$($(1)_BLOCKS),FLOW_BLOCKS="$$($(1)_BLOCKS)") \
   FLOW_RTL="$(FLOW_RTL)"
 
 $(eval $(call flow_stamp,$(1),synth,$(FLOW_RTL) flow/synth.tcl flow/platform.tcl))
