@@ -11,3 +11,4 @@ include mk/bench.mk
 include mk/flow.mk
 include mk/views.mk
 include mk/signoff.mk
+include mk/checks.mk

@@ -1,0 +1,25 @@
+# PROJECT CHECKS
+# Each target prints one PASS or FAIL line and fails make on FAIL. A run that
+# cannot start or ends without its verdict counts as FAIL.
+CHECKS_OUT := $(BUILD)/checks
+
+.PHONY: check-reset-x
+
+# RESET X
+# Four-state run in Icarus from unknown flops, rebuilt on every call so that a
+# changed file list on the command line never meets a stale image
+CHECK_RESET_RTL ?= $(BENCH_RTL)
+CHECK_RESET_FILES := tests/reset_x_tb.sv $(BENCH_CELLS) $(CHECK_RESET_RTL)
+
+check-reset-x: $(CHECK_RESET_FILES)
+	@mkdir -p $(CHECKS_OUT)
+	@iverilog -g2012 -s reset_x_tb -o $(CHECKS_OUT)/reset_x.vvp $(CHECK_RESET_FILES) \
+	  > $(CHECKS_OUT)/reset_x_build.log 2>&1 \
+	  || { grep -v 'sorry: constant selects' $(CHECKS_OUT)/reset_x_build.log | tail -20; echo "check-reset-x FAIL (build)"; exit 1; }
+	@vvp -n $(CHECKS_OUT)/reset_x.vvp > $(CHECKS_OUT)/reset_x.log 2>&1; \
+	grep '^ERROR\|^watched' $(CHECKS_OUT)/reset_x.log | head -10; \
+	if grep -q '^RESET X PASS' $(CHECKS_OUT)/reset_x.log; then \
+	  echo "check-reset-x PASS"; \
+	else \
+	  echo "check-reset-x FAIL (log $(CHECKS_OUT)/reset_x.log)"; exit 1; \
+	fi
