@@ -3,7 +3,7 @@
 # cannot start or ends without its verdict counts as FAIL.
 CHECKS_OUT := $(BUILD)/checks
 
-.PHONY: check-reset-x
+.PHONY: check-reset-x check-latency
 
 # RESET X
 # Four-state run in Icarus from unknown flops, rebuilt on every call so that a
@@ -22,4 +22,26 @@ check-reset-x: $(CHECK_RESET_FILES)
 	  echo "check-reset-x PASS"; \
 	else \
 	  echo "check-reset-x FAIL (log $(CHECKS_OUT)/reset_x.log)"; exit 1; \
+	fi
+
+# LATENCY
+# Rated arrivals over seven tiles. LATENCY_ARGS passes plusargs, for example
+# +gather_limit=N.
+LATENCY_FILES := $(BENCH_CELLS) $(BENCH_RTL) $(MODEL_FILES) tests/latency_tb.sv
+LATENCY_ARGS ?=
+
+$(CHECKS_OUT)/latency/Vlatency_tb: $(LATENCY_FILES)
+	@mkdir -p $(@D)
+	@echo "build latency_tb"
+	@$(BENCH_VERILATOR) --top-module latency_tb -Mdir $(@D) $(LATENCY_FILES) \
+	  > $(CHECKS_OUT)/latency_build.log 2>&1 \
+	  || { tail -30 $(CHECKS_OUT)/latency_build.log; echo "check-latency FAIL (build)"; exit 1; }
+
+check-latency: $(CHECKS_OUT)/latency/Vlatency_tb
+	@$< $(LATENCY_ARGS) > $(CHECKS_OUT)/latency.log 2>&1; \
+	grep '^ERROR\|^shift\|^gather\|^subfield' $(CHECKS_OUT)/latency.log | head -20; \
+	if grep -q '^LATENCY PASS' $(CHECKS_OUT)/latency.log; then \
+	  echo "check-latency PASS"; \
+	else \
+	  echo "check-latency FAIL (log $(CHECKS_OUT)/latency.log)"; exit 1; \
 	fi
