@@ -3,7 +3,7 @@
 # cannot start or ends without its verdict counts as FAIL.
 CHECKS_OUT := $(BUILD)/checks
 
-.PHONY: check-reset-x check-latency
+.PHONY: check-reset-x check-latency check-vt
 
 # RESET X
 # Four-state run in Icarus from unknown flops, rebuilt on every call so that a
@@ -44,4 +44,21 @@ check-latency: $(CHECKS_OUT)/latency/Vlatency_tb
 	  echo "check-latency PASS"; \
 	else \
 	  echo "check-latency FAIL (log $(CHECKS_OUT)/latency.log)"; exit 1; \
+	fi
+
+# VT MIX
+# Cell count by threshold flavour of one level's database. VT_ODB and
+# VT_SLVT_LIMIT (percent of cells) can be set on the command line.
+VT_ODB ?= $(BUILD)/flow/sfa_tile/3_place.odb
+VT_SLVT_LIMIT ?= 35
+
+check-vt:
+	@mkdir -p $(CHECKS_OUT)
+	@VT_ODB=$(VT_ODB) VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/check_vt.tcl > $(CHECKS_OUT)/vt.log 2>&1; \
+	grep -v '^check-vt \(PASS\|FAIL\)' $(CHECKS_OUT)/vt.log | grep '^\(cells\|LVT\|RVT\|SLVT\|other\|ERROR\|\[ERROR\)' ; \
+	if grep -q '^check-vt PASS' $(CHECKS_OUT)/vt.log; then \
+	  grep '^check-vt PASS' $(CHECKS_OUT)/vt.log; \
+	else \
+	  grep '^check-vt FAIL' $(CHECKS_OUT)/vt.log || echo "check-vt FAIL (log $(CHECKS_OUT)/vt.log)"; exit 1; \
 	fi
