@@ -7,8 +7,10 @@ set_dont_use $dont_use_cells
 
 # TAPS
 # Every cell must lie within 30 um of a tap along its wells, so taps stand 25 um apart.
+# The halo equals the floorplan's 1 um keep-out around hard blocks, so that a 6 um
+# channel keeps its 4 um of rows.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x 1 -halo_width_y 1
 require_supplies
 
 # GLOBAL PLACEMENT
@@ -113,6 +115,11 @@ foreach region [$block getRegions] {
   }
 }
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $handle "block [[$inst getMaster] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+    continue
+  }
   if {[string match TAP* [[$inst getMaster] getName]]} continue
   set group [$inst getGroup]
   set name [string map {\\ {}} [$inst getName]]
