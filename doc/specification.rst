@@ -215,9 +215,13 @@ after its last pixel. The scores of earlier groups are computed during the next 
    * - limit (requirements, item 3)
      - 38,095
      - 210,000
+   * - measured (testbench workload run)
+     - 37,556
+     - 213,015
 
-The sustained workload run of the testbench reports the measured figure
-(``bench_subfields_per_second``, at least 210,000).
+The workload run of the testbench measures the period of every tile and prints the figure as
+``FIGURE subfields_per_second``. It fails when the longest tile period exceeds the limit. All eight
+tiles measure 37,556 cycles, 26 cycles more than the design estimate and within the target.
 
 
 Latency
@@ -228,8 +232,8 @@ input beats of a subfield (subfield beat 127 and window beat 161) to the edge th
 ``rec_valid`` at the east port. Every phase above has a fixed length and the score engines take constant time, so the
 latency does not depend on the data. It is constant while subfields arrive no faster than one per
 4,762 cycles, because packets then leave at least 4,762 cycles apart and the merge never makes a tile
-wait. Our estimate is about 37,040 cycles. The rated run measures it and checks that it is the
-same for every subfield.
+wait. The rated run of the testbench measures 37,053 cycles for every subfield, and
+``make check-latency`` measures the same over seven tiles.
 
 Gather path
 ~~~~~~~~~~~
@@ -256,9 +260,9 @@ interfaces, section Result packets), so the 256 beats leave one per cycle withou
    * - E5
      - tile output register
    * - E6
-     - top register in the row's margin
+     - margin register of the tile in its row's margin, loaded only while the tile holds the grant
    * - E7
-     - merge register
+     - merge register, the OR of the eight margin registers
    * - E8
      - east output register (``px_data``)
 
@@ -274,6 +278,14 @@ clamp(iy + 1).
 - Beats 0, 1 and 2 of a row take 8 cycles.
 - Beat 3 takes 9 cycles, because it uses the same last word as beat 2 and leaves one cycle later.
 - The limit is 10 cycles (requirements, item 4).
+
+``make check-latency`` measures 8, 8, 8 and 9 cycles for beats 0 to 3 at dx16 = dy16 of -64, -8, 0, 8
+and 64 and at (dx16, dy16) of (-64, 64) and (64, -64).
+
+The merge's arbiter sets a registered one-hot select. A grant flop beside each margin register
+follows that select one cycle later and also makes the ``px_ready`` pulse, so the arbiter's result
+crosses the die in a cycle of its own. Every margin register outside the grant holds zero, so the
+merge register is a plain OR and needs no select.
 
 Words of row clamp(iy) were read for the previous output row and wait in the row buffer for up to
 one more row of reads (four cycles). The measurement starts at the last word, as the requirement
@@ -367,25 +379,64 @@ Floorplan and clocking
 Tile size
 ~~~~~~~~~
 
-- The tile holds about 6,900 flops. As scan flops of 0.36 um2 they take about 2,500 um2.
-- The other 18,100 cells average about 0.08 um2, so 25,000 cells average 0.16 um2 and need about
-  4,000 um2.
-- Repair and the clock tree add about 17%, which gives 4,700 um2, and 52% utilization gives about
-  9,000 um2.
-- The tile takes the SRAM height, 84 um, so that slices line up, and is then 108 um wide
-  (9,072 um2).
+The tile is sized from its own netlist, since the first synthesis came out well above the
+architecture's estimate (section First synthesis).
 
-The tile is laid out west to east as the data flows. The west strip holds the input registers,
-loader and job control. The register-file band, 15 um wide, lies east of it. Its 512 storage bits
-run as vertical trunks on M3 and M5, using 70% of the 728 tracks that a 15 um band offers. Each
-lane's read mux sits inside the band at the lane's height, so only its 8 selected bits leave the
-band. The nine lanes are stacked north to south east of the band in strips of about 9.3 um, each
-with its operand register next to the band, within 20 um of its mux (requirements, item 7). The east
-strip holds the score unit, score store, peak and fit, the gather and the output registers. The
-gather's subfield data crosses the tile on M4 and M6 without a pipeline register.
+- The scan netlist, with the synthesis buffers removed as the floorplan does before placement,
+  holds 9,403 um2 of cells (``make floorplan-sfa_tile``).
+- Repair, hold buffers and the clock tree add about 17%, and the core is sized for 52% after them,
+  which gives 9,403 x 1.17 / 0.52 = 21,157 um2.
+- The tile takes the height of its two SRAMs stacked, 168 um, so that a slice of two SRAMs and a
+  tile lines up. Its rows span 166.86 um, so the core is 21,157 / 166.86 = 126.8 um wide.
+- With a 0.54 um margin the die is 127.872 x 168.000 um and the core 126.792 x 166.860 um.
+
+At the SRAM height of 84 um the synthesized tile came out 269 um wide and the top 4.3:1
+(Ratchaburi-SFA design review, item C1).
+
+The placed tile is at 46.5% (``make place-sfa_tile``). The rest of the 17% allowance is left for
+the clock tree and hold repair.
+
+The tile is laid out west to east as the data flows, in columns that span its full height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - width
+     - contents
+   * - west strip
+     - 9.7 um
+     - input registers, loader, pixel sums and job control
+   * - register-file storage
+     - 2.9 um
+     - the 512 storage bits
+   * - read ports
+     - 12.1 um
+     - each lane's address register, 16:1 read mux and operand register, at the lane's height
+   * - lanes
+     - 27.5 um
+     - nine lane strips of about 18.5 um, lane 0 northmost
+   * - east strip
+     - 74.5 um
+     - sum drain, score unit, score store with peak and fit, gather and output registers
+
+Each column is as wide as its cells need at the same growth and utilization. The register-file
+band (storage and read ports) is held at 15.0 um, so that its 512 vertical trunks on M3 and M5
+take 70% of the 728 tracks it offers, and only the 8 selected bits of each lane leave the band.
+The storage, the nine read ports and the nine lanes are fences. The west and east units are
+placed freely in their strips. The gather's subfield data crosses the tile on M4 and M6 without a
+pipeline register.
+
+Requirement 7 holds each read-mux output within 20 um of its lane's operand register. On the
+placed tile the worst distance is 14.0 um (lane 6), and every lane is between 10.3 and 14.0 um
+(``make check-rf-distance``).
 
 Tile pins
 ~~~~~~~~~
+
+The reference SRAM lies beside the lower half of the tile's west edge (0 to 84 um) and the
+subfield SRAM beside the upper half (84 to 168 um), so each SRAM's pins face the tile pins they
+connect to.
 
 .. list-table::
    :header-rows: 1
@@ -395,72 +446,68 @@ Tile pins
      - placement
    * - west
      - 422
-     - ``rfm_rdata`` on M4 and ``sfm_rdata`` on M6, both at the heights of the SRAM read pins (0 to
-       37 um), so they cross channel B straight. Addresses and read enables at 78 to 84 um, beside
-       the SRAM address pins. Job and free signals between them.
+     - ``rfm_rdata`` on M4 from 0.06 to 36.78 um, 0.144 um apart at the heights of the reference
+       SRAM's read pins, so the wires cross the channel straight. Job and free signals on M4 at 44
+       to 74 um. ``rfm_rd`` and ``rfm_addr`` on M4 at 78 to 83 um. ``sfm_rdata`` on M6 from
+       84.06 um upward, 0.144 um apart. ``sfm_rd`` and ``sfm_addr`` on M4 at 150 to 167.7 um.
    * - east
      - 183
-     - result packet, ordered to match the bus in channel C
+     - result packet on M4 over the full height, north to south in the order of the result bus
+       beside the tile
    * - south
      - 11
-     - ``clk``, ``rst_n``, ``scan_en``, four scan inputs and outputs
+     - on M5, each scan chain's input and output under its own quarter of the edge, and ``clk``,
+       ``rst_n`` and ``scan_en`` within 2 um of the middle
 
-At a 0.144 um spacing (three M4 tracks, the pitch of the SRAM read pins) the west edge holds 583
-pins, so 422 fit.
+At a 0.144 um spacing the west edge holds 1,166 pins, so 422 fit. Signal pins on M5 and M6 keep
+off the tracks of the power straps. The tile's M6 tracks start at 0.012 um, like its M4 tracks
+and the top's M6 tracks, rather than at the platform's 0.016 um. Otherwise no position would put
+the pins of both layers on the top's tracks in both orientations of the tile.
 
 Top size
 ~~~~~~~~
 
-The top holds two rows of four slices, and each slice is the subfield SRAM, the reference SRAM and
-the tile, west to east. Both SRAMs are mirrored (MY) so that their pins face east. The south row is
-mirrored (MX), so the clock, reset and scan pins of every tile face the channel between the rows.
-The feeder sits at the west end and the merge and output registers at the east end. The margins
-north and south of the rows carry each row's load bus east and its four result buses to the merge.
+The top holds two rows of four slices. Each slice is a column of the two SRAMs stacked, with the
+reference SRAM beside the tile's ``rfm`` pins and the subfield SRAM above it beside the ``sfm``
+pins, then a channel and the tile. Both SRAMs are mirrored so that their pins face the tile, with
+their pin edges at the same x. The south row is mirrored about the x axis, so the clock, reset and
+scan pins of every tile face the channel between the rows. The feeder sits at the west end and the
+merge and output registers at the east end. The margins north and south of the rows carry each
+row's load bus east and its four result buses to the merge.
 
-Channel widths follow from the wires that run along a channel. At 70% of the M3 (36 nm) and M5
-(48 nm) tracks a channel carries 0.7 (27.8 + 20.8) = 34.0 wires per um.
+- The SRAM column is as wide as the reference SRAM, 33.25 um. The subfield SRAM is 16.72 um wide.
+- A slice is 33.25 um + channel + 127.87 um, about 161.1 um of hard blocks, and a row of four
+  slices with three channels between them takes about 690 um at 6 um channels.
+- A slice holds 21,482 um2 of tile and 4,197 um2 of SRAM, so the eight slices take 205,400 um2.
+  With about 2,000 um2 of top cells this needs about 399,000 um2 at 52%. At the roughly 2:1 of the
+  requirements (item 6) that is about 890 x 445 um, and the row of slices leaves strips at the
+  west and east ends for the feeder, the merge and the port registers.
+- Every channel between hard blocks is at most 12 um. Its width follows from the wires that run
+  along it, at 70% of the M3 (36 nm) and M5 (48 nm) tracks, 34 wires per um. Wires that only
+  cross a channel, such as the read data between an SRAM and its tile, need no width. Write data
+  reaches the SRAM pins from the margins on M5 and M6, over the SRAMs.
 
-.. list-table::
+The final figures are taken from the placed top.
+
+.. list-table:: Top, measured at placement
    :header-rows: 1
 
-   * - channel
-     - wires along it
-     - tracks need
-     - width
-   * - A, subfield SRAM to reference SRAM
-     - about 10 (address muxes)
-     - 0.3 um
-     - 4 um
-   * - B, reference SRAM to tile
-     - about 30 (job and free signals, mux selects)
-     - 0.9 um
-     - 4 um
-   * - C, tile to next slice
-     - 183 (the tile's result bus to the margin)
-     - 5.4 um
-     - 6 um
-   * - between the rows
-     - about 30 (clock trunk, reset pipe, scan)
-     - 0.9 um
-     - 10 um
-
-Channels A and B are set by the address muxes and pin access rather than by wires, because the
-subfield read data crosses the reference SRAM on M6 and the write data reaches the SRAM pins from
-the margins on M5, over the SRAMs. The channel between the rows holds the clock-trunk buffers and
-the reset pipe flops. Every channel is at most 12 um.
-
-- Slice width is 16.72 + 4 + 33.25 + 4 + 108 = 165.97 um, and four slices take 663.9 um.
-- Three C channels add 18 um. West and east strips of about 9 um hold the port registers, which
-  gives a die width of about 700 um.
-- The row's bus wires to and from the margins cross the end macros on M5 and M7 rather than the
-  strips.
-- Placed area is 8 x 84 x 157.97 = 106,200 um2 of hard blocks plus about 2,000 um2 of top cells.
-  At 52% this needs about 208,000 um2, or 297 um of height at 700 um width, so the die is
-  700 x 300 um.
-- The height is 2 x 84 um of rows, 10 um between them and 61 um for each margin. A margin carries at
-  most about 1,230 wires west to east (a load bus of about 500, four result buses of 183). At 70% of
-  the M4 (48 nm) and M6 (64 nm) tracks that needs 48 um, so 61 um leaves room for the feeder and
-  merge cells.
+   * - figure
+     - value
+   * - die width x height
+     - pending
+   * - aspect ratio
+     - pending
+   * - utilization, hard blocks counted as placed area
+     - pending
+   * - channel, SRAM column to tile
+     - pending
+   * - channel, tile to next slice
+     - pending
+   * - channel between the rows
+     - pending
+   * - bus margin, north and south
+     - pending
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -476,29 +523,29 @@ to M6 wire at the slow corner and 30 ps of skew between a top register and a til
      - path in the top
      - top need
    * - ``rfm_rdata``, ``sfm_rdata``
-     - SRAM clock to output 218 ps, up to 45 um over the reference SRAM
+     - SRAM clock to output 218 ps, across the channel beside the tile
      - 280 ps
    * - ``sfm_rd``, ``sfm_addr``, ``rfm_rd``, ``rfm_addr``
-     - 2:1 port mux, up to 45 um, SRAM setup 50 ps
+     - 2:1 port mux, across the channel, SRAM setup 50 ps
      - 140 ps
    * - ``job_valid``, ``job_id``
-     - from the feeder, up to 640 um
-     - 460 ps
+     - from the feeder, up to about 700 um
+     - 490 ps
    * - ``job_free``, ``sf_free``, ``ref_free``
-     - to the feeder, up to 640 um, and to the local port muxes
-     - 460 ps
+     - to the feeder, up to about 700 um, and to the local port muxes
+     - 490 ps
    * - ``px_ready``
-     - from the merge, up to 640 um
-     - 460 ps
+     - from the merge, up to about 700 um
+     - 490 ps
    * - ``px_valid``, ``px_data``, ``rec_valid``, ``rec_data``
-     - to the margin register, up to 100 um
-     - 120 ps
+     - to the margin register, up to about 170 um
+     - 160 ps
    * - ``rst_n``
      - from the reset pipe flop in the channel between the rows
      - 100 ps
 
 The tile constraints give the top a uniform 600 ps of every port path, in both modes. This covers
-the largest need, 460 ps, with 140 ps to spare, and leaves the tile 370 ps after the 30 ps
+the largest need, 490 ps, with 110 ps to spare, and leaves the tile 370 ps after the 30 ps
 uncertainty for a clock-to-output or a setup through its own pin wire. A path that needs more than
 600 ps in the top must be pipelined there, not in the tile.
 
@@ -506,10 +553,10 @@ Clocking
 ~~~~~~~~
 
 The ``clk`` trunk runs west to east along the channel between the rows from the ``clk`` pin, and
-every tile's clock pin faces it. The SRAM clock pins sit at the outer ends of their pin edges, so
-their branches run along channels A and B. The tree keeps every top port register within 30 ps of
-the mean clock arrival, since port budgets count from that mean. ``hclk`` serves only the fabric
-logic near the AHB-Lite pins on the north edge.
+every tile's clock pin faces it. The SRAM clock branches run along the channel between each SRAM
+column and its tile. The tree keeps every top port register within 30 ps of the mean clock
+arrival, since port budgets count from that mean. ``hclk`` serves only the fabric logic near the
+AHB-Lite pins on the north edge.
 
 
 Power and IR drop
@@ -552,7 +599,15 @@ where a path needs it. The project's own script counts the mix on the final netl
 First synthesis
 ---------------
 
-Estimates are from the architecture. Synthesis figures replace them.
+The first synthesis of the tile (``make synth-sfa_tile``, hierarchy kept) has 72,301 cells and
+9,206 um2. That is about 2.9 times the 25,000 cells that the requirements estimate (item 3) and 2.3
+times the 4,000 um2 of the architecture's estimate. It holds 9,031 flops against about 6,900
+expected, and they take 2,633 um2 (28.6%). The largest units are the score unit (18,898 cells), the
+gather (18,197 cells, 12,930 of them in the blend) and the peak and fit (7,614 cells, 4,091 of them
+in the score store).
+
+The locked planned size of the tile is 50,000 cells. The size check of sign-off allows 1.5 times
+that, 75,000 synthesized cells, so the tile stands 3.6% below the bar.
 
 .. list-table::
    :header-rows: 1
@@ -564,24 +619,97 @@ Estimates are from the architecture. Synthesis figures replace them.
      - area um2, first synthesis
    * - ``sfa_tile`` (LANES = 9)
      - 25,000
-     - to be measured
-     - to be measured (about 6,900 expected)
-     - to be measured
+     - 72,301
+     - 9,031
+     - 9,206
    * - ``sfa_top`` own logic
      - 12,000
-     - to be measured
-     - to be measured
-     - to be measured
+     - measured with the top
+     - measured with the top
+     - measured with the top
    * - unique, tile plus top
      - 37,000
-     - to be measured
-     - to be measured
-     - to be measured
+     - measured with the top
+     - measured with the top
+     - measured with the top
    * - placed, eight tiles plus top
      - 212,000
-     - to be measured
-     - to be measured
-     - to be measured
+     - measured with the top
+     - measured with the top
+     - measured with the top
+
+The units of the tile, at synthesis and on the placed tile (``make place-sfa_tile``), are below.
+Placement removes the buffers of synthesis, adds its own repair and adds the well taps. The
+architecture gave no estimate per unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, synthesis
+     - area um2, synthesis
+     - cells, placed
+     - area um2, placed
+   * - lanes (nine)
+     - 14,733
+     - 1,943
+     - 14,201
+     - 2,051
+   * - register file
+     - 6,222
+     - 823
+     - 6,161
+     - 868
+   * - loader
+     - 3,998
+     - 545
+     - 3,548
+     - 579
+   * - score unit
+     - 18,898
+     - 2,348
+     - 17,563
+     - 2,359
+   * - peak and fit
+     - 7,614
+     - 1,062
+     - 7,258
+     - 1,144
+   * - gather
+     - 18,197
+     - 2,126
+     - 19,692
+     - 2,336
+   * - sum drain
+     - 967
+     - 123
+     - 978
+     - 131
+   * - pixel sums
+     - 753
+     - 96
+     - 732
+     - 102
+   * - control
+     - 37
+     - 5
+     - 32
+     - 5
+   * - boundary registers and glue
+     - 882
+     - 136
+     - 1,183
+     - 187
+   * - well taps
+     -
+     -
+     - 2,786
+     - 81
+   * - tile
+     - 72,301
+     - 9,206
+     - 74,134
+     - 9,842
 
 The tile's largest storage is known from the architecture: 512 register-file bits, 1,368 lane
 accumulator and holding bits (9 x 2 x 76), 1,458 score-store bits (81 x 18) and a 1,024-bit gather
