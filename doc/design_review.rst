@@ -4,11 +4,22 @@ Ratchaburi-SFA design review
 The architecture went through two design reviews before the RTL. Each finding is a case worked
 through the design that fails, with its fix as now specified in Ratchaburi-SFA specification and
 Ratchaburi-SFA interfaces. The first review covered ordinary operation (O), limits, errors and mode
-changes (L), and budgets (B). The second covered the interfaces fixed after it (R).
+changes (L), and budgets (B). The second covered the interfaces fixed after it (R). Changes to the
+architecture made after the first synthesis and placement were reviewed the same way (C).
 
-Covering runs are the testbench runs (workload, rated, cases, resets, ahb, backpressure, mask) and
-the flow checks (floorplan check, requirement 7 distance report, placement congestion). A run that
-does not exist yet is marked planned.
+Covering runs are the testbench runs (workload, rated, reset_compute, reset_both, reset_crossing,
+ahb, streams, mask) and the project's own checks:
+
+- ``make check-reset-x``, a four-state Icarus run of ``sfa_top`` from unknown flops through both
+  resets, in which no control output is unknown after reset
+- ``make check-latency``, the gather path of every beat and the subfield latency at the rated
+  arrival rate on seven tiles
+- ``make lanes``, the tile alone at LANES = 7, 9, 11 and 12 against the model
+- ``make check-floorplan-sfa_tile``, utilization, fences, pin sides and layers, and scan chains of
+  the placed tile
+- ``make check-rf-distance``, the requirement 7 distance report
+
+A run on the placed or routed top does not exist yet and is marked pending.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +36,8 @@ does not exist yet is marked planned.
        stale chunks, or the preload overwrote chunks still in use at x = 63.
      - high
      - Half h = (r + g) mod 2, which is y mod 2 at LANES = 9.
-     - workload (random images, records bit-exact against the model across all eight group
-       changes of every job), cases
+     - workload (textured images, every record and pixel bit-exact against the model across all
+       eight group changes of every job), ``make lanes``
    * - O2, L4
      - Ties went to the lowest offset index. A blank window (root 0 everywhere) put the peak at
        (-4, -4), and a window of vertical lines put it at dy = -4, so the gather shifted the image
@@ -34,7 +45,8 @@ does not exist yet is marked planned.
      - high
      - Ties go to the smallest \|dx\| + \|dy\|, then to the lowest index. A flat peak reports (0, 0)
        with the flat flag.
-     - cases (all-zero window with one bright subfield pixel at (3, 0), window constant along y)
+     - rated (all-zero reference with one bright subfield pixel at (3, 0), vertical lines, blank
+       and all-255 windows)
    * - O3, B4
      - The 9-stage gather budget left out the row buffer and the registers crossing the tile, so the
        path took 11 cycles or more. An older word can also wait a further row of reads in the row
@@ -43,15 +55,16 @@ does not exist yet is marked planned.
      - The path is measured from the read of the last word a beat uses. The tile crossing has no
        register and the top has no extra exit register. With the row buffer counted, beats 0 to 2
        take 8 cycles and beat 3 takes 9. The measurement and the wait are specified.
-     - cases (gather latency of every beat at dx16 and dy16 in {-64, -8, 0, 8, 64}, compared with
-       10 cycles)
+     - ``make check-latency`` (8, 8, 8 and 9 cycles for beats 0 to 3 at dx16 = dy16 of -64, -8, 0,
+       8 and 64, and at (-64, 64) and (64, -64), against the limit of 10)
    * - O4
      - The next window was shown loading during the last group's scoring, but a single queue let it
        start only after the gather. The period, 37,640 cycles, also missed the 37,600 target.
      - medium
      - Allocation follows ``job_free`` (reference SRAM released), with one queue per stream. Two
        score engines cut the tail to about 130 cycles, for a period of about 37,530.
-     - workload (subfields per second and tile period), rated (constant latency)
+     - workload (tile period 37,556 cycles, 213,015 subfields per second), rated and
+       ``make check-latency`` (latency 37,053 cycles for every subfield)
    * - O5
      - One hardened tile placed eight times cannot know its number, so the tile field of the record
        was the same for all tiles. The listed fields also filled only 56 of 64 bits.
@@ -66,15 +79,15 @@ does not exist yet is marked planned.
      - high
      - Every clock-gate enable is forced on during its domain's reset. ``rst_n`` asserts at once
        through a ``DFFASRHQNx1`` synchronizer kept out of scan.
-     - resets (from random start states), planned: four-state reset simulation in Icarus with no
-       control output unknown after reset
+     - ``make check-reset-x``, reset_compute and reset_both (resets at a random phase in
+       mid-traffic)
    * - L2
      - A synchronizer on ``hresetn`` held the slave in reset two cycles after the master, so the
        first write after the reset was lost with an OKAY response.
      - high
      - ``hresetn`` is the synchronous reset of the fabric flops directly, and ``hreadyout`` is 1 in
        reset.
-     - ahb (write and read in the first cycle after ``hresetn`` rises)
+     - ahb, streams and reset_both (write and read in the first cycle after ``hresetn`` rises)
    * - L3
      - A compute reset alone left the compute copy of CTRL at its default while the fabric still
        showed the old value. A reset in mid-subfield misframed every later subfield, because the
@@ -84,76 +97,95 @@ does not exist yet is marked planned.
        either reset. The fabric shows the compute reset and answers compute-side registers with an
        error during it. The sources share ``rst_n`` and restart on a subfield boundary, and the
        record goes out with the first beat of its packet.
-     - resets (each reset alone in mid-traffic and both together, at minimum length, from random
-       start states and in each cycle of a crossing), ahb (access in the first cycle after each
-       reset)
+     - reset_compute and streams (each reset alone in mid-traffic), reset_both (both together),
+       reset_crossing (either reset in each cycle of a configuration crossing), all at minimum
+       length, with an access in the first cycle after each reset
    * - L5
      - At LANES = 11 group 4 spans dy rows 0, +1 and +2, which a two-half register file cannot hold.
      - medium
      - No group reaches into a third dy row, and the remainder moves to the next group.
-     - planned: short runs at LANES = 7, 9, 11 and 12 against the model, outside the sign-off bench
+     - ``make lanes`` (LANES = 7, 9, 11 and 12 against the model, outside the sign-off bench)
    * - B1
      - About 6,900 scan flops at 0.36 um2 take most of the 3,250 um2 that 0.13 um2 per cell allowed,
        so a 90 x 80 um tile would sit at 60 to 69% after repair.
      - high
-     - The tile is sized from its flops, about 9,000 um2 (84 x 108 um), and the top at 0.16 um2 per
-       cell.
-     - floorplan check (tile utilization), first-synthesis table of the specification
+     - The tile is sized from its synthesized area, 127.9 x 168.0 um after item C1, and the top at
+       0.16 um2 per cell.
+     - first synthesis (72,301 cells, 9,206 um2), ``make check-floorplan-sfa_tile`` (placed at
+       46.5% against 52%)
    * - B2
      - Four slices of hard blocks took 560 um before any channel, and channels carrying 266 and 195
        vertical wires need 4 to 6 um each, so the row did not fit a 600 um die.
      - high
-     - The die width is derived bottom-up, about 700 x 300 um. Write data and subfield wires cross
-       the SRAMs on M5 and M6 to keep the channels narrow.
-     - floorplan check (channel widths at most 12 um, macro legality), placement congestion
-       (global-route overflow)
+     - The die is derived from the slices, now the SRAM column and the tile (item C1). Write data
+       and subfield wires cross the SRAMs on M5 and M6 to keep the channels narrow.
+     - pending: floorplan check of the placed top (channel widths at most 12 um, macro legality)
+       and its global-route overflow
    * - B3
      - Read muxes east of the register-file band needed all 512 bits across the band edge within
        each 9 um lane strip, against about 430 M2 and M4 tracks.
      - high
      - Each lane's mux sits inside the band at the lane's height, on vertical M3 and M5 trunks, so
        only 8 bits per lane leave the band.
-     - placement congestion (tile), requirement 7 distance report
+     - ``make check-rf-distance`` (worst 14.0 um, lane 6), ``make check-floorplan-sfa_tile``
+       (fences of the band and the lanes)
    * - B5
      - The 550 ps east output budget was computed against a west-rooted clock with 300 ps or more
        of insertion delay.
      - medium, rejected as stated
      - Port budgets count from the mean clock arrival at the registers, so insertion cancels. What
        remains is port register skew against the mean, which the tree holds within 30 ps.
-     - planned: sign-off port budgets and port skew at every corner on the routed top, and the
-       project's skew script
+     - pending: sign-off port budgets and port skew at every corner on the routed top
    * - R1
      - A tile keeps ``job_free`` high until ``job_valid``, so the allocator picked it again and a
        second window overwrote the first before its job started.
      - high
      - An allocated bit per tile, set at allocation and cleared when ``job_free`` falls after that
        job's ``job_valid``.
-     - mask (one tile enabled, so every allocation would land on that tile)
+     - mask (a two-tile mask, so allocations return to the same tiles at once), streams (windows
+       loading ahead of their subfields)
    * - R2
      - The asynchronous assertion of ``rst_n`` reached the running stitcher through ``px_valid`` and
        ``rec_valid``, which then changed between clock edges.
      - high
      - ``px_valid``, ``rec_valid`` and every synchronous reset assert and release on ``clk`` edges.
        Only ``sf_ready`` and ``ref_ready`` fall at once.
-     - resets (east outputs change only at ``clk`` edges around each ``rst_n`` assertion)
+     - reset_compute and reset_both (``rst_n`` falls between ``clk`` edges, the ready outputs are
+       low 100 ps later, ``px_valid`` and ``rec_valid`` are low from the third ``clk`` edge),
+       ``make check-reset-x``
    * - R3
      - The merge could stall a tile after its gather had read the SRAM, so a beat left more than 10
        cycles after the read of its last word.
      - high
      - ``rec_valid`` is a packet request before the first gather read. The gather starts at the
        grant and sends 256 beats without a stall.
-     - backpressure (subfields faster than rated so that tiles meet at the merge, every packet 256
-       consecutive beats, gather limit checked)
+     - streams (the last four jobs finish 162 cycles apart and wait for each other at the merge,
+       every packet 256 consecutive beats), ``make check-latency`` (gather limit)
    * - R4
      - With each source row read once, a clamped edge row serves several output rows, so the beats
        of those rows left long after the read of their last word and broke the 10-cycle limit.
      - high
      - The clamped row is read again for every output row, four reads per row.
-     - cases (dy16 = -64 and 64, gather latency of every beat)
+     - ``make check-latency`` (dy16 = -64 and 64, gather latency of every beat), rated (edge and
+       corner peaks)
    * - R5
      - A compute reset changed the held status data while the fabric sampled it, so a DONE_COUNT or
        LAST_ID read could return a mix of old and new bits.
      - medium
      - Held data of the crossings has no reset. Only the request and acknowledge flops are reset.
-     - resets (compute reset in each cycle of a status crossing, then DONE_COUNT and LAST_ID
-       read), ahb
+     - reset_compute (DONE_COUNT read in the first cycle after the release), reset_crossing,
+       ahb
+   * - C1
+     - At the SRAM height of 84 um the synthesized tile is 269 um wide, so a row of four slices
+       gives a 1,344 x 311 um top, 4.3:1, against the roughly 2:1 of the requirements.
+     - high
+     - The tile is 168 um tall, the height of its two SRAMs stacked, and 127.9 um wide. A slice is
+       the SRAM column, a channel and the tile.
+     - ``make check-floorplan-sfa_tile``, pending: the placed top
+   * - C2
+     - The merge register took a registered one-hot select that fanned out to 8 x 128 AND gates
+       across the die in the same cycle as the data crossed it, -476 ps at top placement.
+     - high
+     - Each tile's grant is applied at its own margin register, and the merge register is a plain
+       OR of the eight margin registers.
+     - every testbench run, unchanged, pending: timing of the placed top
