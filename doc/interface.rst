@@ -516,8 +516,8 @@ Where requests meet
    * - CTRL update and allocation in one ``clk`` cycle
      - The allocator uses the copy in force before that cycle.
    * - SCORE_MIN update and a record at the merge
-     - The low-score flag uses the compute copy of SCORE_MIN when the merge builds the record, just
-       after the grant. For a record built while an update is crossing, the order is free.
+     - The low-score flag uses the compute copy of SCORE_MIN as it stands during the tile's
+       ``px_ready`` pulse. For a pulse while an update is crossing, the order is free.
    * - ERROR bit set and cleared by a write in one cycle
      - The set wins.
    * - compute reset during a packet
