@@ -127,7 +127,7 @@ A run on the placed or routed top does not exist yet and is marked pending.
      - high
      - Each lane's mux sits inside the band at the lane's height, on vertical M3 and M5 trunks, so
        only 8 bits per lane leave the band.
-     - ``make check-rf-distance`` (worst 14.0 um, lane 6), ``make check-floorplan-sfa_tile``
+     - ``make check-rf-distance`` (worst 10.6 um, lane 5), ``make check-floorplan-sfa_tile``
        (fences of the band and the lanes)
    * - B5
      - The 550 ps east output budget was computed against a west-rooted clock with 300 ps or more

@@ -428,7 +428,7 @@ placed freely in their strips. The gather's subfield data crosses the tile on M4
 pipeline register.
 
 Requirement 7 holds each read-mux output within 20 um of its lane's operand register. On the
-placed tile the worst distance is 14.0 um (lane 6), and every lane is between 10.3 and 14.0 um
+placed tile the worst distance is 10.6 um (lane 5), and every lane is between 6.8 and 10.6 um
 (``make check-rf-distance``).
 
 Tile pins
