@@ -9,6 +9,7 @@ package sfa_pattern_pkg;
     real kx [WAVES];
     real ky [WAVES];
     real phase [WAVES];
+    real mean;
   } texture_t;
 
   // RANDOM NUMBERS
@@ -63,11 +64,23 @@ package sfa_pattern_pkg;
       texture.ky[w] = 6.283185307 * $sin(angle) / wavelength;
       texture.phase[w] = random_real(0.0, 6.283185307);
     end
+    texture.mean = 128.0;
     return texture;
   endfunction
 
+  // The same texture at another contrast and mean level, which moves the
+  // sums and variances but not the correlation peak
+  function automatic texture_t restyle_texture(texture_t texture, real gain, real mean);
+    texture_t styled = texture;
+    for (int w = 0; w < WAVES; w++) begin
+      styled.amplitude[w] = gain * texture.amplitude[w];
+    end
+    styled.mean = mean;
+    return styled;
+  endfunction
+
   function automatic real texture_level(texture_t texture, real u, real v);
-    real level = 128.0;
+    real level = texture.mean;
     for (int w = 0; w < WAVES; w++) begin
       level += texture.amplitude[w] * $cos(texture.kx[w] * u + texture.ky[w] * v + texture.phase[w]);
     end

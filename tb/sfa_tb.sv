@@ -133,6 +133,7 @@ module sfa_tb;
   // ERRORS AND VERDICT
   string test_name = "workload";
   int unsigned seed = 1;
+  bit list_records = 1'b0;
   int errors = 0;
   bit finished = 1'b0;
 
@@ -179,9 +180,15 @@ module sfa_tb;
     window_t win;
     case (job_kind[j])
       JOB_TEXTURE: begin
+        // Contrast from 1/22 to 1.2 and a mean anywhere from 48 to 208. At
+        // low contrast a sum off by a few units moves the score by codes.
+        real contrast = $pow(2.0, random_real(-4.5, 0.3));
+        real mean = random_real(48.0, 208.0);
         texture = random_texture(1'b0);
-        win = texture_window(texture);
-        sf = texture_subfield(texture, real'(job_shift_x[j]) / 16.0, real'(job_shift_y[j]) / 16.0, 3);
+        win = texture_window(restyle_texture(texture, contrast, mean));
+        texture = restyle_texture(texture, contrast * random_real(0.6, 1.4), mean + random_real(-30.0, 30.0));
+        sf = texture_subfield(texture, real'(job_shift_x[j]) / 16.0, real'(job_shift_y[j]) / 16.0,
+                              int'(3.0 * contrast + 0.5));
       end
       JOB_SHIFT: begin
         texture = random_texture(1'b1);
@@ -251,9 +258,21 @@ module sfa_tb;
     job_count = j + 1;
   endtask
 
+  // PEAK SCHEDULE
+  // Job j of a run mostly lands on tile j mod 8, so round r = base + j / 8
+  // puts that tile's peak in column (r + t) mod 9 and row (2r + 5t) mod 9,
+  // plus a fraction of up to 7/16 px either way. Each test takes its own
+  // base, so over the runs every tile sees its peak, and the fit its
+  // neighbours, in every lane and every group.
+  int schedule_base = 0;
+
   task automatic add_texture_jobs(int count);
     repeat (count) begin
-      add_job(JOB_TEXTURE, random_range(-60, 60), random_range(-60, 60));
+      int round = schedule_base + job_count / TILES;
+      int tile = job_count % TILES;
+      int column = (round + tile) % 9 - 4;
+      int row = (2 * round + 5 * tile) % 9 - 4;
+      add_job(JOB_TEXTURE, 16 * column + random_range(-7, 7), 16 * row + random_range(-7, 7));
     end
   endtask
 
@@ -591,6 +610,11 @@ module sfa_tb;
     last_record_id = id;
     packet_job = j;
     packet_beat = 0;
+    if (list_records) begin
+      $display("record job %0d tile %0d shift (%0d, %0d) dx16 %0d dy16 %0d score %0d flags %b", j, tile,
+               job_shift_x[j], job_shift_y[j], $signed(rec_data[7:0]), $signed(rec_data[15:8]),
+               $signed(rec_data[31:16]), rec_data[36:32]);
+    end
     if (job_label[j] != "") begin
       $display("case %s: dx16 %0d dy16 %0d score %0d edge x %0d edge y %0d flat %0d sat %0d low %0d tile %0d",
                job_label[j], $signed(rec_data[7:0]), $signed(rec_data[15:8]), $signed(rec_data[31:16]),
@@ -1048,6 +1072,7 @@ module sfa_tb;
   // of the jobs that followed
   task automatic test_reset_compute();
     cycle_limit = 50000;
+    schedule_base = 5;
     add_texture_jobs(8);
     start_up();
     wait_cycles(300 + timing_random(1500));
@@ -1129,6 +1154,7 @@ module sfa_tb;
   // Both resets together while the tiles compute
   task automatic test_reset_both();
     cycle_limit = 55000;
+    schedule_base = 1;
     add_texture_jobs(8);
     start_up();
     ahb_write(ADDR_SCORE_MIN, 32'h0000_1234);
@@ -1157,6 +1183,7 @@ module sfa_tb;
     logic [15:0] threshold;
     logic [31:0] data;
     cycle_limit = 60000;
+    schedule_base = 3;
     add_texture_jobs(8);
     threshold = median_score(0, 7);
     sf_hold = 1'b1;
@@ -1197,8 +1224,20 @@ module sfa_tb;
     rst_n = 1'b1;
     // Jobs start only now, so none is cut
     requeue_jobs(0, job_count - 1);
-    sf_hold = 1'b0;
+
+    // Windows alone, each held in mid-load, so every tile in turn is busy
+    // only because its window is arriving
     ref_hold = 1'b0;
+    for (int k = 0; k < TILES; k++) begin
+      while (ref_job < k || ref_beat < 20) begin
+        @(posedge clk);
+      end
+      ref_hold = 1'b1;
+      wait_cycles(60);
+      check_busy_run(k + 1);
+      ref_hold = 1'b0;
+    end
+    sf_hold = 1'b0;
     wait_update_taken();
     ahb_expect(ADDR_SCORE_MIN, {16'd0, threshold});
     ahb_read(ADDR_ERROR, data);
@@ -1381,6 +1420,7 @@ module sfa_tb;
   task automatic test_streams();
     logic [15:0] threshold;
     cycle_limit = 50000;
+    schedule_base = 4;
     add_texture_jobs(3);
     add_job(JOB_NOISE, 0, 0);
     add_texture_jobs(4);
@@ -1430,6 +1470,7 @@ module sfa_tb;
     logic [31:0] status;
     int used [TILES];
     cycle_limit = 60000;
+    schedule_base = 5;
     add_texture_jobs(9);
     // Settle CTRL while the compute side is still in reset
     rst_n = 1'b0;
@@ -1513,6 +1554,7 @@ module sfa_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    list_records = $test$plusargs("records");
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
     seed_random(seed * 32'h0001_0003 + 32'd11);
