@@ -75,7 +75,7 @@ proc place_pin_row {ports edge layer from to {blocked {}}} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set width [expr {double([$tech_layer getWidth]) / $dbu}]
   set grid [$block findTrackGrid $tech_layer]
-  set tracks [expr {$edge eq "south" ? [$grid getGridX] : [$grid getGridY]}]
+  set tracks [expr {$edge in {south north} ? [$grid getGridX] : [$grid getGridY]}]
   set count [llength $ports]
   set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
   set index 0

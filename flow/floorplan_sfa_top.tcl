@@ -1,5 +1,5 @@
 # HARD BLOCKS
-# Slice k holds the subfield SRAM, the reference SRAM and tile k, found by instance name.
+# Slice k holds the reference SRAM, the subfield SRAM and tile k, found by instance name.
 set slices [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -30,34 +30,54 @@ proc block_size {inst} {
 lassign [block_size [dict get $slices 0 subfield]] subfield_width subfield_height
 lassign [block_size [dict get $slices 0 reference]] reference_width reference_height
 lassign [block_size [dict get $slices 0 tile]] tile_width tile_height
-set block_height [expr {max($subfield_height, $reference_height, $tile_height)}]
+if {abs($subfield_height + $reference_height - $tile_height) > 0.01} {
+  error [format "the SRAMs stack to %.3f um beside a tile of %.3f um" \
+    [expr {$subfield_height + $reference_height}] $tile_height]
+}
 
 # CHANNELS
-# Widths follow from the wires that run along each channel, at 70% of the M3 and M5
-# tracks, 34 wires per um. Read data runs straight across channel B on M4, subfield
-# read data crosses the reference SRAM on M6, and write data comes down from the
-# margins over the SRAMs on M5, so none of them runs along a channel.
-set channel_sram  4.0  ;# subfield to reference SRAM: 11 address and control wires, 0.3 um, width set by pin access
-set channel_tile  4.0  ;# reference SRAM to tile: 20 job and free wires and the mux selects, 0.9 um
-set channel_slice 6.0  ;# tile to next slice: the tile's 183 result pins to the margin, 5.4 um
-set channel_rows 10.0  ;# between the rows: clock trunk, reset pipe and scan, 0.9 um, plus the trunk buffers and reset flops
-set edge_strip    9.0  ;# port registers west and east of the rows
+# A channel is as wide as the wires that run along it need, at 70% of the M3 and M5
+# tracks (34 wires per um), and at least 6 um where cells must stand in it, which
+# leaves 4 um of rows inside the keep-out. Wires that only cross a channel, such as
+# the read data between an SRAM and its tile, need no width.
+#
+# SRAM to tile: 20 job and free wires from the margin to the tile pins at 44 to 74 um,
+# 21 write address, enable and clock wires of the two SRAMs, and the jog of the 128
+# subfield read data wires, whose pitch is 0.288 um on the SRAM and 0.144 um on the
+# tile: 169 wires, 5.0 um, plus the address muxes.
+# Tile to next slice: the tile's 183 result wires run to the margin, 5.4 um.
+# Between the rows: clock trunk, two row resets, scan enable and 16 scan wires run
+# west to east, 0.8 um. The width is for the trunk buffers and the reset pipe.
+set channel_tile  6.0
+set channel_slice 6.0
+set channel_rows 10.0
 set keep_out      1.0  ;# no rows this close to a hard block
+set edge_strip    9.0  ;# least room for the port registers west and east of the rows
 
-# A margin carries one row's load bus (about 500 wires) and its four result buses
-# (4 x 183) west to east, 1,230 wires at 70% of the M4 and M6 tracks.
-set bus_width 48.0
+# Write data comes from the margins over the SRAMs on M5 and M6 and never runs along
+# a channel. A margin carries its row's load bus (440 wires) and its four result
+# buses (4 x 183) west to east, 1,172 wires at 70% of the M4 and M6 tracks (25.5
+# wires per um).
+set bus_width 46.0
 
 # DIE
-# The width is the row of four slices, and the height gives the specification's 52%
-# with the tiles and SRAMs counted as placed area.
+# The tiles and SRAMs count as placed area, and the core is 2:1 at the specification's
+# 52%. That gives about 890 x 445 um. The row of four slices takes about 690 um, so
+# the west and east strips hold the feeder, the merge and the port registers, and the
+# margins north and south of the rows take the buses.
+set aspect 2.0
 set margin 0.54
-set slice_width [expr {$subfield_width + $channel_sram + $reference_width + $channel_tile + $tile_width}]
-set core_width [expr {2 * $edge_strip + 4 * $slice_width + 3 * $channel_slice}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set placed_area [expr {$macro_area + $cell_area * $growth}]
-set core_height [expr {ceil($placed_area / $utilization / $core_width / $row_height) * $row_height}]
-set bus_margin [expr {($core_height - 2 * $block_height - $channel_rows) / 2}]
+set core_area [expr {$placed_area / $utilization}]
+set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set slice_width [expr {$reference_width + $channel_tile + $tile_width}]
+set row_width [expr {4 * $slice_width + 3 * $channel_slice}]
+set strip_width [expr {($core_width - $row_width) / 2}]
+set bus_margin [expr {($core_height - 2 * $tile_height - $channel_rows) / 2}]
+if {$strip_width < $edge_strip} {
+  error [format "strips of %.1f um leave no room for the port registers" $strip_width]
+}
 if {$bus_margin < $bus_width} {
   error [format "margins of %.1f um are narrower than the %.1f um that the buses need" $bus_margin $bus_width]
 }
@@ -67,8 +87,8 @@ set x0 $margin
 set y0 $margin
 set x1 [expr {$x0 + $core_width}]
 set y1 [expr {$y0 + $core_height}]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, margins %.1f um" \
-  $die_width $die_height $core_width $core_height $bus_margin]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, strips %.1f um, margins %.1f um" \
+  $die_width $die_height $core_width $core_height $strip_width $bus_margin]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $x0 $y0 $x1 $y1] -site $site_name
 
@@ -83,30 +103,47 @@ odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
 make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.064
 
 # ROWS OF SLICES
-# Tiles 0 to 3 form the north row and tiles 4 to 7 the south row, west to east. Both
-# SRAMs are mirrored so that their pins face east. The south row is mirrored as well,
-# so every tile's clock, reset and scan pins face the channel between the rows.
-# place_macro moves each block by less than a track pitch to put its pins on tracks.
+# Tiles 0 to 3 form the north row and tiles 4 to 7 the south row, west to east. Each
+# slice is its two SRAMs stacked, then the tile. The SRAMs are mirrored so that their
+# pins face the tile, the reference SRAM beside the tile's rfm pins (0 to 84 um) and
+# the subfield SRAM beside its sfm pins (84 to 168 um), both with their pin edge at
+# the same x. The south row is mirrored about the x axis, so every tile's clock,
+# reset and scan pins face the channel between the rows.
+#
+# A tile has pins on M4 and M6, whose tracks repeat together every 0.192 um, and an
+# SRAM on M4 alone. Each row's y is put on that common grid (offset by the mirrored
+# pin phase in the south row), so that place_macro leaves the tile and its reference
+# SRAM at the same height and their 256 read data wires cross straight.
+set pin_period 0.192
 set south_y [expr {$y0 + $bus_margin}]
-set north_y [expr {$south_y + $block_height + $channel_rows}]
+set north_y [expr {$south_y + $tile_height + $channel_rows}]
+set north_y [expr {round($north_y / $pin_period) * $pin_period}]
+set south_phase [expr {fmod(0.024 - $tile_height, $pin_period)}]
+set south_y [expr {round(($south_y - $south_phase) / $pin_period) * $pin_period + $south_phase}]
+set north_y [expr {round($north_y * 1000) / 1000.0}]
+set south_y [expr {round($south_y * 1000) / 1000.0}]
 for {set index 0} {$index < 8} {incr index} {
   set column [expr {$index % 4}]
+  set x [expr {$x0 + $strip_width + $column * ($slice_width + $channel_slice)}]
+  set pin_edge [expr {$x + $reference_width}]
   if {$index < 4} {
-    set y $north_y
+    set reference_y $north_y
+    set subfield_y [expr {$north_y + $reference_height}]
     set sram_orient MY
     set tile_orient R0
   } else {
-    set y $south_y
+    set reference_y [expr {$south_y + $subfield_height}]
+    set subfield_y $south_y
     set sram_orient R180
     set tile_orient MX
   }
-  set x [expr {$x0 + $edge_strip + $column * ($slice_width + $channel_slice)}]
-  foreach part {subfield reference tile} gap [list $channel_sram $channel_tile $channel_slice] {
-    set inst [dict get $slices $index $part]
-    set orient [expr {$part eq "tile" ? $tile_orient : $sram_orient}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-    set x [expr {$x + [lindex [block_size $inst] 0] + $gap}]
-  }
+  set tile_y [expr {$index < 4 ? $north_y : $south_y}]
+  place_macro -macro_name [[dict get $slices $index reference] getName] -location [list $x $reference_y] \
+    -orientation $sram_orient
+  place_macro -macro_name [[dict get $slices $index subfield] getName] \
+    -location [list [expr {$pin_edge - $subfield_width}] $subfield_y] -orientation $sram_orient
+  place_macro -macro_name [[dict get $slices $index tile] getName] \
+    -location [list [expr {$pin_edge + $channel_tile}] $tile_y] -orientation $tile_orient
 }
 
 # Hard blocks keep their own pins clear, so rows stop short of them.
@@ -114,7 +151,10 @@ cut_rows -halo_width_x $keep_out -halo_width_y $keep_out
 
 # CHANNEL BLOCKAGES
 # Global placement stays out of the channels between hard blocks, which belong to
-# their wires. Hold buffers and repair may still use what rows are left there.
+# their wires. Hold buffers, repair and the address muxes may still use the rows that
+# are left there. The bay in front of each subfield SRAM, 16.5 um wider than the
+# channel and open to the margin, is left to the margin registers of the tile west
+# of it.
 proc box_of {inst} {
   global dbu
   set box [$inst getBBox]
@@ -124,11 +164,12 @@ proc box_of {inst} {
 
 set channels {}
 for {set index 0} {$index < 8} {incr index} {
-  set parts [list [dict get $slices $index subfield] [dict get $slices $index reference] [dict get $slices $index tile]]
+  set pairs [list [dict get $slices $index reference] [dict get $slices $index tile] \
+    [dict get $slices $index subfield] [dict get $slices $index tile]]
   if {$index % 4 < 3} {
-    lappend parts [dict get $slices [expr {$index + 1}] subfield]
+    lappend pairs [dict get $slices $index tile] [dict get $slices [expr {$index + 1}] reference]
   }
-  foreach west [lrange $parts 0 end-1] east [lrange $parts 1 end] {
+  foreach {west east} $pairs {
     lassign [box_of $west] -> west_y0 west_x1 west_y1
     lassign [box_of $east] east_x0 east_y0 -> east_y1
     set low [expr {max($west_y0, $east_y0)}]
@@ -145,8 +186,9 @@ for {set index 0} {$index < 8} {incr index} {
 # builder may still put cells there.
 set rows_channel_low [lindex [box_of [dict get $slices 4 tile]] 3]
 set rows_channel_high [lindex [box_of [dict get $slices 0 tile]] 1]
-create_blockage -region [list [expr {$x0 + $edge_strip}] $rows_channel_low [expr {$x1 - $edge_strip}] $rows_channel_high] \
-  -soft
+set row_x0 [expr {$x0 + $strip_width}]
+set row_x1 [expr {$row_x0 + $row_width}]
+create_blockage -region [list $row_x0 $rows_channel_low $row_x1 $rows_channel_high] -soft
 lappend channels [list "between the rows" [expr {$rows_channel_high - $rows_channel_low}]]
 
 foreach channel $channels {
@@ -181,33 +223,12 @@ place_pin_row [concat rec_valid [lreverse [ports rec_data*]] px_valid [lreverse 
   east M4 [expr {$die_height - 2.0}] 2.0
 
 # North, west to east: the AHB-Lite slave at the middle of the edge, above the
-# fabric registers, with its clock and reset at its centre. place_pin_row takes its
-# tracks across the edge only on the south edge, so these pins are put on the M5
-# tracks here, 0.6 um apart.
+# fabric registers, with its clock and reset at its centre, 0.6 um apart
 set ahb_pins [concat [ports haddr*] [ports htrans*] hsel hwrite [ports hsize*] [ports hwdata*] \
   hclk hresetn hready hreadyout hresp [ports hrdata*]]
-set m5 [[ord::get_db_tech] findLayer M5]
-set m5_width [expr {double([$m5 getWidth]) / $dbu}]
-set m5_tracks [[$block findTrackGrid $m5] getGridX]
-set want [expr {($die_width - 0.6 * ([llength $ahb_pins] - 1)) / 2}]
-foreach port $ahb_pins {
-  set index [lsearch -sorted -integer -bisect $m5_tracks [expr {round($want * $dbu)}]]
-  while 1 {
-    set track [lindex $m5_tracks $index]
-    set free 1
-    foreach span $m5_straps {
-      lassign $span low high
-      if {$track >= $low * $dbu && $track <= $high * $dbu} {
-        set free 0
-      }
-    }
-    if {$free} break
-    incr index
-  }
-  place_pin -pin_name $port -layer M5 -location [list [expr {double($track) / $dbu}] [expr {$die_height - 0.1}]] \
-    -pin_size [list $m5_width 0.2]
-  set want [expr {$want + 0.6}]
-}
+set ahb_span [expr {0.6 * ([llength $ahb_pins] - 1)}]
+place_pin_row $ahb_pins north M5 [expr {($die_width - $ahb_span) / 2}] [expr {($die_width + $ahb_span) / 2}] \
+  $m5_straps
 
 # CHECKS
 # Every block must have its pins on the routing tracks of their layers.
@@ -247,6 +268,24 @@ dict for {index parts} $slices {
 }
 if {$total_off} {
   error "$total_off block pins are off their tracks"
+}
+
+# The reference read data must cross its channel straight, each tile pin at the
+# height of its SRAM pin.
+proc pin_centre_y {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set skewed 0
+dict for {index parts} $slices {
+  for {set bit 0} {$bit < 256} {incr bit} {
+    if {[pin_centre_y [dict get $parts tile] "rfm_rdata\[$bit\]"] != [pin_centre_y [dict get $parts reference] "rd_out\[$bit\]"]} {
+      incr skewed
+    }
+  }
+}
+if {$skewed} {
+  error "$skewed reference read data pins of the tiles are not level with their SRAM pins"
 }
 
 set core_area [expr {$core_width * $core_height}]
