@@ -67,13 +67,15 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan
-# Chains 0 to 7 shift on clk and chain 8 on hclk. In functional mode their ports
+# Chains 0 to 7 shift on clk and chain 8 on hclk. In functional mode the scan inputs
 # carry the stream budget of their clock.
 set_input_delay {*}$compute -max 450 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$compute -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$compute -max 450 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$compute -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$fabric -max 1600 [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$fabric -max 1600 [get_ports {scan_out[8]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
+
+# The scan outputs change only while scan_en is high, and their budget is that of
+# shift mode. Functional mode checks their hold alone, so setup to them is false.
+set_output_delay {*}$compute 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$fabric 0 [get_ports {scan_out[8]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
