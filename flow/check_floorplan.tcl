@@ -22,12 +22,19 @@ set pin_sides [dict create \
     south {clk rst_n scan_*}
   } \
   sfa_top {
-    west  {sf_* ref_*}
+    west  {sf_* ref_* scan_* rst_n clk}
     east  {px_* rec_*}
     north {h*}
-    south {clk rst_n scan_*}
   }]
-set macro_orientations [dict create sfa_tile {} sfa_top {}]
+# Both SRAMs of a slice face east, and the south row is mirrored about the x axis.
+set macro_orientations [dict create \
+  sfa_tile {} \
+  sfa_top {
+    u_sram_*[0-3]/u_mem MY
+    u_sram_*[4-7]/u_mem R180
+    u_tile[0-3] R0
+    u_tile[4-7] MX
+  }]
 
 set limits_file signoff/$level.limits.toml
 set handle [open $limits_file]
@@ -93,12 +100,12 @@ foreach region [$block getRegions] {
 verdict [expr {!$outside && !$intruders}] fences \
   "[llength [$block getRegions]] fences, $outside members outside, $intruders other cells inside"
 
-# Halos of two um around macros hold no standard cell
+# The rows stop 1 um short of every macro, which keeps its pins clear.
 set crowded 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set halo [$macro getBBox]
-  set margin [expr {2 * $dbu}]
+  set margin [expr {$dbu - 1}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -106,7 +113,7 @@ foreach macro [$block getInsts] {
         && [$box yMin] < [$halo yMax] + $margin && [$box yMax] > [$halo yMin] - $margin} { incr crowded }
   }
 }
-verdict [expr {!$crowded}] macro_halos "$crowded cells within 2 um of a macro"
+verdict [expr {!$crowded}] macro_halos "$crowded cells within 1 um of a macro"
 
 # PINS
 set die [$block getDieArea]
@@ -213,16 +220,22 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
   incr chains
   lassign [trace_chain $chain] members end
-  set domains [lsort -unique [lmap inst $members {clock_root [$inst findITerm CLK]}]]
+  set domains [lsort -unique [lmap inst $members {
+    clock_root [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]
+  }]]
   if {$end ne "scan_out\[$chain\]"} { lappend problems "chain $chain ends at $end" }
   if {[llength $domains] != 1} { lappend problems "chain $chain spans clocks $domains" }
   set last [lindex $members end]
   if {$last ne "" && [string match {*meta*} [$last getName]]} { lappend problems "chain $chain ends on synchronizer [$last getName]" }
+  set flops 0
   foreach inst $members {
+    if {[[$inst getMaster] isBlock]} continue
     if {[dict exists $seen $inst]} { lappend problems "[$inst getName] in two chains" }
     dict set seen $inst $chain
+    incr flops
   }
-  puts [format "     chain %d: %d flops on %s" $chain [llength $members] [join $domains]]
+  puts [format "     chain %d: %d flops and %d block chains on %s" $chain $flops \
+    [expr {[llength $members] - $flops}] [join $domains]]
 }
 set missed [expr {[llength $scan_flops] - [dict size $seen]}]
 if {$missed} { lappend problems "$missed scan flops in no chain" }

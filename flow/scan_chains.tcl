@@ -1,12 +1,19 @@
 # SCAN CHAINS
-# Stitched by location after global placement. Each chain belongs to one clock domain,
-# takes an equal share of that domain's scan flops in one vertical slice of the core,
-# runs north through the west half of its slice and back south through the east half,
-# so it starts and ends near its own scan pins on the south edge. SDFH has only QN, so
-# every stage inverts, which the shift test allows for.
-set chain_domains [dict create \
-  sfa_tile {0 clk 1 clk 2 clk 3 clk} \
-  sfa_top  {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 hclk}]
+# Stitched by location after global placement, each chain in one clock domain. SDFH
+# has only QN, so every stage inverts, which the shift test allows for.
+#
+# A chain without a hardened block takes an equal share of its domain's flops in one
+# vertical slice of the core. It runs north through the west half of the slice and
+# back south through the east half, so it starts and ends near its scan pins on the
+# south edge.
+#
+# At the top, the RTL already threads tile k's four chains between scan_in[k] and
+# scan_out[k]. The top's own flops of that domain go to the chain of the nearest tile
+# and are put ahead of it, in nearest-neighbour order from the scan input pin.
+set chain_plan [dict create \
+  sfa_tile {0 clk {} 1 clk {} 2 clk {} 3 clk {}} \
+  sfa_top  {0 clk u_tile0 1 clk u_tile1 2 clk u_tile2 3 clk u_tile3
+            4 clk u_tile4 5 clk u_tile5 6 clk u_tile6 7 clk u_tile7 8 hclk {}}]
 
 set block [ord::get_db_block]
 
@@ -54,10 +61,32 @@ foreach inst [$block getInsts] {
 }
 set trailing [dict values $followers]
 
-# Chains of each domain, west to east
+# Flops in the order that they are stitched, each synchronizer's first stage with its
+# second stage right behind it
+proc with_followers {insts} {
+  global followers
+  set order {}
+  foreach inst $insts {
+    lappend order $inst
+    if {[dict exists $followers $inst]} {
+      lappend order [dict get $followers $inst]
+    }
+  }
+  return $order
+}
+
+# Connects the flops in order from a net, and returns the net of the last output
+proc stitch {net insts} {
+  foreach inst $insts {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  return $net
+}
+
 set by_domain [dict create]
-foreach {chain domain} [dict get $chain_domains $level] {
-  dict lappend by_domain $domain $chain
+foreach {chain domain tile} [dict get $chain_plan $level] {
+  dict lappend by_domain $domain [list $chain $tile]
 }
 
 dict for {domain chains} $by_domain {
@@ -69,37 +98,78 @@ dict for {domain chains} $by_domain {
     if {$inst in $trailing} continue
     lappend members [list $inst {*}[centre $inst]]
   }
-  set members [lsort -integer -index 1 $members]
-  set share [expr {double([llength $members]) / [llength $chains]}]
 
-  set index 0
-  foreach chain $chains {
-    set slice [lrange $members [expr {round($index * $share)}] [expr {round(($index + 1) * $share) - 1}]]
-    set half [expr {[llength $slice] / 2}]
-    set north [lsort -integer -index 2 [lrange $slice 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $slice $half end]]
-    set order {}
-    foreach entry [concat $north $south] {
-      set inst [lindex $entry 0]
-      lappend order $inst
-      if {[dict exists $followers $inst]} {
-        lappend order [dict get $followers $inst]
+  if {[lindex $chains 0 1] eq ""} {
+    # Slices west to east
+    set members [lsort -integer -index 1 $members]
+    set share [expr {double([llength $members]) / [llength $chains]}]
+    set index 0
+    foreach entry $chains {
+      set chain [lindex $entry 0]
+      set slice [lrange $members [expr {round($index * $share)}] [expr {round(($index + 1) * $share) - 1}]]
+      set half [expr {[llength $slice] / 2}]
+      set north [lsort -integer -index 2 [lrange $slice 0 [expr {$half - 1}]]]
+      set south [lsort -integer -decreasing -index 2 [lrange $slice $half end]]
+      set order [with_followers [lmap entry [concat $north $south] {lindex $entry 0}]]
+      set net [stitch [[$block findBTerm "scan_in\[$chain\]"] getNet] $order]
+
+      # The RTL ties the scan output low. Its tie cell is removed after repair,
+      # because the resizer keeps its own view of the netlist from global placement.
+      set scan_out [$block findBTerm "scan_out\[$chain\]"]
+      $scan_out disconnect
+      $scan_out connect $net
+      puts "scan: chain $chain on $domain holds [llength $order] flops"
+      incr index
+    }
+    continue
+  }
+
+  # Nearest tile, then nearest-neighbour order from the scan input pin
+  set groups [dict create]
+  foreach entry $members {
+    lassign $entry inst x y
+    set best ""
+    foreach chain_tile $chains {
+      lassign [centre [$block findInst [lindex $chain_tile 1]]] tx ty
+      set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+      if {$best eq "" || $distance < $nearest} {
+        set best [lindex $chain_tile 0]
+        set nearest $distance
       }
     }
-
+    dict lappend groups $best $entry
+  }
+  foreach chain_tile $chains {
+    lassign $chain_tile chain tile
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set net [$scan_in getNet]
-    foreach inst $order {
-      [$inst findITerm SI] connect $net
-      set net [[$inst findITerm QN] getNet]
+    set tile_in [[$block findInst $tile] findITerm "scan_in\[0\]"]
+    set left [expr {[dict exists $groups $chain] ? [dict get $groups $chain] : {}}]
+    set box [lindex [$scan_in getBPins] 0]
+    set box [$box getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set order {}
+    while {[llength $left]} {
+      set best 0
+      set nearest ""
+      set index 0
+      foreach entry $left {
+        set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set best $index
+        }
+        incr index
+      }
+      lassign [lindex $left $best] inst x y
+      lappend order $inst
+      set left [lreplace $left $best $best]
     }
-
-    # The RTL ties the scan output low. Its tie cell is removed after repair, because
-    # the resizer keeps its own view of the netlist from global placement.
-    $scan_out disconnect
-    $scan_out connect $net
-    puts "scan: chain $chain on $domain holds [llength $order] flops"
-    incr index
+    set order [with_followers $order]
+    if {[llength $order]} {
+      $tile_in disconnect
+      $tile_in connect [stitch [$scan_in getNet] $order]
+    }
+    puts "scan: chain $chain on $domain holds [llength $order] flops ahead of $tile"
   }
 }

@@ -23,7 +23,8 @@ proc clock_root {iterm} {
   return ""
 }
 
-# The scan inputs and scan output ports that a net reaches, through buffers
+# The scan inputs and scan output ports that a net reaches, through buffers. The
+# scan input of a hardened block counts too, as a list of the block and its chain.
 proc scan_loads {net {depth 0}} {
   set found {}
   if {$net eq "NULL" || $depth > 4} { return $found }
@@ -36,6 +37,8 @@ proc scan_loads {net {depth 0}} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} {
+      lappend found [list $inst $chain]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
     }
@@ -43,8 +46,9 @@ proc scan_loads {net {depth 0}} {
   return $found
 }
 
-# The flops of a chain from scan_in to the end, and the end: a scan output port, or
-# a description of where the chain breaks
+# The flops and blocks of a chain from scan_in to the end, and the end: a scan output
+# port, or a description of where the chain breaks. A block's chain is followed from
+# its scan input to the scan output of the same number.
 proc trace_chain {chain} {
   set block [ord::get_db_block]
   set members {}
@@ -57,6 +61,12 @@ proc trace_chain {chain} {
     if {[string match scan_out* $next]} { return [list $members $next] }
     if {[dict exists $visited $next]} { return [list $members "a loop"] }
     dict set visited $next 1
+    if {[llength $next] == 2} {
+      lassign $next inst number
+      lappend members $inst
+      set net [[$inst findITerm "scan_out\[$number\]"] getNet]
+      continue
+    }
     lappend members $next
     set net [[$next findITerm QN] getNet]
   }
