@@ -6,6 +6,19 @@ synth = "build/flow/sfa_tile/1_synth.v"
 odb = "build/flow/sfa_tile/final.odb"
 gds = "build/flow/sfa_tile/final.gds"
 
+# Port budgets of the tile, from the top floorplan: every tile port has a flop beside its
+# pin, and the top keeps 600 ps of each cycle for its wires, muxes and registers.
+[[timing.port]]
+name = ["px_*", "rec_*"]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfa_tile_func.sdc"]
