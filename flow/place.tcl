@@ -35,6 +35,24 @@ adopt_new_cells $before_repair
 detailed_placement -max_displacement {80 80}
 optimize_mirroring
 
+# The functional SDC holds scan_en at 0, so the resizer leaves its net unbuffered and
+# its slew far over the limit in shift mode. Without the case analysis it is buffered
+# like any other high-fanout input.
+unset_case_analysis [get_ports scan_en]
+set before_scan [inst_names]
+repair_design
+adopt_new_cells $before_scan
+set_case_analysis 0 [get_ports scan_en]
+
+# SETUP REPAIR
+# Global placement leaves the gather's blend stage about 80 ps short at the slow corner.
+# Sizing and LVT swaps close it without new logic levels.
+estimate_parasitics -placement
+set before_timing [inst_names]
+repair_timing -setup -setup_margin 10 -max_passes 10
+adopt_new_cells $before_timing
+detailed_placement -max_displacement {80 80}
+
 # Tie cells left without a load by the scan outputs
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
