@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of a level's flow. Setup slack is at SS 0.63 V 100 C with 5% OCV and 30 ps of
+uncertainty, on placement parasitics unless the stage says otherwise. Hold is at FF. A dash means
+the stage did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - tile at 84 um
+     - sfa_tile
+     - placement
+     - -117.7
+     - -
+     - -
+     - -
+     - -
+     - 9,842
+     - tile_floorplan_84um.rst
+   * - top on a 108 x 84 um stand-in tile
+     - sfa_top
+     - placement, trial global route
+     - -1,089
+     - -63,600
+     - -10
+     - 0
+     - -
+     - 3,827
+     - top_place_first.rst
+   * - tile at 168 um, no setup repair
+     - sfa_tile
+     - placement
+     - -79.7
+     - -3,082
+     - -
+     - -
+     - -
+     - 9,842
+     - tile_place_168um.rst
+   * - tile at 168 um, setup repair
+     - sfa_tile
+     - placement
+     - -7.2
+     - -16.3
+     - -
+     - -
+     - -
+     - 9,964
+     - tile_place_168um.rst
