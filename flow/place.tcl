@@ -29,6 +29,14 @@ estimate_parasitics -placement
 set before_repair [inst_names]
 repair_design
 adopt_new_cells $before_repair
+
+# A level with hardened blocks has registers on both sides of the die, and
+# repair_design strings its long nets into serial buffer chains that only timing
+# repair rebuilds. Part of the negative slack is repaired, to bound the run time.
+if {[llength [block_views lef]]} {
+  repair_timing -setup -repair_tns 20
+}
+
 # The resizer puts a buffer in its driver's fence, where global placement did not
 # place it, and cells outside the fences may have been left inside one. The search
 # for a legal site therefore reaches across a lane strip and along the band.
