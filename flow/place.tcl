@@ -32,9 +32,10 @@ adopt_new_cells $before_repair
 
 # A level with hardened blocks has registers on both sides of the die, and
 # repair_design strings its long nets into serial buffer chains that only timing
-# repair rebuilds. Part of the negative slack is repaired, to bound the run time.
+# repair rebuilds. The repair is bounded to about five minutes at the top, where it
+# otherwise works for over twenty on the reset paths that cross the die.
 if {[llength [block_views lef]]} {
-  repair_timing -setup -repair_tns 20
+  repair_timing -setup -repair_tns 20 -max_iterations 1000
 }
 
 # The resizer puts a buffer in its driver's fence, where global placement did not
