@@ -1,0 +1,54 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/stage_report.tcl
+
+read_db $out/3_place.odb
+read_constraints
+set_parasitics
+set_dont_use $dont_use_cells
+
+# CLOCK TREE
+# The platform estimates clock wires at 51 ohm/um, nearly three times M5, which the
+# tree's trunks use. The estimate follows M5, so that the builder does not crowd the
+# tree with buffers against wire delay that the routed tree will not have.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$::env(FLOW_TOP_LAYER) -clock M4-$::env(FLOW_TOP_LAYER)
+repair_clock_inverters
+
+# The clock enters at the middle of the south edge. The builder gives the clock gates
+# of the register file, score unit, score store and gather a tree of their own, and
+# delays it by the latency of the gated branches, so that gated and free registers
+# are clocked together.
+set before_tree [inst_names]
+clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets
+adopt_new_cells $before_tree
+
+estimate_parasitics -placement
+detailed_placement -max_displacement {80 80}
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the mean clock arrival at the registers, which the SDC
+# takes only once the tree exists.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 4_cts_before_repair
+
+# TIMING REPAIR
+# Both corners are repaired in one pass. The hold margin covers the few picoseconds by
+# which hold inside the tile reads worse in flat timing of the top.
+set before_repair [inst_names]
+repair_timing -setup -setup_margin 10 -max_passes 10
+repair_timing -hold -hold_margin 15
+adopt_new_cells $before_repair
+detailed_placement -max_displacement {80 80}
+
+check_placement -verbose
+require_supplies
+
+write_db $out/4_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 4_cts
