@@ -30,14 +30,6 @@ set before_repair [inst_names]
 repair_design
 adopt_new_cells $before_repair
 
-# A level with hardened blocks has registers on both sides of the die, and
-# repair_design strings its long nets into serial buffer chains that only timing
-# repair rebuilds. The repair is bounded to about five minutes at the top, where it
-# otherwise works for over twenty on the reset paths that cross the die.
-if {[llength [block_views lef]]} {
-  repair_timing -setup -repair_tns 20 -max_iterations 1000
-}
-
 # The resizer puts a buffer in its driver's fence, where global placement did not
 # place it, and cells outside the fences may have been left inside one. The search
 # for a legal site therefore reaches across a lane strip and along the band.
@@ -56,9 +48,12 @@ set_case_analysis 0 [get_ports scan_en]
 # SETUP REPAIR
 # Global placement leaves the gather's blend stage about 80 ps short at the slow corner.
 # Sizing and LVT swaps close it without new logic levels.
+# At a level with hardened blocks the repair is bounded to about five minutes,
+# because it otherwise works for over twenty on the reset paths that cross the die.
 estimate_parasitics -placement
 set before_timing [inst_names]
-repair_timing -setup -setup_margin 10 -max_passes 10
+set repair_bound [expr {[llength [block_views lef]] ? {-max_iterations 1000} : {}}]
+repair_timing -setup -setup_margin 10 -max_passes 10 {*}$repair_bound
 adopt_new_cells $before_timing
 detailed_placement -max_displacement {80 80}
 
