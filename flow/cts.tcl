@@ -36,9 +36,12 @@ estimate_parasitics -placement
 report_stage 4_cts_before_repair
 
 # TIMING REPAIR
-# Both corners are repaired in one pass. The hold margin covers the few picoseconds by
-# which hold inside the tile reads worse in flat timing of the top.
+# Placement leaves the register file's storage inputs over the slew limit, so slew and
+# capacitance are repaired first. Setup and hold are repaired at both corners. The hold
+# margin covers the few picoseconds by which hold inside the tile reads worse in flat
+# timing of the top.
 set before_repair [inst_names]
+repair_design
 repair_timing -setup -setup_margin 10 -max_passes 10
 repair_timing -hold -hold_margin 15
 adopt_new_cells $before_repair
