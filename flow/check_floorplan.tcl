@@ -200,13 +200,30 @@ verdict [expr {![llength $too_high] && $grid_top eq $top_supply_layer}] pin_laye
 # Every flop except the reset synchronizer is a scan flop on scan_en, and the chains
 # from scan_in to scan_out hold each of them once, in one clock domain each.
 source [file dirname [info script]]/scan_trace.tcl
+# scan_en reaches the flops through the buffer tree that placement builds
+set scan_enable_nets [dict create]
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $scan_enable_nets $net]} continue
+  dict set scan_enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    set driven [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$driven getMaster] getName]]} continue
+    foreach output [$driven getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+}
+
 set plain {}
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     lappend scan_flops $inst
-    if {[[$inst findITerm SE] getNet] ne [[$block findBTerm scan_en] getNet]} { lappend plain [$inst getName] }
+    if {![dict exists $scan_enable_nets [[$inst findITerm SE] getNet]]} { lappend plain [$inst getName] }
   } elseif {[string match DFF* $master] && ![string match DFFASR* $master]} {
     lappend plain [$inst getName]
   }
