@@ -1,0 +1,48 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/stage_report.tcl
+
+read_db $out/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics
+
+# FILL
+# Plain fillers only. Decap cells placed after routing can break spacing to the wires
+# over them.
+set fillers {}
+foreach vt $flow_vts {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+require_supplies
+
+# CHECKS
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+if {![design_is_routed -verbose]} {
+  error "the design has unrouted nets"
+}
+
+# DATABASE AND NETLIST
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $out/final.v
+
+# TIMING
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/5_route.spef
+}
+report_stage 6_final
+
+# GDS
+set lefs [concat $tech_lef [cell_lefs] [macro_views lef] [block_views lef]]
+set cell_gds {}
+foreach vt $flow_vts {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+exec klayout -zz -r [file dirname [info script]]/stream_gds.py -rd lyt=$platform_dir/KLayout/asap7.lyt \
+  -rd lefs=$lefs -rd def_file=$out/final.def -rd top_name=$level -rd cell_gds=$cell_gds \
+  -rd gds=$out/final.gds >@ stdout 2>@ stderr

@@ -1,0 +1,89 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/stage_report.tcl
+
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics
+set_dont_use $dont_use_cells
+
+# LAYERS
+# M2 and M3 are the crowded layers, each over half used. With half of M2 reserved the
+# router did not clear its overflow, so M2 keeps 65% of its tracks and the upper
+# layers, near 30% used, take what spills over.
+set top_layer $::env(FLOW_TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$top_layer 0.15
+
+# GLOBAL ROUTE
+# Without -allow_congestion the router stops on any overflow that is left, so that
+# detailed routing starts only from a clean global route.
+set congestion_report $out/5_route_congestion.rpt
+global_route -congestion_report_file $congestion_report -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_stage 5_global
+
+# REPAIR WITH GLOBAL ROUTES
+# The register-file bits fan out over the height of the tile to every read port, and
+# their wires come out longer than placement estimated, with slews over the limit. Slew
+# and capacitance are repaired ahead of timing.
+set before_repair [inst_names]
+repair_design
+repair_timing -setup -setup_margin 5 -max_passes 10
+repair_timing -hold -hold_margin 10
+adopt_new_cells $before_repair
+global_route -start_incremental
+detailed_placement -max_displacement {80 80}
+global_route -end_incremental -congestion_report_file $out/5_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage 5_global_repair
+
+# ANTENNAS
+# Diodes are inserted only where the technology LEF has antenna rules. ASAP7 has none,
+# so its tiles skip this step.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_layers
+  }
+}
+if {$antenna_layers} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+} else {
+  puts "antennas: the technology LEF has no antenna rules"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+if {$antenna_layers} {
+  check_antennas -report_file $out/5_route_antennas.rpt
+}
+
+set violations 0
+if {[file exists $out/5_route_drc.rpt]} {
+  set handle [open $out/5_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "route: $violations violations after detailed routing"
+if {![design_is_routed -verbose]} {
+  error "the design has unrouted nets"
+}
+
+# extract_parasitics drops the router's patches, so the database is written first.
+write_db $out/5_route.odb
+
+# PARASITICS
+# One set of extraction rules serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/5_route.spef
+}
+report_stage 5_route
