@@ -2,6 +2,7 @@
 module sfa_feeder (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [7:0]            slice_rst_n,      // reset copy of each tile slice
   input  logic                  scan_en,
 
   // Configuration
@@ -22,15 +23,15 @@ module sfa_feeder (
   input  logic [7:0]            tile_sf_free,
   input  logic [7:0]            tile_ref_free,
   output logic [7:0]            job_valid,
-  output logic [1:0][15:0]      job_id,           // per row
+  output logic [3:0][15:0]      job_id,           // per half row
 
-  // SRAM write buses, per row
+  // SRAM write buses, per half row
   output logic [7:0]            sf_write,
-  output logic [1:0][7:0]       sf_address,
-  output logic [1:0][127:0]     sf_write_data,
+  output logic [3:0][7:0]       sf_address,
+  output logic [3:0][127:0]     sf_write_data,
   output logic [7:0]            ref_write,
-  output logic [1:0][7:0]       ref_address,
-  output logic [1:0][255:0]     ref_write_data,
+  output logic [3:0][7:0]       ref_address,
+  output logic [3:0][255:0]     ref_write_data,
 
   // Status
   output logic [7:0]            tile_busy
@@ -235,13 +236,22 @@ module sfa_feeder (
 
   // ROW REGISTERS
 
-  // One register stage per row carries the buses to SRAMs and tiles spread along the row.
+  // One register stage per row carries the buses from the west edge along the row.
+  logic [7:0]        row_sf_write;
+  logic [1:0][7:0]   row_sf_address;
+  logic [1:0][127:0] row_sf_data;
+  logic [7:0]        row_ref_write;
+  logic [1:0][7:0]   row_ref_address;
+  logic [1:0][255:0] row_ref_data;
+  logic [7:0]        row_job_valid;
+  logic [1:0][15:0]  row_job_id;
+
   for (genvar r = 0; r < 2; r++) begin : g_row
     logic        sf_row_enable;
     logic        ref_row_enable;
     logic        sf_row_clk;
     logic        ref_row_clk;
-    logic [15:0] row_job_id;
+    logic [15:0] completed_id;
 
     assign sf_row_enable = sf_write_valid && (sf_write_tile[2] == 1'(r));
     assign ref_row_enable = ref_write_valid && (ref_write_tile[2] == 1'(r));
@@ -261,40 +271,123 @@ module sfa_feeder (
     );
 
     always_ff @(posedge sf_row_clk) begin
-      sf_address[r] <= sf_write_address;
-      sf_write_data[r] <= sf_write_word;
+      row_sf_address[r] <= sf_write_address;
+      row_sf_data[r] <= sf_write_word;
     end
 
     always_ff @(posedge ref_row_clk) begin
-      ref_address[r] <= ref_write_address;
-      ref_write_data[r] <= ref_write_word;
+      row_ref_address[r] <= ref_write_address;
+      row_ref_data[r] <= ref_write_word;
     end
 
     always_comb begin
-      row_job_id = 16'd0;
+      completed_id = 16'd0;
       for (int k = 0; k < 4; k++) begin
         if (job_complete[4 * r + k]) begin
-          row_job_id = row_job_id | subfield_id[4 * r + k];
+          completed_id = completed_id | subfield_id[4 * r + k];
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      job_id[r] <= row_job_id;
+      row_job_id[r] <= completed_id;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        sf_write[4 * r +: 4] <= 4'd0;
-        ref_write[4 * r +: 4] <= 4'd0;
-        job_valid[4 * r +: 4] <= 4'd0;
+        row_sf_write[4 * r +: 4] <= 4'd0;
+        row_ref_write[4 * r +: 4] <= 4'd0;
+        row_job_valid[4 * r +: 4] <= 4'd0;
       end else begin
         for (int k = 0; k < 4; k++) begin
-          sf_write[4 * r + k] <= sf_write_valid && (sf_write_tile == 3'(4 * r + k));
-          ref_write[4 * r + k] <= ref_write_valid && (ref_write_tile == 3'(4 * r + k));
+          row_sf_write[4 * r + k] <= sf_write_valid && (sf_write_tile == 3'(4 * r + k));
+          row_ref_write[4 * r + k] <= ref_write_valid && (ref_write_tile == 3'(4 * r + k));
         end
-        job_valid[4 * r +: 4] <= job_complete[4 * r +: 4];
+        row_job_valid[4 * r +: 4] <= job_complete[4 * r +: 4];
       end
+    end
+  end
+
+  // HALF-ROW REGISTERS
+
+  // Half row h holds slices 2h and 2h + 1. The west halves take the row buses as they
+  // are. The east halves get one more stage, so no bus crosses a whole row in one
+  // cycle. job_valid and job_id get that stage in every half, which keeps the job
+  // start the same for every tile and one cycle behind the last write it covers.
+  for (genvar h = 0; h < 4; h++) begin : g_half
+    always_ff @(posedge clk) begin
+      job_id[h] <= row_job_id[h / 2];
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_slice
+      always_ff @(posedge clk) begin
+        if (!slice_rst_n[2 * h + k]) begin
+          job_valid[2 * h + k] <= 1'b0;
+        end else begin
+          job_valid[2 * h + k] <= row_job_valid[2 * h + k];
+        end
+      end
+    end
+
+    if (h % 2 == 0) begin : g_west
+      assign sf_write[2 * h +: 2] = row_sf_write[2 * h +: 2];
+      assign sf_address[h] = row_sf_address[h / 2];
+      assign sf_write_data[h] = row_sf_data[h / 2];
+      assign ref_write[2 * h +: 2] = row_ref_write[2 * h +: 2];
+      assign ref_address[h] = row_ref_address[h / 2];
+      assign ref_write_data[h] = row_ref_data[h / 2];
+    end else begin : g_east
+      logic         sf_half_clk;
+      logic         ref_half_clk;
+      logic [7:0]   sf_half_address;
+      logic [127:0] sf_half_data;
+      logic [7:0]   ref_half_address;
+      logic [255:0] ref_half_data;
+      logic [1:0]   sf_half_write;
+      logic [1:0]   ref_half_write;
+
+      always_ff @(posedge clk) begin
+        for (int k = 0; k < 2; k++) begin
+          if (!slice_rst_n[2 * h + k]) begin
+            sf_half_write[k] <= 1'b0;
+            ref_half_write[k] <= 1'b0;
+          end else begin
+            sf_half_write[k] <= row_sf_write[2 * h + k];
+            ref_half_write[k] <= row_ref_write[2 * h + k];
+          end
+        end
+      end
+
+      sfa_clock_gate u_sf_half_gate (
+        .clk         (clk),
+        .enable      ((|row_sf_write[2 * h +: 2]) || !slice_rst_n[2 * h]),
+        .test_enable (scan_en),
+        .gated_clk   (sf_half_clk)
+      );
+
+      sfa_clock_gate u_ref_half_gate (
+        .clk         (clk),
+        .enable      ((|row_ref_write[2 * h +: 2]) || !slice_rst_n[2 * h]),
+        .test_enable (scan_en),
+        .gated_clk   (ref_half_clk)
+      );
+
+      always_ff @(posedge sf_half_clk) begin
+        sf_half_address <= row_sf_address[h / 2];
+        sf_half_data <= row_sf_data[h / 2];
+      end
+
+      always_ff @(posedge ref_half_clk) begin
+        ref_half_address <= row_ref_address[h / 2];
+        ref_half_data <= row_ref_data[h / 2];
+      end
+
+      assign sf_write[2 * h +: 2] = sf_half_write;
+      assign ref_write[2 * h +: 2] = ref_half_write;
+      assign sf_address[h] = sf_half_address;
+      assign sf_write_data[h] = sf_half_data;
+      assign ref_address[h] = ref_half_address;
+      assign ref_write_data[h] = ref_half_data;
     end
   end
 

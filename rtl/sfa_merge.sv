@@ -1,7 +1,9 @@
 // Result merge that grants one tile packet at a time onto the east port.
 module sfa_merge (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  rst_n,            // east edge copy of the core reset
+  input  logic                  port_rst_n,       // core reset, clears the port valid flops
+  input  logic [7:0]            slice_rst_n,      // reset copy of each tile slice
   input  logic                  scan_en,
   input  logic [15:0]           score_min,
 
@@ -84,9 +86,10 @@ module sfa_merge (
   // grant copy follows select one cycle later, which gives the arbiter's result a
   // whole cycle to cross the die. select is clear in every pick cycle, so the grant
   // copy is low in the cycle after a pick and its rising edge makes the px_ready pulse.
-  logic [7:0]        px_valid_margin;
-  logic [7:0][127:0] px_data_margin;
-  logic [7:0][51:0]  rec_data_margin;
+  // A relay register after each margin splits the way to the east edge in two.
+  logic [7:0]        px_valid_relay;
+  logic [7:0][127:0] px_data_relay;
+  logic [7:0][51:0]  rec_data_relay;
 
   for (genvar t = 0; t < 8; t++) begin : g_margin
     logic         grant;
@@ -99,30 +102,38 @@ module sfa_merge (
     logic         rec_clk;
     logic [127:0] px_data_hold;
     logic [51:0]  rec_data_hold;
+    logic         rec_relayed;
+    logic         px_relay_clk;
+    logic         rec_relay_clk;
+    logic [127:0] px_relay_data;
+    logic [51:0]  rec_relay_data;
 
-    // Load nothing in reset, so a packet cut by the reset leaves the east port as soon as before
-    assign px_load = grant && tile_px_valid[t] && rst_n;
+    assign px_load = grant && tile_px_valid[t];
     assign rec_load = grant && tile_rec_valid[t];
     assign rec_clear = rec_held && !grant;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!slice_rst_n[t]) begin
         grant <= 1'b0;
         tile_px_ready[t] <= 1'b0;
         px_loaded <= 1'b0;
         rec_held <= 1'b0;
+        px_valid_relay[t] <= 1'b0;
+        rec_relayed <= 1'b0;
       end else begin
         grant <= select[t];
         tile_px_ready[t] <= select[t] && !grant;
         px_loaded <= px_load;
         rec_held <= rec_load || (rec_held && grant);
+        px_valid_relay[t] <= px_loaded;
+        rec_relayed <= rec_held;
       end
     end
 
     // Beat register, cleared in the cycle after the last beat
     sfa_clock_gate u_px_gate (
       .clk         (clk),
-      .enable      (px_load || px_loaded || !rst_n),
+      .enable      (px_load || px_loaded || !slice_rst_n[t]),
       .test_enable (scan_en),
       .gated_clk   (px_clk)
     );
@@ -134,7 +145,7 @@ module sfa_merge (
     // Record register, held until the grant moves on
     sfa_clock_gate u_rec_gate (
       .clk         (clk),
-      .enable      (rec_load || rec_clear || !rst_n),
+      .enable      (rec_load || rec_clear || !slice_rst_n[t]),
       .test_enable (scan_en),
       .gated_clk   (rec_clk)
     );
@@ -143,14 +154,36 @@ module sfa_merge (
       rec_data_hold <= tile_rec_data[t] & {52{grant}};
     end
 
-    assign px_valid_margin[t] = px_loaded;
-    assign px_data_margin[t] = px_data_hold;
-    assign rec_data_margin[t] = rec_data_hold;
+    // Relays follow the margin one cycle later and take its zero after the packet
+    sfa_clock_gate u_px_relay_gate (
+      .clk         (clk),
+      .enable      (px_loaded || px_valid_relay[t] || !slice_rst_n[t]),
+      .test_enable (scan_en),
+      .gated_clk   (px_relay_clk)
+    );
+
+    always_ff @(posedge px_relay_clk) begin
+      px_relay_data <= px_data_hold;
+    end
+
+    sfa_clock_gate u_rec_relay_gate (
+      .clk         (clk),
+      .enable      (rec_held || rec_relayed || !slice_rst_n[t]),
+      .test_enable (scan_en),
+      .gated_clk   (rec_relay_clk)
+    );
+
+    always_ff @(posedge rec_relay_clk) begin
+      rec_relay_data <= rec_data_hold;
+    end
+
+    assign px_data_relay[t] = px_relay_data;
+    assign rec_data_relay[t] = rec_relay_data;
   end
 
   // RECORD
 
-  logic [2:0]  record_delay;
+  logic [3:0]  record_delay;
   logic        record_ready;
   logic [51:0] record_north;
   logic [51:0] record_south;
@@ -163,19 +196,19 @@ module sfa_merge (
     record_north = 52'd0;
     record_south = 52'd0;
     for (int t = 0; t < 4; t++) begin
-      record_north = record_north | rec_data_margin[t];
-      record_south = record_south | rec_data_margin[t + 4];
+      record_north = record_north | rec_data_relay[t];
+      record_south = record_south | rec_data_relay[t + 4];
     end
   end
 
-  // The granted margin holds the record from the third cycle after the pick
+  // The granted relay holds the record from the fourth cycle after the pick
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_delay <= 3'd0;
+      record_delay <= 4'd0;
       record_ready <= 1'b0;
     end else begin
-      record_delay <= {record_delay[1:0], new_packet};
-      record_ready <= record_delay[2];
+      record_delay <= {record_delay[2:0], new_packet};
+      record_ready <= record_delay[3];
     end
   end
 
@@ -184,7 +217,7 @@ module sfa_merge (
     if (record_delay[1]) begin
       record_score_min <= score_min;
     end
-    if (record_delay[2]) begin
+    if (record_delay[3]) begin
       record_pick <= record_north | record_south;
     end
     if (record_ready) begin
@@ -208,12 +241,12 @@ module sfa_merge (
     merge_north = 128'd0;
     merge_south = 128'd0;
     for (int t = 0; t < 4; t++) begin
-      merge_north = merge_north | px_data_margin[t];
-      merge_south = merge_south | px_data_margin[t + 4];
+      merge_north = merge_north | px_data_relay[t];
+      merge_south = merge_south | px_data_relay[t + 4];
     end
   end
 
-  assign beat_taken = |px_valid_margin;
+  assign beat_taken = |px_valid_relay;
   assign last_beat = (beat == 8'd255);
 
   sfa_clock_gate u_merge_gate (
@@ -268,19 +301,25 @@ module sfa_merge (
     rec_data <= record;
   end
 
+  // The port valid flops take the core reset itself, so they clear at the third edge
+  // after rst_n falls, ahead of the rest of the merge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       px_valid <= 1'b0;
       rec_valid <= 1'b0;
-      done_count <= 32'd0;
-      last_id <= 16'd0;
     end else begin
       px_valid <= merge_valid;
       rec_valid <= merge_first;
-      if (merge_first) begin
-        done_count <= done_count + 32'd1;
-        last_id <= record[63:48];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_count <= 32'd0;
+      last_id <= 16'd0;
+    end else if (merge_first) begin
+      done_count <= done_count + 32'd1;
+      last_id <= record[63:48];
     end
   end
 

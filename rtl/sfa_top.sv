@@ -42,7 +42,9 @@ module sfa_top (
   logic       rst_n_stage;
   logic       rst_n_core;
   logic [1:0] row_reset_stage;
-  logic [1:0] row_reset;
+  logic       east_reset_stage;
+  logic [7:0] slice_reset;
+  logic       merge_reset;
 
   sfa_reset_sync u_reset_sync (
     .clk         (clk),
@@ -56,12 +58,18 @@ module sfa_top (
     rst_n_core <= rst_n_stage;
   end
 
-  // Reset pipe to each row of tiles
+  // Reset pipe, one stage per row and one toward the east edge, then a copy per slice
+  // for the tile, its margin and relay registers and its SRAM port registers, and one
+  // for the merge. Every copy is two flops behind rst_n_core, as the row pipe was.
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       row_reset_stage[r] <= rst_n_core;
-      row_reset[r] <= row_reset_stage[r];
     end
+    east_reset_stage <= rst_n_core;
+    for (int t = 0; t < 8; t++) begin
+      slice_reset[t] <= row_reset_stage[t / 4];
+    end
+    merge_reset <= east_reset_stage;
   end
 
   // RESET VIEWS ACROSS DOMAINS
@@ -170,7 +178,7 @@ module sfa_top (
   // TILE SIGNALS
 
   logic [7:0]        job_valid;
-  logic [1:0][15:0]  job_id;
+  logic [3:0][15:0]  job_id;
   logic [7:0]        job_free;
   logic [7:0]        sf_free;
   logic [7:0]        ref_free;
@@ -193,15 +201,16 @@ module sfa_top (
   logic              sf_ready_reg;
   logic              ref_ready_reg;
   logic [7:0]        sf_write;
-  logic [1:0][7:0]   sf_address;
-  logic [1:0][127:0] sf_write_data;
+  logic [3:0][7:0]   sf_address;
+  logic [3:0][127:0] sf_write_data;
   logic [7:0]        ref_write;
-  logic [1:0][7:0]   ref_address;
-  logic [1:0][255:0] ref_write_data;
+  logic [3:0][7:0]   ref_address;
+  logic [3:0][255:0] ref_write_data;
 
   sfa_feeder u_feeder (
     .clk            (clk),
     .rst_n          (rst_n_core),
+    .slice_rst_n    (slice_reset),
     .scan_en        (scan_en),
     .enable         (enable),
     .mask           (mask),
@@ -243,10 +252,10 @@ module sfa_top (
   for (genvar t = 0; t < 8; t++) begin : g_port
     assign sf_enable[t] = sf_free[t] ? sf_write[t] : sfm_rd[t];
     assign sf_write_enable[t] = sf_free[t] && sf_write[t];
-    assign sf_port_address[t] = sf_free[t] ? sf_address[t / 4] : sfm_addr[t];
+    assign sf_port_address[t] = sf_free[t] ? sf_address[t / 2] : sfm_addr[t];
     assign ref_enable[t] = ref_free[t] ? ref_write[t] : rfm_rd[t];
     assign ref_write_enable[t] = ref_free[t] && ref_write[t];
-    assign ref_port_address[t] = ref_free[t] ? ref_address[t / 4] : rfm_addr[t];
+    assign ref_port_address[t] = ref_free[t] ? ref_address[t / 2] : rfm_addr[t];
   end
 
   // SUBFIELD SRAMS
@@ -274,7 +283,7 @@ module sfa_top (
     .chip_enable  (sf_enable[2]),
     .write_enable (sf_write_enable[2]),
     .address      (sf_port_address[2]),
-    .write_data   (sf_write_data[0]),
+    .write_data   (sf_write_data[1]),
     .read_data    (sfm_rdata[2])
   );
 
@@ -283,7 +292,7 @@ module sfa_top (
     .chip_enable  (sf_enable[3]),
     .write_enable (sf_write_enable[3]),
     .address      (sf_port_address[3]),
-    .write_data   (sf_write_data[0]),
+    .write_data   (sf_write_data[1]),
     .read_data    (sfm_rdata[3])
   );
 
@@ -292,7 +301,7 @@ module sfa_top (
     .chip_enable  (sf_enable[4]),
     .write_enable (sf_write_enable[4]),
     .address      (sf_port_address[4]),
-    .write_data   (sf_write_data[1]),
+    .write_data   (sf_write_data[2]),
     .read_data    (sfm_rdata[4])
   );
 
@@ -301,7 +310,7 @@ module sfa_top (
     .chip_enable  (sf_enable[5]),
     .write_enable (sf_write_enable[5]),
     .address      (sf_port_address[5]),
-    .write_data   (sf_write_data[1]),
+    .write_data   (sf_write_data[2]),
     .read_data    (sfm_rdata[5])
   );
 
@@ -310,7 +319,7 @@ module sfa_top (
     .chip_enable  (sf_enable[6]),
     .write_enable (sf_write_enable[6]),
     .address      (sf_port_address[6]),
-    .write_data   (sf_write_data[1]),
+    .write_data   (sf_write_data[3]),
     .read_data    (sfm_rdata[6])
   );
 
@@ -319,7 +328,7 @@ module sfa_top (
     .chip_enable  (sf_enable[7]),
     .write_enable (sf_write_enable[7]),
     .address      (sf_port_address[7]),
-    .write_data   (sf_write_data[1]),
+    .write_data   (sf_write_data[3]),
     .read_data    (sfm_rdata[7])
   );
 
@@ -348,7 +357,7 @@ module sfa_top (
     .chip_enable  (ref_enable[2]),
     .write_enable (ref_write_enable[2]),
     .address      (ref_port_address[2]),
-    .write_data   (ref_write_data[0]),
+    .write_data   (ref_write_data[1]),
     .read_data    (rfm_rdata[2])
   );
 
@@ -357,7 +366,7 @@ module sfa_top (
     .chip_enable  (ref_enable[3]),
     .write_enable (ref_write_enable[3]),
     .address      (ref_port_address[3]),
-    .write_data   (ref_write_data[0]),
+    .write_data   (ref_write_data[1]),
     .read_data    (rfm_rdata[3])
   );
 
@@ -366,7 +375,7 @@ module sfa_top (
     .chip_enable  (ref_enable[4]),
     .write_enable (ref_write_enable[4]),
     .address      (ref_port_address[4]),
-    .write_data   (ref_write_data[1]),
+    .write_data   (ref_write_data[2]),
     .read_data    (rfm_rdata[4])
   );
 
@@ -375,7 +384,7 @@ module sfa_top (
     .chip_enable  (ref_enable[5]),
     .write_enable (ref_write_enable[5]),
     .address      (ref_port_address[5]),
-    .write_data   (ref_write_data[1]),
+    .write_data   (ref_write_data[2]),
     .read_data    (rfm_rdata[5])
   );
 
@@ -384,7 +393,7 @@ module sfa_top (
     .chip_enable  (ref_enable[6]),
     .write_enable (ref_write_enable[6]),
     .address      (ref_port_address[6]),
-    .write_data   (ref_write_data[1]),
+    .write_data   (ref_write_data[3]),
     .read_data    (rfm_rdata[6])
   );
 
@@ -393,7 +402,7 @@ module sfa_top (
     .chip_enable  (ref_enable[7]),
     .write_enable (ref_write_enable[7]),
     .address      (ref_port_address[7]),
-    .write_data   (ref_write_data[1]),
+    .write_data   (ref_write_data[3]),
     .read_data    (rfm_rdata[7])
   );
 
@@ -407,7 +416,7 @@ module sfa_top (
 
   sfa_tile u_tile0 (
     .clk       (clk),
-    .rst_n     (row_reset[0]),
+    .rst_n     (slice_reset[0]),
     .scan_en   (scan_en),
     .scan_in   (tile_scan_in[0]),
     .scan_out  (tile_scan_out[0]),
@@ -431,7 +440,7 @@ module sfa_top (
 
   sfa_tile u_tile1 (
     .clk       (clk),
-    .rst_n     (row_reset[0]),
+    .rst_n     (slice_reset[1]),
     .scan_en   (scan_en),
     .scan_in   (tile_scan_in[1]),
     .scan_out  (tile_scan_out[1]),
@@ -455,12 +464,12 @@ module sfa_top (
 
   sfa_tile u_tile2 (
     .clk       (clk),
-    .rst_n     (row_reset[0]),
+    .rst_n     (slice_reset[2]),
     .scan_en   (scan_en),
     .scan_in   (tile_scan_in[2]),
     .scan_out  (tile_scan_out[2]),
     .job_valid (job_valid[2]),
-    .job_id    (job_id[0]),
+    .job_id    (job_id[1]),
     .job_free  (job_free[2]),
     .sf_free   (sf_free[2]),
     .ref_free  (ref_free[2]),
@@ -479,12 +488,12 @@ module sfa_top (
 
   sfa_tile u_tile3 (
     .clk       (clk),
-    .rst_n     (row_reset[0]),
+    .rst_n     (slice_reset[3]),
     .scan_en   (scan_en),
     .scan_in   (tile_scan_in[3]),
     .scan_out  (tile_scan_out[3]),
     .job_valid (job_valid[3]),
-    .job_id    (job_id[0]),
+    .job_id    (job_id[1]),
     .job_free  (job_free[3]),
     .sf_free   (sf_free[3]),
     .ref_free  (ref_free[3]),
@@ -503,12 +512,12 @@ module sfa_top (
 
   sfa_tile u_tile4 (
     .clk       (clk),
-    .rst_n     (row_reset[1]),
+    .rst_n     (slice_reset[4]),
     .scan_en   (scan_en),
     .scan_in   (tile_scan_in[4]),
     .scan_out  (tile_scan_out[4]),
     .job_valid (job_valid[4]),
-    .job_id    (job_id[1]),
+    .job_id    (job_id[2]),
     .job_free  (job_free[4]),
     .sf_free   (sf_free[4]),
     .ref_free  (ref_free[4]),
@@ -527,12 +536,12 @@ module sfa_top (
 
   sfa_tile u_tile5 (
     .clk       (clk),
-    .rst_n     (row_reset[1]),
+    .rst_n     (slice_reset[5]),
     .scan_en   (scan_en),
     .scan_in   (tile_scan_in[5]),
     .scan_out  (tile_scan_out[5]),
     .job_valid (job_valid[5]),
-    .job_id    (job_id[1]),
+    .job_id    (job_id[2]),
     .job_free  (job_free[5]),
     .sf_free   (sf_free[5]),
     .ref_free  (ref_free[5]),
@@ -551,12 +560,12 @@ module sfa_top (
 
   sfa_tile u_tile6 (
     .clk       (clk),
-    .rst_n     (row_reset[1]),
+    .rst_n     (slice_reset[6]),
     .scan_en   (scan_en),
     .scan_in   (tile_scan_in[6]),
     .scan_out  (tile_scan_out[6]),
     .job_valid (job_valid[6]),
-    .job_id    (job_id[1]),
+    .job_id    (job_id[3]),
     .job_free  (job_free[6]),
     .sf_free   (sf_free[6]),
     .ref_free  (ref_free[6]),
@@ -575,12 +584,12 @@ module sfa_top (
 
   sfa_tile u_tile7 (
     .clk       (clk),
-    .rst_n     (row_reset[1]),
+    .rst_n     (slice_reset[7]),
     .scan_en   (scan_en),
     .scan_in   (tile_scan_in[7]),
     .scan_out  (tile_scan_out[7]),
     .job_valid (job_valid[7]),
-    .job_id    (job_id[1]),
+    .job_id    (job_id[3]),
     .job_free  (job_free[7]),
     .sf_free   (sf_free[7]),
     .ref_free  (ref_free[7]),
@@ -604,7 +613,9 @@ module sfa_top (
 
   sfa_merge u_merge (
     .clk            (clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (merge_reset),
+    .port_rst_n     (rst_n_core),
+    .slice_rst_n    (slice_reset),
     .scan_en        (scan_en),
     .score_min      (score_min),
     .tile_px_valid  (tile_px_valid),
