@@ -44,6 +44,8 @@ $(eval $(call flow_stamp,$(1),floorplan,$(FLOW_OUT)/$(1)/1_scan.odb flow/floorpl
 $(eval $(call flow_stamp,$(1),pdn,$(FLOW_OUT)/$(1)/2_floorplan.odb flow/pdn.tcl flow/pdn_$(1).tcl $(FLOW_COMMON)))
 $(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/2_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/layout_image.py constraints/$(1)_func.sdc $(FLOW_COMMON)))
 $(eval $(call flow_stamp,$(1),cts,$(FLOW_OUT)/$(1)/3_place.odb flow/cts.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_stamp,$(1),final,$(FLOW_OUT)/$(1)/5_route.odb flow/final.tcl flow/stream_gds.py flow/stage_report.tcl constraints/$(1)_func.sdc $(FLOW_COMMON)))
 
 $(FLOW_OUT)/$(1)/1_synth.v: $(FLOW_OUT)/$(1)/synth.stamp
 	@echo "synth $(1)"
@@ -69,13 +71,24 @@ $(FLOW_OUT)/$(1)/4_cts.odb: $(FLOW_OUT)/$(1)/cts.stamp
 	@echo "cts $(1)"
 	@$$(call flow_run,$(FLOW_OUT)/$(1)/4_cts.log,$$($(1)_ENV) $(OPENROAD) flow/cts.tcl)
 
-.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) check-floorplan-$(1)
+$(FLOW_OUT)/$(1)/5_route.odb: $(FLOW_OUT)/$(1)/route.stamp
+	@echo "route $(1)"
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_route.log,$$($(1)_ENV) $(OPENROAD) flow/route.tcl)
+
+# The GDS is written last, so it stands for the whole stage.
+$(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.stamp
+	@echo "final $(1)"
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/6_final.log,$$($(1)_ENV) $(OPENROAD) flow/final.tcl)
+
+.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1)
 synth-$(1): $(FLOW_OUT)/$(1)/1_synth.v
 scan-$(1): $(FLOW_OUT)/$(1)/1_scan.odb
 floorplan-$(1): $(FLOW_OUT)/$(1)/2_floorplan.odb
 pdn-$(1): $(FLOW_OUT)/$(1)/2_pdn.odb
 place-$(1): $(FLOW_OUT)/$(1)/3_place.odb
 cts-$(1): $(FLOW_OUT)/$(1)/4_cts.odb
+route-$(1): $(FLOW_OUT)/$(1)/5_route.odb
+final-$(1): $(FLOW_OUT)/$(1)/final.gds
 
 check-floorplan-$(1): $(FLOW_OUT)/$(1)/3_place.odb
 	@$$(call flow_run,$(FLOW_OUT)/$(1)/check_floorplan.log,$$($(1)_ENV) FLOW_ODB=$$< $(OPENROAD) flow/check_floorplan.tcl)
