@@ -58,3 +58,33 @@ the stage did not produce that figure.
      - -
      - 9,964
      - tile_place_168um.rst
+   * - top on the 168 um tiles
+     - sfa_top
+     - placement, trial global route
+     - -735
+     - -563,800
+     - -
+     - 284,435
+     - -
+     - -
+     - top_place_168um_tiles.rst
+   * - tile clock tree
+     - sfa_tile
+     - clock tree
+     - +2.3
+     - 0
+     - +7.0
+     - -
+     - -
+     - -
+     - tile_cts_route_first.rst
+   * - tile routing
+     - sfa_tile
+     - detailed route, stopped
+     - -58.0 (global route)
+     - -200
+     - -33.4
+     - 0
+     - 24,325 (unfinished)
+     - -
+     - tile_cts_route_first.rst
