@@ -216,12 +216,12 @@ after its last pixel. The scores of earlier groups are computed during the next 
      - 38,095
      - 210,000
    * - measured (testbench workload run)
-     - 37,556
-     - 213,015
+     - 37,557
+     - 213,010
 
 The workload run of the testbench measures the period of every tile and prints the figure as
 ``FIGURE subfields_per_second``. It fails when the longest tile period exceeds the limit. All eight
-tiles measure 37,556 cycles, 26 cycles more than the design estimate and within the target.
+tiles measure 37,557 cycles, 27 cycles more than the design estimate and within the target.
 
 
 Latency
@@ -232,7 +232,7 @@ input beats of a subfield (subfield beat 127 and window beat 161) to the edge th
 ``rec_valid`` at the east port. Every phase above has a fixed length and the score engines take constant time, so the
 latency does not depend on the data. It is constant while subfields arrive no faster than one per
 4,762 cycles, because packets then leave at least 4,762 cycles apart and the merge never makes a tile
-wait. The rated run of the testbench measures 37,053 cycles for every subfield, and
+wait. The rated run of the testbench measures 37,055 cycles for every subfield, and
 ``make check-latency`` measures the same over seven tiles.
 
 Gather path
@@ -262,30 +262,36 @@ interfaces, section Result packets), so the 256 beats leave one per cycle withou
    * - E6
      - margin register of the tile in its row's margin, loaded only while the tile holds the grant
    * - E7
-     - merge register, the OR of the eight margin registers
+     - relay register of the tile, about halfway to the east edge
    * - E8
+     - merge register, the OR of the eight relay registers
+   * - E9
      - east output register (``px_data``)
 
 Every tile has the same top stages, so the figure does not depend on the tile. When the gather
 issues a read in cycle c, the tile's address flop holds it in cycle c + 1, the SRAM captures it at
 the end of that cycle (E0), and the data is in the tile input register in cycle c + 3.
 
-We measure the gather path as E8 - E0 in cycles, where E0 belongs to the read of the last word that
+We measure the gather path as E9 - E0 in cycles, where E0 belongs to the read of the last word that
 the beat uses. Beat b of a row uses words b - 1 to b + 1 of each source row, clamped to 0..3, and
 words count whether or not their weight is zero. The last of these is word min(b + 1, 3) of row
 clamp(iy + 1).
 
-- Beats 0, 1 and 2 of a row take 8 cycles.
-- Beat 3 takes 9 cycles, because it uses the same last word as beat 2 and leaves one cycle later.
-- The limit is 10 cycles (requirements, item 4).
+- Beats 0, 1 and 2 of a row take 9 cycles.
+- Beat 3 takes 10 cycles, because it uses the same last word as beat 2 and leaves one cycle later.
+- The limit is 10 cycles (requirements, item 4). Beat 3 meets it with no cycle to spare, so this
+  path cannot take another register stage.
 
-``make check-latency`` measures 8, 8, 8 and 9 cycles for beats 0 to 3 at dx16 = dy16 of -64, -8, 0, 8
+``make check-latency`` measures 9, 9, 9 and 10 cycles for beats 0 to 3 at dx16 = dy16 of -64, -8, 0, 8
 and 64 and at (dx16, dy16) of (-64, 64) and (64, -64).
 
 The merge's arbiter sets a registered one-hot select. A grant flop beside each margin register
 follows that select one cycle later and also makes the ``px_ready`` pulse, so the arbiter's result
-crosses the die in a cycle of its own. Every margin register outside the grant holds zero, so the
-merge register is a plain OR and needs no select.
+crosses the die in a cycle of its own. Every margin register outside the grant holds zero, and its
+relay follows it one cycle later, so the merge register is a plain OR of the relays and needs no
+select. The record takes the same margin and relay registers as the pixel beats, so ``rec_valid``
+still leaves with the first ``px_valid`` beat. The margin to relay hop is a plain wire and the relay
+to merge hop holds the OR, so neither crosses the whole die in one cycle.
 
 Words of row clamp(iy) were read for the previous output row and wait in the row buffer for up to
 one more row of reads (four cycles). The measurement starts at the last word, as the requirement
@@ -301,11 +307,18 @@ during their resets.
 - ``rst_n`` clears the ``sfa_reset_sync`` pair (``DFFASRHQNx1``) at once. Its output ``rst_n_fast``
   forces ``sf_ready`` and ``ref_ready`` low at once through a gate after their flops.
 - ``rst_n_fast`` passes through two more flops to give ``rst_n_core``, which asserts and releases on
-  ``clk`` edges. It is the synchronous reset of every compute flop, and it reaches the tiles'
-  ``rst_n`` pins through a reset pipe of two flops per row.
+  ``clk`` edges. ``rst_n_core`` feeds one flop per row and one toward the east edge, and then a
+  copy per slice and one for the merge, so every copy is two flops behind ``rst_n_core``.
+- Each slice copy is the synchronous reset of that slice's tile (its ``rst_n`` pin), its margin and
+  relay control and its SRAM port registers. No reset net crosses the die in one cycle except the
+  one noted below.
+- The data registers of the merge (margin, relay and merge registers) take no reset. Their valid
+  flops do, and the margin registers hold zero outside the grant.
 - ``px_valid`` and ``rec_valid`` are cleared only by ``rst_n_core``. They may stay high until the
   third rising ``clk`` edge after ``rst_n`` falls, and are low from that edge on. A packet cut
-  short this way is seen by the stitcher through the record sequence number.
+  short this way is seen by the stitcher through the record sequence number. This net still runs
+  from the reset logic to the east edge in one cycle, which is open (Ratchaburi-SFA design review,
+  item C3).
 - ``hresetn`` is released on an ``hclk`` edge by the fabric and is the synchronous reset of every
   fabric flop directly, so the slave leaves reset in the same cycle as the master. ``hreadyout`` is
   1 during the reset.
@@ -343,9 +356,9 @@ Minimum lengths
 
 ``rst_n`` must stay low for at least 24 ns with ``clk`` running.
 
-- ``rst_n_fast`` falls at once, ``rst_n_core`` two ``clk`` edges later and the tiles' ``rst_n`` two
-  edges after that. The tile flops clear at the next edge, so the last compute flop is cleared at
-  the fifth edge, 5 ns after ``rst_n`` falls.
+- ``rst_n_fast`` falls at once, ``rst_n_core`` two ``clk`` edges later and the slice copies two
+  edges after that. The top's own flops clear at the fifth edge, and the tile flops clear at the
+  fifth edge as before, so the last compute flop is cleared 5 ns after ``rst_n`` falls.
 - The fabric sees ``rst_n_core`` through a two-flop synchronizer on ``hclk``. It is certain to do so
   when ``rst_n_core`` stays low for three ``hclk`` cycles, 12 ns, which start at most 2 ns after
   ``rst_n`` falls.
@@ -394,7 +407,8 @@ At the SRAM height of 84 um the synthesized tile came out 269 um wide and the to
 (Ratchaburi-SFA design review, item C1).
 
 The placed tile is at 46.5% (``make place-sfa_tile``). The rest of the 17% allowance is left for
-the clock tree and hold repair.
+the clock tree and hold repair. The clock tree stage adds 9,073 hold buffers, 6.4% of the cell
+area (section Clocking).
 
 The tile is laid out west to east as the data flows, in columns that span its full height.
 
@@ -468,10 +482,11 @@ Top size
 ~~~~~~~~
 
 The top holds two rows of four slices. Each slice is a column of the two SRAMs stacked, with the
-reference SRAM beside the tile's ``rfm`` pins and the subfield SRAM above it beside the ``sfm``
-pins, then a channel and the tile. Both SRAMs are mirrored so that their pins face the tile, with
-their pin edges at the same x. The south row is mirrored about the x axis, so the clock, reset and
-scan pins of every tile face the channel between the rows. The feeder sits at the west end and the
+reference SRAM beside the tile's ``rfm`` pins and the subfield SRAM beside the ``sfm`` pins, then a
+channel and the tile. Both SRAMs have their pin edges at the same x and face the tile. They are
+placed MY in the north row and R180 in the south row. The tiles are placed R0 in the north row and
+MX in the south row, so the clock, reset and scan pins of every tile face the channel between the
+rows. The feeder sits at the west end and the
 merge and output registers at the east end. The margins north and south of the rows carry each
 row's load bus east and its four result buses to the merge.
 
@@ -486,8 +501,15 @@ row's load bus east and its four result buses to the merge.
   along it, at 70% of the M3 (36 nm) and M5 (48 nm) tracks, 34 wires per um. Wires that only
   cross a channel, such as the read data between an SRAM and its tile, need no width. Write data
   reaches the SRAM pins from the margins on M5 and M6, over the SRAMs.
+- The buses in each margin carry 1,172 wires and need 46 um, so the margins are 50.6 um.
 
-The final figures are taken from the placed top.
+The subfield SRAM is narrower than the reference SRAM, so in front of each subfield SRAM a bay of
+22.5 um opens onto the margin. It holds margin registers. The bay is not a channel between two
+hard blocks, since its far side is open, but if it were counted as one it would exceed the 12 um
+limit (Ratchaburi-SFA design review, item C5).
+
+The figures below are from the placed top (``make place-sfa_top``), taken before the top
+pipelining (section Top placement).
 
 .. list-table:: Top, measured at placement
    :header-rows: 1
@@ -495,19 +517,23 @@ The final figures are taken from the placed top.
    * - figure
      - value
    * - die width x height
-     - pending
+     - 894.834 x 448.200 um
    * - aspect ratio
-     - pending
+     - 2.0:1
    * - utilization, hard blocks counted as placed area
-     - pending
+     - 52.0% at floorplan, 53.1% placed
+   * - strip, west and east
+     - 103.6 um each
    * - channel, SRAM column to tile
-     - pending
+     - 6.0 um
    * - channel, tile to next slice
-     - pending
+     - 6.0 um
    * - channel between the rows
-     - pending
+     - 10.0 um
    * - bus margin, north and south
-     - pending
+     - 50.6 um
+   * - bay in front of each subfield SRAM
+     - 22.5 um, open onto the margin
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -541,13 +567,63 @@ to M6 wire at the slow corner and 30 ps of skew between a top register and a til
      - to the margin register, up to about 170 um
      - 160 ps
    * - ``rst_n``
-     - from the reset pipe flop in the channel between the rows
+     - from the reset copy of the tile's slice
      - 100 ps
 
 The tile constraints give the top a uniform 600 ps of every port path, in both modes. This covers
 the largest need, 490 ps, with 110 ps to spare, and leaves the tile 370 ps after the 30 ps
 uncertainty for a clock-to-output or a setup through its own pin wire. A path that needs more than
 600 ps in the top must be pipelined there, not in the tile.
+
+The top placement showed that the job, reset and write paths to the far slices need more than the
+cycle (section Top placement). They now have a register stage per slice or half row, so the needs
+above are to be measured again on the next placement.
+
+Top placement
+~~~~~~~~~~~~~
+
+The first top placement (``make place-sfa_top``) ran before the top pipelining. Every failing path
+crossed the die in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup at SS
+     - WNS
+   * - after placement, before repair
+     - -1,308 ps
+   * - after a bounded setup repair
+     - -735 ps (TNS -563.8 ns, 2,166 endpoints)
+   * - on global-route parasitics
+     - -889 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst path group after repair
+     - slack
+     - answer in the RTL
+   * - margin register to merge register
+     - -735 ps
+     - relay register per tile
+   * - core reset to margin load
+     - -690 ps
+     - reset copy per slice, no reset on data registers
+   * - reference write data to the far SRAMs
+     - -640 ps
+     - second write stage for slices 2, 3, 6 and 7
+   * - ``job_valid`` and ``job_id`` to the far tiles
+     - -510 to -610 ps
+     - ``job_valid`` flop per slice, ``job_id`` flop per half row
+
+These stages answer every group, at a cost of about 2,300 flops, but the top has not been placed
+with them yet.
+
+A trial global route overflowed by 284,435 on M2, M4 and M6. The tiles use M1 to M6 and the top's
+M7 is vertical, so no horizontal layer is free over a tile. The placer nevertheless put cells of
+the SRAM wrappers and of the merge over the tiles, and their wires had nowhere to go. This is not
+fixed. We plan placement regions per slice, and the buses routed in the margins (Ratchaburi-SFA
+design review, item C4).
 
 Clocking
 ~~~~~~~~
@@ -557,6 +633,28 @@ every tile's clock pin faces it. The SRAM clock branches run along the channel b
 column and its tile. The tree keeps every top port register within 30 ps of the mean clock
 arrival, since port budgets count from that mean. ``hclk`` serves only the fabric logic near the
 AHB-Lite pins on the north edge.
+
+The tile's clock tree (``make cts-sfa_tile``) closes at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, SS
+     - +2.3 ps
+   * - hold WNS, FF
+     - +7.0 ps
+   * - insertion delay, SS and FF
+     - 344 ps and 209 ps
+   * - clock spread, SS
+     - 97 ps
+   * - hold buffers
+     - 9,073 (+6.4% cell area)
+
+The tile's global route has no overflow, with the routing capacity of M2 reduced by 0.35, of M3 by
+0.30 and of M4 to M6 by 0.15. Detailed routing stopped without converging, at 36,046 violations
+after iteration 0. There is no GDS of the tile yet.
 
 
 Power and IR drop
@@ -606,6 +704,9 @@ expected, and they take 2,633 um2 (28.6%). The largest units are the score unit 
 gather (18,197 cells, 12,930 of them in the blend) and the peak and fit (7,614 cells, 4,091 of them
 in the score store).
 
+The top's own logic came out at 11,923 cells (``make synth-sfa_top``), against the estimate of
+12,000. That synthesis precedes the top pipelining, which adds about 2,300 flops.
+
 The locked planned size of the tile is 50,000 cells. The size check of sign-off allows 1.5 times
 that, 75,000 synthesized cells, so the tile stands 3.6% below the bar.
 
@@ -624,19 +725,19 @@ that, 75,000 synthesized cells, so the tile stands 3.6% below the bar.
      - 9,206
    * - ``sfa_top`` own logic
      - 12,000
-     - measured with the top
-     - measured with the top
-     - measured with the top
+     - 11,923
+     - not reported
+     - not reported
    * - unique, tile plus top
      - 37,000
-     - measured with the top
-     - measured with the top
-     - measured with the top
-   * - placed, eight tiles plus top
+     - 84,224
+     - not reported
+     - not reported
+   * - eight tiles plus top
      - 212,000
-     - measured with the top
-     - measured with the top
-     - measured with the top
+     - 590,331
+     - not reported
+     - not reported
 
 The units of the tile, at synthesis and on the placed tile (``make place-sfa_tile``), are below.
 Placement removes the buffers of synthesis, adds its own repair and adds the well taps. The
