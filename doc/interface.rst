@@ -237,7 +237,9 @@ Each tile owns one subfield SRAM (256 words of 128 bits, word w = pixels 16w to 
 reference SRAM (256 words of 256 bits, word b = window beat b, 162 used), both single-port and placed
 at the top. A port belongs to the feeder while the tile holds its ``sf_free`` or ``ref_free`` high,
 and to the tile otherwise. A 2:1 mux at the top, selected by that output, connects either the
-tile's read flops or the feeder's write path to the SRAM, with no register between.
+tile's read flops or the feeder's write path to the SRAM, with no register between the tile and
+the SRAM. Writes to the SRAMs of the far slices (2, 3, 6 and 7) pass one more register stage in the
+feeder, so no write bus crosses a whole row in one cycle.
 
 - If the tile's ``sfm_rd`` and ``sfm_addr`` flops hold a read in cycle c, the SRAM captures it at the
   end of c, ``sfm_rdata`` is valid during c + 1, and the tile's input register captures it at the end
@@ -280,7 +282,8 @@ Jobs
   would be allocated again while its first window is still loading, because ``job_free`` stays high
   until ``job_valid``.
 - When both streams have written the tile's data, the feeder sends a one-cycle ``job_valid`` with
-  ``job_id`` a fixed number of cycles (under 10) after the later last beat.
+  ``job_id``. It reaches the tile 5 cycles after the later last beat, after the last write it
+  covers.
 - ``job_valid`` needs ``sf_free`` high, which holds only while the tile is idle, so it never meets a
   running job.
 - Window n + 1 loads during the score tail and gather of job n, and subfield n + 1 loads after the
@@ -306,7 +309,7 @@ Every ``sfa_tile`` port is registered inside the tile at the boundary.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, from the top's reset pipe
+     - synchronous reset, active low, from the reset copy of the tile's slice
    * - ``scan_en``
      - in
      - 1
