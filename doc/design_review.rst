@@ -19,7 +19,8 @@ ahb, streams, mask) and the project's own checks:
   the placed tile
 - ``make check-rf-distance``, the requirement 7 distance report
 
-A run on the placed or routed top does not exist yet and is marked pending.
+The top has been placed once (``make place-sfa_top``), before the top pipelining of item C3. A run
+on the top as now pipelined, or on a routed top, does not exist yet and is marked pending.
 
 .. list-table::
    :header-rows: 1
@@ -53,9 +54,9 @@ A run on the placed or routed top does not exist yet and is marked pending.
        buffer.
      - high
      - The path is measured from the read of the last word a beat uses. The tile crossing has no
-       register and the top has no extra exit register. With the row buffer counted, beats 0 to 2
-       take 8 cycles and beat 3 takes 9. The measurement and the wait are specified.
-     - ``make check-latency`` (8, 8, 8 and 9 cycles for beats 0 to 3 at dx16 = dy16 of -64, -8, 0,
+       register, and the top adds only the relay of item C3. With the row buffer counted, beats 0
+       to 2 take 9 cycles and beat 3 takes 10. The measurement and the wait are specified.
+     - ``make check-latency`` (9, 9, 9 and 10 cycles for beats 0 to 3 at dx16 = dy16 of -64, -8, 0,
        8 and 64, and at (-64, 64) and (64, -64), against the limit of 10)
    * - O4
      - The next window was shown loading during the last group's scoring, but a single queue let it
@@ -63,8 +64,8 @@ A run on the placed or routed top does not exist yet and is marked pending.
      - medium
      - Allocation follows ``job_free`` (reference SRAM released), with one queue per stream. Two
        score engines cut the tail to about 130 cycles, for a period of about 37,530.
-     - workload (tile period 37,556 cycles, 213,015 subfields per second), rated and
-       ``make check-latency`` (latency 37,053 cycles for every subfield)
+     - workload (tile period 37,557 cycles, 213,010 subfields per second), rated and
+       ``make check-latency`` (latency 37,055 cycles for every subfield)
    * - O5
      - One hardened tile placed eight times cannot know its number, so the tile field of the record
        was the same for all tiles. The listed fields also filled only 56 of 64 bits.
@@ -119,8 +120,8 @@ A run on the placed or routed top does not exist yet and is marked pending.
      - high
      - The die is derived from the slices, now the SRAM column and the tile (item C1). Write data
        and subfield wires cross the SRAMs on M5 and M6 to keep the channels narrow.
-     - pending: floorplan check of the placed top (channel widths at most 12 um, macro legality)
-       and its global-route overflow
+     - top placement (channels 6.0, 6.0 and 10.0 um, margins 50.6 um), but its trial global route
+       overflowed (item C4), pending: floorplan check of the placed top
    * - B3
      - Read muxes east of the register-file band needed all 512 bits across the band edge within
        each 9 um lane strip, against about 430 M2 and M4 tracks.
@@ -181,11 +182,41 @@ A run on the placed or routed top does not exist yet and is marked pending.
      - high
      - The tile is 168 um tall, the height of its two SRAMs stacked, and 127.9 um wide. A slice is
        the SRAM column, a channel and the tile.
-     - ``make check-floorplan-sfa_tile``, pending: the placed top
+     - ``make check-floorplan-sfa_tile``, top placement (894.834 x 448.200 um, 2.0:1, 53.1%)
    * - C2
      - The merge register took a registered one-hot select that fanned out to 8 x 128 AND gates
        across the die in the same cycle as the data crossed it, -476 ps at top placement.
      - high
      - Each tile's grant is applied at its own margin register, and the merge register is a plain
        OR of the eight margin registers.
-     - every testbench run, unchanged, pending: timing of the placed top
+     - every testbench run, unchanged. The top placement still failed margin to merge by
+       -735 ps, because the OR sat a die's width from the margins (item C3).
+   * - C3
+     - At top placement every failing path crossed the die in one cycle: margin to merge (-735 ps),
+       core reset to the margin load (-690 ps), reference write data to the far SRAMs (-640 ps) and
+       ``job_valid`` and ``job_id`` to the far tiles (-510 to -610 ps). Setup WNS at SS was
+       -735 ps after a bounded repair (TNS -563.8 ns, 2,166 endpoints) and -889 ps on global-route
+       parasitics.
+     - high
+     - A relay register after each tile's margin register, the same for every tile. A reset copy
+       per slice, two flops behind the core reset, and no reset on the merge's data registers. A
+       second write stage for slices 2, 3, 6 and 7. A ``job_valid`` flop per slice and a ``job_id``
+       flop per half row. The ``px_valid`` and ``rec_valid`` reset from the core reset still
+       crosses the die in one cycle and is open.
+     - testbench and ``make check-latency`` (gather 9, 9, 9 and 10 cycles, latency 37,055),
+       pending: placement of the pipelined top
+   * - C4
+     - A trial global route of the placed top overflowed by 284,435 on M2, M4 and M6. The tiles use
+       M1 to M6 and the top's M7 is vertical, so no horizontal layer is free over a tile, yet the
+       placer put SRAM-wrapper and merge cells over the tiles.
+     - high
+     - Not yet fixed. We plan placement regions per slice and routing the buses in the margins.
+     - pending
+   * - C5
+     - The subfield SRAM is narrower than the reference SRAM, so a 22.5 um bay in front of it opens
+       onto the margin. It holds margin registers and is not a channel between two hard blocks,
+       but counted as one it is over the 12 um limit.
+     - low
+     - None. The bay is open on its margin side, so its cells reach the margin buses without
+       passing between two hard blocks.
+     - top placement (bay 22.5 um), pending: floorplan check of the placed top
