@@ -34,3 +34,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# Port budgets in shift mode: the functional budgets again, and the tester's 4 ns on each side of
+# the 10 ns cycle for the scan ports. In functional mode the scan inputs carry the west budget.
+[[timing.port]]
+name = ["sf_*", "ref_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["px_*", "rec_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["h*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
