@@ -53,6 +53,14 @@ if {[file exists $out/$source.spef]} {
   estimate_parasitics -placement
 }
 
+# MEAN CLOCK ARRIVAL
+# The level's port budgets count from the mean clock arrival at its registers. The top
+# clocks the block's pin that much ahead of its own registers (cts_blocks.tcl). Before
+# the tree the clocks are ideal, and the file holds 0.
+set handle [open $views/${level}_$corner.arrival w]
+puts $handle [format %.2f [expr {$built ? [mean_clock_arrival clk] : 0.0}]]
+close $handle
+
 # WRITE
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 puts "views: $views/${level}_$corner.lib from $source, clocks [expr {$built ? "propagated" : "ideal"}]"

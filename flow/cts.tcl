@@ -42,6 +42,28 @@ foreach entry $sram_pins {
   [lindex $entry 0] disconnect
 }
 
+# TILE CLOCK PINS
+# Left on the net, the tiles join the ICGs on the builder's macro tree, which pads the
+# gated branches with delay to meet the tiles' insertion from their views: at SS the
+# register arrivals then spread over 1.6 ns. The tiles' clock pins leave the net for
+# the register tree and get a tree of their own afterwards.
+set tile_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in [expr {[info exists ::env(FLOW_MACROS)] ? $::env(FLOW_MACROS) : {}}]} continue
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "block [$inst getName] has no connected clk pin"
+  }
+  lappend tile_pins $iterm
+  set tile_clock_net [[$iterm getNet] getName]
+  $iterm disconnect
+}
+if {[llength $tile_pins]} {
+  source [file dirname [info script]]/cts_blocks.tcl
+  split_clock_regions $tile_clock_net
+}
+
 # The clock enters at the middle of the south edge. The builder gives the clock gates
 # of the register file, score unit, score store and gather a tree of their own, and
 # delays it by the latency of the gated branches, so that gated and free registers
@@ -58,6 +80,7 @@ proc distance {iterm inst} {
   return [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$other xMin] + [$other xMax]) / 2) +
                 abs(([$box yMin] + [$box yMax]) / 2 - ([$other yMin] + [$other yMax]) / 2)}]
 }
+set before_srams [inst_names]
 foreach entry $sram_pins {
   lassign $entry iterm registers
   set nearest [lindex $registers 0]
@@ -66,9 +89,25 @@ foreach entry $sram_pins {
       set nearest $register
     }
   }
+  # A buffer beside the register drives the wire to the SRAM. Hung on the leaf net
+  # directly, the SRAM's pin and wire made that leaf's registers 200 to 300 ps late.
   set leaf [[$nearest findITerm CLK] getNet]
-  $iterm connect $leaf
-  puts "cts: [[$iterm getInst] getName] clocked from [$leaf getName], beside [$nearest getName]"
+  set name clk_sram_[regsub -all {\W} [[$iterm getInst] getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "cts: [[$iterm getInst] getName] clocked from [$leaf getName] through $name, beside [$nearest getName]"
+}
+adopt_new_cells $before_srams
+
+if {[llength $tile_pins]} {
+  balance_regions
+  build_block_tree $tile_pins $tile_clock_net
 }
 
 estimate_parasitics -placement
@@ -91,7 +130,15 @@ report_stage 4_cts_before_repair
 set before_repair [inst_names]
 repair_design
 repair_timing -setup -setup_margin 10 -max_passes 10
-repair_timing -hold -hold_margin 15
+# Hold repair that reaches the resizer's buffer limit (RSZ-0060) keeps the buffers it
+# inserted; the stage goes on and reports the hold left, so that routing and sign-off
+# show every miss. At the top the spread of the tree left this happening.
+if {[catch {repair_timing -hold -hold_margin 15} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "cts: hold repair stopped at its buffer limit: $message"
+}
 adopt_new_cells $before_repair
 detailed_placement -max_displacement $displacement
 

@@ -5,7 +5,8 @@
 TILE_VIEW_SOURCE ?= final
 TILE_VIEWS := $(FLOW_OUT)/sfa_tile/views
 TILE_VIEW_CORNERS := slow typical fast
-TILE_VIEW_FILES := $(TILE_VIEWS)/sfa_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/sfa_tile_$(corner).lib)
+TILE_VIEW_FILES := $(TILE_VIEWS)/sfa_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/sfa_tile_$(corner).lib \
+  $(TILE_VIEWS)/sfa_tile_$(corner).arrival)
 TILE_VIEW_INPUTS := $(FLOW_OUT)/sfa_tile/$(TILE_VIEW_SOURCE).odb flow/abstract.tcl flow/platform.tcl \
   constraints/sfa_tile_func.sdc
 
@@ -14,17 +15,17 @@ tile_view = $(call flow_run,$(TILE_VIEWS)/sfa_tile_$(1).log,$(sfa_tile_ENV) \
   FLOW_VIEW_SOURCE=$(TILE_VIEW_SOURCE) FLOW_VIEW_CORNER=$(1) $(OPENROAD) flow/abstract.tcl)
 
 # The slow session writes the abstract too.
-$(TILE_VIEWS)/sfa_tile.lef $(TILE_VIEWS)/sfa_tile_slow.lib &: $(TILE_VIEW_INPUTS)
+$(TILE_VIEWS)/sfa_tile.lef $(TILE_VIEWS)/sfa_tile_slow.lib $(TILE_VIEWS)/sfa_tile_slow.arrival &: $(TILE_VIEW_INPUTS)
 	@mkdir -p $(TILE_VIEWS)
 	@echo "views sfa_tile slow"
 	@$(call tile_view,slow)
 
-$(TILE_VIEWS)/sfa_tile_typical.lib: $(TILE_VIEW_INPUTS)
+$(TILE_VIEWS)/sfa_tile_typical.lib $(TILE_VIEWS)/sfa_tile_typical.arrival &: $(TILE_VIEW_INPUTS)
 	@mkdir -p $(TILE_VIEWS)
 	@echo "views sfa_tile typical"
 	@$(call tile_view,typical)
 
-$(TILE_VIEWS)/sfa_tile_fast.lib: $(TILE_VIEW_INPUTS)
+$(TILE_VIEWS)/sfa_tile_fast.lib $(TILE_VIEWS)/sfa_tile_fast.arrival &: $(TILE_VIEW_INPUTS)
 	@mkdir -p $(TILE_VIEWS)
 	@echo "views sfa_tile fast"
 	@$(call tile_view,fast)
