@@ -132,8 +132,11 @@ repair_design
 repair_timing -setup -setup_margin 10 -max_passes 10
 # Hold repair that reaches the resizer's buffer limit (RSZ-0060) keeps the buffers it
 # inserted; the stage goes on and reports the hold left, so that routing and sign-off
-# show every miss. At the top the spread of the tree left this happening.
-if {[catch {repair_timing -hold -hold_margin 15} message]} {
+# show every miss. At the top, whose tree still spreads over a nanosecond, the limit is
+# 3% of the cells: unbounded, repair inserted 13,818 buffers, left hold at -427 ps, and
+# global routing then ran its overflow iterations for over 20 minutes.
+set hold_bound [expr {[llength [block_views lef]] ? {-max_buffer_percent 3} : {}}]
+if {[catch {repair_timing -hold -hold_margin 15 {*}$hold_bound} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }

@@ -45,7 +45,16 @@ if {$setup_wns < 0 || $hold_wns < 0 || $drv_lines > 0} {
   set sizes [full_fence_sizes]
   repair_design
   repair_timing -setup -setup_margin 5 -max_passes 10
-  repair_timing -hold -hold_margin 5
+  # As at the clock tree, hold repair that reaches the buffer limit (RSZ-0060) keeps
+  # its buffers and the stage goes on, so that sign-off shows the hold left; at the top
+  # the limit is 3% of the cells.
+  set hold_bound [expr {[llength [block_views lef]] ? {-max_buffer_percent 3} : {}}]
+  if {[catch {repair_timing -hold -hold_margin 5 {*}$hold_bound} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "eco: hold repair stopped at its buffer limit: $message"
+  }
   restore_sizes $sizes
   adopt_in_place $before_repair
   detailed_placement -max_displacement {20 20}

@@ -1,7 +1,9 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/stage_report.tcl
 
-read_db $out/5_eco.odb
+set source [expr {[info exists ::env(FLOW_FINAL_SOURCE)] ? $::env(FLOW_FINAL_SOURCE) : {5_eco}}]
+puts "final: from $source"
+read_db $out/$source.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -28,13 +30,13 @@ if {![design_is_routed -verbose]} {
 
 # DATABASE AND NETLIST
 write_db $out/final.odb
-file copy -force $out/5_eco.spef $out/final.spef
+file copy -force $out/$source.spef $out/final.spef
 write_def $out/final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $out/final.v
 
 # TIMING
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_eco.spef
+  read_spef -corner $corner $out/$source.spef
 }
 report_stage 6_final
 

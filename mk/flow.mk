@@ -6,6 +6,9 @@ FLOW_OUT := $(BUILD)/flow
 FLOW_LEVELS := sfa_tile sfa_top
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/adopt.tcl
+# The final stage fills and streams the ECO database. FINAL_SOURCE=5_route takes the routed
+# database instead, where the ECO stage has not run; the run records say so.
+FINAL_SOURCE ?= 5_eco
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 # The tile's synthesis runs again only when one of its own units changes; the top reads
@@ -63,7 +66,7 @@ $(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/2_pdn.odb flow/place.tcl fl
 $(eval $(call flow_stamp,$(1),cts,$(FLOW_OUT)/$(1)/3_place.odb flow/cts.tcl flow/cts_blocks.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/adopt.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/adopt.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
-$(eval $(call flow_stamp,$(1),final,$(FLOW_OUT)/$(1)/5_eco.odb flow/final.tcl flow/stream_gds.py flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
+$(eval $(call flow_stamp,$(1),final,$(FLOW_OUT)/$(1)/$(FINAL_SOURCE).odb flow/final.tcl flow/stream_gds.py flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 
 $(FLOW_OUT)/$(1)/1_synth.v: $(FLOW_OUT)/$(1)/synth.stamp
 	@echo "synth $(1)"
@@ -100,11 +103,15 @@ $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/eco.stamp
 # The GDS is written last, so it stands for the whole stage.
 $(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.stamp
 	@echo "final $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/6_final.log,$$($(1)_ENV) $(OPENROAD) flow/final.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/6_final.log,$$($(1)_ENV) FLOW_FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/final.tcl)
 
 $(FLOW_OUT)/$(1)/final.odb $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/$(1)/final.spef: $(FLOW_OUT)/$(1)/final.gds ;
 
-.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) check-floorplan-$(1)
+# A small picture of the GDS's routing layers, for the run records in runs/
+$(FLOW_OUT)/$(1)/final.png: $(FLOW_OUT)/$(1)/final.gds flow/gds_image.py
+	klayout -zz -r flow/gds_image.py -rd gds=$$< -rd png=$$@
+
+.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) picture-$(1) check-floorplan-$(1)
 synth-$(1): $(FLOW_OUT)/$(1)/1_synth.v
 scan-$(1): $(FLOW_OUT)/$(1)/1_scan.odb
 floorplan-$(1): $(FLOW_OUT)/$(1)/2_floorplan.odb
@@ -114,6 +121,7 @@ cts-$(1): $(FLOW_OUT)/$(1)/4_cts.odb
 route-$(1): $(FLOW_OUT)/$(1)/5_route.odb
 eco-$(1): $(FLOW_OUT)/$(1)/5_eco.odb
 final-$(1): $(FLOW_OUT)/$(1)/final.gds
+picture-$(1): $(FLOW_OUT)/$(1)/final.png
 
 check-floorplan-$(1): $(FLOW_OUT)/$(1)/3_place.odb
 	@$$(call flow_run,$(FLOW_OUT)/$(1)/check_floorplan.log,$$($(1)_ENV) FLOW_ODB=$$< $(OPENROAD) flow/check_floorplan.tcl)

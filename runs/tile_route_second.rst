@@ -53,7 +53,33 @@ Detailed routing on 8 threads converges this time, at about 26 GB (peak 30.5 GB)
     iteration 0   39,626 violations   21.5 min
     iteration 1   14,067 violations   31.5 min
 
-It was in iteration 2 when this record was written, so the ECO stage (hold on routed parasitics),
-fill, GDS, the tile's final views and its whole sign-off run have not run yet. Next we would let it
-finish, then run ``make eco-sfa_tile final-sfa_tile views-sfa_tile`` and the tile's whole
-``signoff run``.
+It was in iteration 2 when the previous session ended. The next session ran the same stage again
+from the byte-identical clock-tree database (``make route-sfa_tile THREADS=8``, global routing and
+repair reproduced the figures above) and let detailed routing finish::
+
+    iterations 0 to 15   39,626  14,067  11,820  4,202  2,641  2,160  1,842  1,444
+                         1,062  956  589  395  245  214  139  54
+    iterations 16 to 30  40 ... 11 (guides and stubborn tiles iterations) ... 2, 1, 0
+    route: 0 violations after detailed routing      (3 h 37 min for the stage, peak 29.6 GB)
+
+    5_route: slow corner setup WNS -43.5 ps, TNS -246.0 ps
+    5_route: fast corner hold WNS -17.5 ps, TNS -437.2 ps
+    5_route: slow corner clock clk, 9031 registers, insertion 335.9 ps (288.2 to 420.3), spread 132.1 ps
+
+ECO stage
+---------
+
+``make eco-sfa_tile`` read the routed parasitics (setup -43.5 ps, hold -17.5 ps, 1,263 slew or
+capacitance violators), buffered 274 slew nets, resized 4 cells for setup and inserted 316 hold
+buffers, so that 1,119 nets lost their wires. Its incremental global route then dropped the
+non-default rule of the lane clock trunks to relieve congestion (GRT-0273), and detailed routing
+started over most of the block: 25,096 violations at 40% of iteration 0 after 13 minutes. It was
+stopped, since it would have taken about as long as the first detailed route.
+
+The final stage therefore ran from the routed database (``make final-sfa_tile
+FINAL_SOURCE=5_route``): the GDS, final netlist and SPEF carry the routed misses above, setup
+-43.5 ps and hold -17.5 ps, and the slew and capacitance violators.
+
+Next we would keep the ECO from re-routing the clock trunks (keep their non-default rule, or
+destroy only the wires of the repaired nets without an incremental global route of the rest),
+and repair hold with delay cells placed beside their loads.
