@@ -678,15 +678,25 @@ The tile's clock tree (``make cts-sfa_tile``) closes at both corners.
 The tile's global route has no overflow, with the routing capacity of M2 reduced by 0.35, of M3 by
 0.30 and of M4 to M6 by 0.15. On its parasitics the tile misses setup by 90.1 ps at SS and hold by
 13.1 ps at FF, with an insertion delay of 359 ps and a spread of 124 ps at SS, and after repair
-there by 8.0 ps and 16.4 ps. Detailed routing converges (39,626 violations after iteration 0 and
-14,067 after iteration 1) but had not finished when these figures were taken. Repair at global
-routing keeps every new cell in the fence it stands in, and leaves the cells of the storage band,
-68% full after hold repair, at their size. Hold is repaired on routed parasitics by the ECO stage.
+there by 8.0 ps and 16.4 ps. Detailed routing ends with no violation after 30 iterations, and on
+the routed parasitics the tile misses setup by 43.5 ps at SS and hold by 17.5 ps at FF. Repair at
+global routing keeps every new cell in the fence it stands in, and leaves the cells of the storage
+band, 68% full after hold repair, at their size. Hold is meant to be repaired on routed parasitics
+by the ECO stage; its first run re-routed most of the block and was stopped, and the tile's GDS
+comes from the routed database (run record "Tile routing, second attempt").
 
 The top's tree reads the tile's insertion from the tile's timing view. A view written before the
 tile's tree holds no real insertion (its clock tree path ran from 0 to 2,893 ps), and the top tree
 built on it spread its registers over 7.6 ns, so the top's tree takes views written from the tile
-with its tree at least.
+with its tree at least. Each view session also writes the tile's mean register arrival behind its
+clock pin (343.7 ps at SS from the clock-tree database). The top's builder would put the tile pins
+and the clock gates on one tree and pad the gates to the tiles' insertion, so the tile pins get a
+tree of their own: a trunk from the clock port along the channel between the rows and a binary
+tree to the four columns of pins, padded until the tiles' registers meet the top's mean arrival
+at SS. The top's own clock pins hang from a grid of 8 by 4 region roots whose means are padded to
+within 8 ps of each other. This does not yet meet the 30 ps target: the top's register arrivals
+still spread from 744 to 1,987 ps at SS (run record "Top clock tree: tiles on a tree of their
+own, clock regions").
 
 
 RTL freeze

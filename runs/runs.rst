@@ -128,3 +128,23 @@ the stage did not produce that figure.
      - -
      - -
      - top_place_pipelined.rst
+   * - tile routing, finished; GDS from the routed database
+     - sfa_tile
+     - detailed route, final (ECO stopped)
+     - -43.5 (routed, extracted)
+     - -246.0
+     - -17.5 (routed, extracted)
+     - 0
+     - 0
+     - -
+     - tile_route_second.rst
+   * - top clock tree with tile tree and 8 x 4 clock regions
+     - sfa_top
+     - clock tree; global route stopped in its overflow iterations
+     - -787.0
+     - -40,287
+     - -560.3 (2,071 hold buffers, bounded)
+     - not resolved after 9 extra iterations
+     - -
+     - -
+     - top_cts_regions.rst

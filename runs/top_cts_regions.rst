@@ -44,8 +44,19 @@ brought the free registers from 1,239 to 1,514 ps (530 of 809 within 1,450 to 1,
 1,020 to 1,755 ps without regions. On the placement that the flow keeps (setup -86.5 ps), the
 free registers spread from 1,211 to 2,484 ps, and several gated branches came out late: the
 merge gate's registers at 2,116 to 2,518 ps, the relay gates of margins 4 and 6 at 2,096 to
-2,519 ps. Hold repair again stopped at its buffer limit (13,818 buffers, hold -467 ps at FF);
-the stage now keeps going so that routing and sign-off can show every miss.
+2,519 ps. Hold repair again stopped at its buffer limit (13,818 buffers, hold -467 ps at FF),
+and global routing of that database ran its overflow iterations for over 20 minutes. Hold repair
+at the top is now bounded to 3% of the cells, and the stage keeps going at the limit, so that
+routing and sign-off can show every miss::
+
+    cts: hold repair stopped at its buffer limit: RSZ-0060   (2,071 hold buffers)
+    4_cts: slow corner setup WNS -787.0 ps, TNS -40287.2 ps
+    4_cts: fast corner hold WNS -560.3 ps, TNS -273706.1 ps
+    4_cts: slow corner clock clk, 6161 registers, insertion 1205.6 ps (744.3 to 1987.4), spread 1243.1 ps
+
+Global routing of this database (M2 to M7, capacity reduced by 0.35 on M2, 0.30 on M3 and 0.15 above) found overflow
+and ran 9 of its 50 extra iterations in 30 minutes without a congestion report; it was stopped, so
+the top has no routed database, GDS or whole sign-off run. Where the overflow lies was not read.
 
 What to try next
 ----------------

@@ -527,7 +527,11 @@ module sfa_tb;
   int     records_since_reset = 0;
   int     records_total = 0;
   logic [15:0] last_record_id = '0;
-  bit     reset_window = 1'b0;
+  // rst_n is low from time 0, with no falling edge: power-up opens the reset window too.
+  // Until that first reset window closes, px_valid and rec_valid show the flops' power-up
+  // state, which gate-level runs start at random, so the stream checks wait for it.
+  bit     reset_window = 1'b1;
+  bit     power_up = 1'b1;
   int     reset_edges = 0;
   longint beats_total = 0;
   int     pixel_errors = 0;
@@ -580,7 +584,11 @@ module sfa_tb;
       end
     end
 
-    if (packet_job >= 0 && !px_valid) begin
+    if (power_up && !reset_window) begin
+      power_up = 1'b0;
+    end
+
+    if (!power_up && packet_job >= 0 && !px_valid) begin
       if (reset_window) begin
         packet_job = -1;
       end else begin
@@ -589,7 +597,9 @@ module sfa_tb;
       end
     end
 
-    if (rec_valid) begin
+    if (power_up) begin
+      // the outputs are not checked before the first reset has taken effect
+    end else if (rec_valid) begin
       if (packet_job >= 0) begin
         fail($sformatf("rec_valid during beat %0d of the packet of job %0d", packet_beat, packet_job));
       end
@@ -601,7 +611,7 @@ module sfa_tb;
       fail("px_valid outside a packet");
     end
 
-    if (px_valid && packet_job >= 0) begin
+    if (!power_up && px_valid && packet_job >= 0) begin
       check_beat();
     end
   end

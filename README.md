@@ -10,18 +10,21 @@ SystemVerilog and hardened in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as two levels
 `sfa_tile`, placed eight times, and the top `sfa_top` with 16 SRAMs and the AHB-Lite control
 registers.
 
-![placed tile](runs/sfa_tile_place.png) ![placed top](runs/sfa_top_place.png)
+![placed tile](runs/sfa_tile_place.png) ![routed tile](runs/sfa_tile_final.png) ![placed top](runs/sfa_top_place.png)
 
-The placed tile (127.9 x 168 um): west strip with the loader, the register-file band with its nine
+The routed tile's GDS shows M2 to M6 (blue, orange, green, red, yellow), drawn by
+`make picture-sfa_tile` (flow/gds_image.py) and reduced to 480 pixels. The placed tile (127.9 x 168 um): west strip with the loader, the register-file band with its nine
 read ports, nine lane strips, and the score unit, peak fit and gather in the east strip. The placed
 top (894.8 x 448.2 um): two rows of four slices, each two stacked SRAMs beside a tile.
 
 ## Status
 
-The design is not signed off. RTL, testbench, constraints and the flow through the clock tree exist
-for both levels. The tile's detailed routing was running when this state was recorded, and the top
-misses setup by over a nanosecond after placement. No GDS, hand-off view from a routed tile or
-whole `signoff run` exists yet. Every figure below names the run that made it.
+The design is not signed off. RTL, testbench, constraints and the flow to GDS exist for both
+levels. The tile is routed with no violation and streamed to GDS, and a whole `signoff run` of it
+is on record (`runs/`); its hand-off views are written from that layout. The top has a clock tree
+that still misses its targets and no routed database: its global route did not resolve its
+overflow and was stopped, so the top has no GDS or whole sign-off run. Every figure below names
+the run that made it.
 
 The RTL is frozen at commit eac4ca2, the last change to `rtl/`. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit.
@@ -34,10 +37,12 @@ reason from a report, a review finding or a failing test, named in its commit.
 | register-file read distance | 20 um | 10.6 um worst lane | `make check-rf-distance` |
 | tile setup slack, placed, SS | no worse than -50 ps | -7.2 ps (TNS -16.3 ps) | `make place-sfa_tile` |
 | tile after the clock tree | 0 ps | setup +2.3 ps at SS, hold +7.0 ps at FF | `make cts-sfa_tile` |
-| tile global route | no overflow | none; after repair setup -8.0 ps at SS, hold -16.4 ps at FF (left to the ECO stage) | `make route-sfa_tile` |
-| tile detailed route | no violation | 39,626 after iteration 0, 14,067 after iteration 1, unfinished when recorded | `make route-sfa_tile` |
+| tile global route | no overflow | none; after repair setup -8.0 ps at SS, hold -16.4 ps at FF | `make route-sfa_tile` |
+| tile detailed route | no violation | 0 after 30 iterations; routed and extracted setup -43.5 ps at SS, hold -17.5 ps at FF, missed (the ECO stage was stopped) | `make route-sfa_tile`, runs/tile_route_second.rst |
+| tile GDS | streamed | from the routed database | `make final-sfa_tile FINAL_SOURCE=5_route` |
 | top setup slack, placed, SS | no worse than -50 ps | -86.5 ps (TNS -119.7 ps, 50 endpoints), missed; worst is the reset to `sf_ready` | `make place-sfa_top` on the tile's clock-tree views, runs/top_place_pipelined.rst |
-| top clock tree | 30 ps at port registers | spread 1,656 ps at SS, hold repair stopped at its buffer limit (RSZ-0060), missed | `make cts-sfa_top` |
+| top clock tree | 30 ps at port registers | register arrivals 744 to 1,987 ps at SS; tile registers within 7.7 ps of the top's mean at FF; setup -787 ps, hold -560 ps after 2,071 hold buffers, missed | `make cts-sfa_top`, runs/top_cts_regions.rst |
+| top global route | no overflow | overflow left after 9 of 50 extra iterations (30 min), stopped | `make route-sfa_top` |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
 | top utilization, blocks as placed area | 52% | 52.5% placed, die 894.8 x 448.2 um (2.0:1) | `make place-sfa_top` |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
@@ -46,14 +51,17 @@ reason from a report, a review finding or a failing test, named in its commit.
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 93.3% and 90%, tile 90% and 80% | `signoff run --only mutants` |
 | scan chains flushed | every chain | tile 4 of 4, top 9 of 9 (9,212 to 10,674 stages through the tiles, 196 on `hclk`), placed netlists | `make check-scan SCAN_STAGE=place` |
-| setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | |
+| tile whole sign-off run | SIGNOFF PASS | FAIL: slack (setup -43.5 ps SS, hold -17.8 ps FF), electrical (1,249 slew pins at SS, 4 unbuffered ports), clocks (clock-pin slew 154 ps at TT); DRC, LVS, IR drop, power, equivalence, crossings and the rest pass | `signoff run signoff/sfa_tile.toml --record`, runs/tile_signoff_first.rst |
+| top whole sign-off run | SIGNOFF PASS | not run: no routed top | |
 
 The top misses its placement target by 36.5 ps. Pipelining the paths that crossed the die, keeping
 the register copies through synthesis and fencing the merge and feeder cores into the edge strips
 took setup WNS from -735 ps to -86.5 ps, once the tile's timing views came from its clock-tree
 database; views from the placed tile have no real clock tree path (0 to 2,893 ps), and on them the
 same top read -1,228 ps. The worst path is the asynchronous reset to `sf_ready`. The top's clock
-tree failed: its register arrivals spread over 1.66 ns and hold repair stopped at 13,750 buffers. The tile is about 2.9 times the
+tree misses: the tiles now have a tree of their own and the top's registers hang from a grid of
+clock regions, yet the top's register arrivals still spread over 1.24 ns at SS, and hold repair,
+bounded to 3% of the cells, leaves -560 ps at FF. The tile is about 2.9 times the
 requirements' cell estimate; LANES = 9 is the smallest lane count that meets the throughput (8
 lanes need 11 groups, 176,000 subfields per second). The records in `runs/` give the causes and
 figures, `signoff/pending` the open items that are the project's own, and the design review in
