@@ -847,11 +847,14 @@ module sfa_tb;
     if (hresetn_low_edges >= 2 && !hreadyout) begin
       fail("hreadyout low during hresetn");
     end
-    if (hreadyout && hresp && !(hresp_before && !hreadyout_before)) begin
-      fail("ERROR response without its first cycle");
-    end
-    if (!hreadyout_before && hresp_before && !(hreadyout && hresp)) begin
-      fail("ERROR response without its second cycle");
+    // The response flops hold their power-up state until that first edge has cleared them
+    if (hresetn || hresetn_low_edges >= 2) begin
+      if (hreadyout && hresp && !(hresp_before && !hreadyout_before)) begin
+        fail("ERROR response without its first cycle");
+      end
+      if (!hreadyout_before && hresp_before && !(hreadyout && hresp)) begin
+        fail("ERROR response without its second cycle");
+      end
     end
     hreadyout_before = hreadyout;
     hresp_before = hresp;

@@ -51,7 +51,7 @@ reason from a report, a review finding or a failing test, named in its commit.
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 93.3% and 90%, tile 90% and 80% | `signoff run --only mutants` |
 | scan chains flushed | every chain | tile 4 of 4, top 9 of 9 (9,212 to 10,674 stages through the tiles, 196 on `hclk`), placed netlists | `make check-scan SCAN_STAGE=place` |
-| tile whole sign-off run | SIGNOFF PASS | FAIL: slack (setup -43.5 ps SS, hold -17.8 ps FF), electrical (1,249 slew pins at SS, 4 unbuffered ports), clocks (clock-pin slew 154 ps at TT), gatesim (an AHB response check at cycle 2 from random or all-one flops); DRC, LVS, IR drop, power (15.4 mW), equivalence, crossings, mutants and the rest pass | `signoff run signoff/sfa_tile.toml --record`, runs/tile_signoff_first.rst |
+| tile whole sign-off run | SIGNOFF PASS | FAIL: slack (setup -43.5 ps SS, hold -17.8 ps FF), electrical (1,249 slew pins at SS, 4 unbuffered ports), clocks (clock-pin slew 154 ps at TT), gatesim (the bench's stream and AHB checks ran before the first reset edge; after the bench fix a `--only gatesim` run passes 16 of 16, no whole run since); DRC, LVS, IR drop, power (15.4 mW), equivalence, crossings, mutants and the rest pass | `signoff run signoff/sfa_tile.toml --record`, runs/tile_signoff_first.rst |
 | top whole sign-off run | SIGNOFF PASS | not run: no routed top | |
 
 The top misses its placement target by 36.5 ps. Pipelining the paths that crossed the die, keeping
