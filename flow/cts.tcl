@@ -59,19 +59,38 @@ foreach inst [$block getInsts] {
   set tile_clock_net [[$iterm getNet] getName]
   $iterm disconnect
 }
+# At the top, the distribution to the clock gates and register regions is built by hand
+# (cts_blocks.tcl), and the builder builds the leaf trees below it and the tree of the
+# fabric clock.
+set leaf_nets {}
+set before_tree [inst_names]
 if {[llength $tile_pins]} {
   source [file dirname [info script]]/cts_blocks.tcl
-  split_clock_regions $tile_clock_net
+  # The SRAMs' clock pins are roots of the distribution as well, padded like the
+  # groups: hung on a register's leaf net, they were clocked 150 to 200 ps after the
+  # registers, and the tiles' reads of them missed hold by 165 ps at FF.
+  set leaf_nets [build_register_tree $tile_clock_net [lmap entry $sram_pins {lindex $entry 0}]]
+  set sram_pins {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      if {[$net getName] ne $tile_clock_net} {
+        lappend leaf_nets [$net getName]
+      }
+    }
+  }
+  # The builder splits the names at spaces: a Tcl list would brace the names with
+  # escaped brackets.
+  set leaf_nets [list -clk_nets [join $leaf_nets " "]]
 }
 
-# The clock enters at the middle of the south edge. The builder gives the clock gates
-# of the register file, score unit, score store and gather a tree of their own, and
-# delays it by the latency of the gated branches, so that gated and free registers
-# are clocked together.
+# The clock enters at the middle of the south edge. In the tile, the builder gives the
+# clock gates of the register file, score unit, score store and gather a tree of their
+# own, and delays it by the latency of the gated branches, so that gated and free
+# registers are clocked together.
 set displacement [expr {[llength [block_views lef]] ? {250 250} : {80 80}}]
-set before_tree [inst_names]
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$leaf_nets
 adopt_new_cells $before_tree
 
 proc distance {iterm inst} {
@@ -106,7 +125,7 @@ foreach entry $sram_pins {
 adopt_new_cells $before_srams
 
 if {[llength $tile_pins]} {
-  balance_regions
+  balance_groups
   build_block_tree $tile_pins $tile_clock_net
 }
 
@@ -132,11 +151,15 @@ repair_design
 repair_timing -setup -setup_margin 10 -max_passes 10
 # Hold repair that reaches the resizer's buffer limit (RSZ-0060) keeps the buffers it
 # inserted; the stage goes on and reports the hold left, so that routing and sign-off
-# show every miss. At the top, whose tree still spreads over a nanosecond, the limit is
-# 3% of the cells: unbounded, repair inserted 13,818 buffers, left hold at -427 ps, and
-# global routing then ran its overflow iterations for over 20 minutes.
-set hold_bound [expr {[llength [block_views lef]] ? {-max_buffer_percent 3} : {}}]
-if {[catch {repair_timing -hold -hold_margin 15 {*}$hold_bound} message]} {
+# show every miss. At the top, hold is not repaired here: unbounded, repair inserted
+# 13,818 buffers and global routing then ran its overflow iterations for over 20
+# minutes; bounded to 3% of the cells, it put 1,953 buffers into the channels and strips
+# beside the SRAMs, and legalizing them moved cells up to 227 um, the clock tree's among
+# them (register arrivals then spread to 1.55 ns). The top's hold misses are left to
+# sign-off and listed.
+if {[llength [block_views lef]]} {
+  puts "cts: hold repair skipped at the top"
+} elseif {[catch {repair_timing -hold -hold_margin 15} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }

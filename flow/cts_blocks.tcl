@@ -49,8 +49,9 @@ proc delay_ahead {loads name master} {
   set buffer [odb::dbInst_create $block $master $name]
   set out [odb::dbNet_create $block ${name}_clk]
   $out setSigType CLOCK
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
-  $buffer setLocation $x $y
+  # Beside the first load's pin, outside any hard block: an SRAM's origin lies under it.
+  lassign [legal_point {*}[pin_centre [lindex $loads 0]]] x y
+  $buffer setLocation [um_to_dbu $x] [um_to_dbu $y]
   $buffer setPlacementStatus PLACED
   foreach load $loads {
     $load disconnect
@@ -71,8 +72,43 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# A buffer at (x, y) um, driven from the given net; returns the net that it drives.
+# The nearest point (um) to (x, y) that lies outside every hard block, by 1.5 um, and
+# inside the core: a buffer placed on a block would be legalized up to 100 um away,
+# with a wire that the balancing did not see.
+proc legal_point {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![info exists ::block_boxes]} {
+    set ::block_boxes {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend ::block_boxes [list [expr {double([$box xMin]) / $dbu - 1.5}] [expr {double([$box yMin]) / $dbu - 1.5}] \
+        [expr {double([$box xMax]) / $dbu + 1.5}] [expr {double([$box yMax]) / $dbu + 1.5}]]
+    }
+  }
+  set core [$block getCoreArea]
+  for {set tries 0} {$tries < 4} {incr tries} {
+    set x [expr {min(max($x, double([$core xMin]) / $dbu + 1.0), double([$core xMax]) / $dbu - 3.0)}]
+    set y [expr {min(max($y, double([$core yMin]) / $dbu + 1.0), double([$core yMax]) / $dbu - 1.0)}]
+    set inside ""
+    foreach box $::block_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set inside $box; break }
+    }
+    if {$inside eq ""} break
+    lassign $inside x0 y0 x1 y1
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# A buffer at (x, y) um, or the nearest legal point, driven from the given net; returns
+# the net that it drives.
 proc clock_buffer {name master x y input} {
+  lassign [legal_point $x $y] x y
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [um_to_dbu $x] [um_to_dbu $y]
@@ -203,51 +239,163 @@ proc build_block_tree {pins source_name} {
   puts [format "cts_blocks: at FF the blocks' registers stand %+.1f ps off the top's" $fast_offset]
 }
 
-# CLOCK REGIONS
+# REGISTER TREE OF THE TOP
 # The top's registers lie in the west and east strips and in the margins and channels
-# around the tiles, with the tiles' empty middle between them. Over the whole die the
-# builder's H-tree branched in the middle and reached a cluster in the south-east corner
-# through 580 um of wire, 700 ps after the west strip; with six regions (the strips and
-# the middle, each split at the channel) the registers within a region still spread over
-# 400 ps. The die is therefore cut into a grid of 8 by 4 regions of about 110 um, and
-# each region's clock pins hang from a root buffer at their centre. The builder gives
-# each region a tree of its own and balances the roots like clock gates; balance_regions
-# then pads the early regions to within 8 ps of the latest.
-proc split_clock_regions {source_name} {
+# around the tiles, with the tiles' empty middle between them. Left to the builder, the
+# tree over them nested region roots, clock gates and their registers, and its latency
+# balancer strung up to 18 delay buffers ahead of the early branches: registers then
+# spread from 744 to 1,987 ps at SS. The builder now builds only the leaf trees, and the
+# distribution above them is built here:
+# - groups: each clock gate on the clock net, with the registers behind it, and the
+#   remaining registers cut into a grid of 8 by 4 regions of about 110 um, each hung
+#   from a root buffer at their centre;
+# - a binary tree from the clock port to the groups' root pins, split at the median of
+#   the longer side, with a node at the centre of each half and a repeater every 70 um;
+# - balance_groups then pads each group's root until the groups' mean arrivals at SS
+#   agree within 8 ps.
+# The builder's leaf trees (clock_tree_synthesis -clk_nets) are not balanced against one
+# another, so the padding does all of the balancing.
+
+# The location (um) of a pin's cell.
+proc iterm_point {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$iterm getInst] getLocation] x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# A chain of repeaters from (x, y) to (x2, y2) um, along x first, one every 70 um at
+# most; returns the net at its far end.
+proc repeated_wire {name input from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set repeaters [expr {max(0, int(ceil($length / 70.0)) - 1)}]
+  set net $input
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set along [expr {$length * $index / ($repeaters + 1)}]
+    if {$along <= abs($x2 - $x1)} {
+      set point [list [expr {$x1 + ($x2 > $x1 ? $along : -$along)}] $y1]
+    } else {
+      set rest [expr {$along - abs($x2 - $x1)}]
+      set point [list $x2 [expr {$y1 + ($y2 > $y1 ? $rest : -$rest)}]]
+    }
+    set net [clock_buffer ${name}_r$index BUFx16f_ASAP7_75t_L {*}$point $net]
+  }
+  return $net
+}
+
+# Binary distribution over root pins, each {iterm x y}, from a net driven at (x, y) um.
+proc distribution_tree {name pins input at} {
+  if {[llength $pins] == 1} {
+    lassign [lindex $pins 0] iterm x y
+    set net [repeated_wire $name $input $at [list $x $y]]
+    $iterm connect $net
+    return
+  }
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $pins]
+  set half [expr {[llength $sorted] / 2}]
+  set index 0
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set cx 0.0
+    set cy 0.0
+    foreach pin $part {
+      set cx [expr {$cx + [lindex $pin 1] / [llength $part]}]
+      set cy [expr {$cy + [lindex $pin 2] / [llength $part]}]
+    }
+    set child ${name}_$index
+    set net [repeated_wire $child $input $at [list $cx $cy]]
+    set node [clock_buffer $child BUFx16f_ASAP7_75t_L $cx $cy $net]
+    distribution_tree $child $part $node [list $cx $cy]
+    incr index
+  }
+}
+
+# Groups the loads of the clock net, builds the distribution to them, and returns the
+# nets on which the builder is to build leaf trees.
+proc build_register_tree {source_name macro_pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set width [expr {double([$die dx]) / 8}]
   set height [expr {double([$die dy]) / 4}]
   set source [$block findNet $source_name]
-  set loads [dict create]
+  set bterms [$source getBTerms]
+  if {[llength $bterms] != 1} {
+    error "cts_registers: $source_name is not driven by one port"
+  }
+  set leaf_nets {}
+  set roots {}
+  set regions [dict create]
   foreach iterm [$source getITerms] {
     if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    dict lappend loads [format "%d_%d" [expr {min(7, int($x / $width))}] [expr {min(3, int($y / $height))}]] $iterm
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      # A clock gate's own pin is a root; the builder builds the tree behind it.
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated eq "NULL"} {
+        error "cts_registers: clock gate [$inst getName] drives nothing"
+      }
+      lappend leaf_nets [$gated getName]
+      $iterm disconnect
+      lappend roots [list $iterm {*}[iterm_point $iterm]]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend regions [format "%d_%d" [expr {min(7, int($x / $width))}] [expr {min(3, int($y / $height))}]] $iterm
   }
-  foreach region [lsort [dict keys $loads]] {
-    set members [dict get $loads $region]
+  foreach region [lsort [dict keys $regions]] {
+    set members [dict get $regions $region]
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $members {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [iterm_point $iterm] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set x [expr {$sum_x / [llength $members] / $dbu}]
-    set y [expr {$sum_y / [llength $members] / $dbu}]
-    set net [clock_buffer clk_region_$region BUFx16f_ASAP7_75t_L $x $y $source]
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set name clk_region_$region
+    lassign [legal_point $x $y] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
+    $inst setLocation [um_to_dbu $x] [um_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
     foreach iterm $members {
       $iterm disconnect
       $iterm connect $net
     }
-    puts [format "cts_regions: region %s, %4d clock pins, root at (%.1f, %.1f) um" $region [llength $members] $x $y]
+    lappend leaf_nets ${name}_clk
+    lappend roots [list [$inst findITerm A] $x $y]
+    puts [format "cts_registers: region %s, %4d clock pins, root at (%.1f, %.1f) um" $region [llength $members] $x $y]
   }
+  if {[llength [$source getITerms]]} {
+    error "cts_registers: [llength [$source getITerms]] loads of $source_name are left ungrouped"
+  }
+  foreach iterm $macro_pins {
+    lappend roots [list $iterm {*}[pin_centre $iterm]]
+  }
+  lassign [pin_centre [lindex $bterms 0]] port_x port_y
+  set core [$block getCoreArea]
+  set port_x [expr {max($port_x, double([$core xMin]) / $dbu + 1.0)}]
+  set port_y [expr {max($port_y, double([$core yMin]) / $dbu + 1.0)}]
+  distribution_tree clk_dist $roots $source [list $port_x $port_y]
+  puts [format "cts_registers: %d group roots (%d clock gates, %d SRAMs) on a tree from the port at (%.1f, %.1f) um" \
+    [llength $roots] [expr {[llength $roots] - [dict size $regions] - [llength $macro_pins]}] [llength $macro_pins] $port_x $port_y]
+  return $leaf_nets
 }
 
-# The region root upstream of a register's clock pin, through buffers and clock gates.
-proc region_root_of {iterm} {
+# The group root upstream of a register's clock pin: its clock gate, or its region root.
+# An SRAM is a group of its own.
+proc group_root_of {iterm} {
+  if {[[[$iterm getInst] getMaster] getName] in $::env(FLOW_MACROS)} {
+    return [$iterm getInst]
+  }
   while {1} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return "" }
@@ -257,23 +405,27 @@ proc region_root_of {iterm} {
     }
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
-    if {[string match clk_region_* [$inst getName]]} { return $inst }
-    set next [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {[string match clk_region_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set next [$inst findITerm A]
     if {$next eq "NULL"} { return "" }
     set iterm $next
   }
 }
 
-# Mean register arrival (ps) behind each region root at one corner.
-proc region_arrivals {corner} {
+# Mean register arrival (ps) behind each group root at one corner.
+proc group_arrivals {corner} {
   sta::worst_slack_cmd max
   set sums [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    if {$iterm eq "NULL"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [$master getName] ni $::env(FLOW_MACROS)} continue
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $times clk $corner]} continue
-    set root [region_root_of $iterm]
+    set root [group_root_of $iterm]
     if {$root eq ""} continue
     set key [$root getName]
     lassign [expr {[dict exists $sums $key] ? [dict get $sums $key] : {0.0 0}}] sum count
@@ -282,39 +434,208 @@ proc region_arrivals {corner} {
   return [dict map {key value} $sums { expr {[lindex $value 0] / [lindex $value 1]} }]
 }
 
-proc balance_regions {} {
+# The distribution nodes (clk_dist_*, not their repeaters) above a group root, from the
+# port down.
+proc distribution_nodes_above {inst} {
+  set nodes {}
+  set iterm [group_input $inst]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} break
+    set node [$driver getInst]
+    if {[regexp {^clk_dist(_[01])+$} [$node getName]]} {
+      set nodes [linsert $nodes 0 $node]
+    }
+    set iterm [$node findITerm A]
+    if {$iterm eq "NULL"} break
+  }
+  return $nodes
+}
+
+# The first padding goes as high in the distribution as it can: each node takes the lag
+# that every group below it shares, at 20 ps a buffer so that no group overtakes the
+# latest, and the groups' roots take what is left in the following steps. Padding each
+# root alone took up to 22 buffers a group, piled where the legalizer then pushed the
+# registers around them aside.
+proc pad_distribution {means latest master} {
+  set block [ord::get_db_block]
+  set below [dict create]
+  set depth [dict create]
+  dict for {name mean} $means {
+    set nodes [distribution_nodes_above [$block findInst $name]]
+    set index 0
+    foreach node $nodes {
+      dict lappend below [$node getName] $name
+      dict set depth [$node getName] $index
+      incr index
+    }
+  }
+  set padded [dict map {name mean} $means { expr {0.0} }]
+  set buffers 0
+  set ::distribution_pads [dict create]
+  set ::distribution_below $below
+  set ::pad_depth $depth
+  set ::distribution_order [lsort -command {apply {{a b} {expr {[dict get $::pad_depth $a] - [dict get $::pad_depth $b]}}}} \
+                  [dict keys $depth]]
+  foreach node $::distribution_order {
+    set lag Inf
+    foreach name [dict get $below $node] {
+      set lag [expr {min($lag, [group_target $name $latest] - [dict get $means $name] - [dict get $padded $name])}]
+    }
+    set count [expr {int($lag / 20.0)}]
+    if {$count <= 0} continue
+    set loads [list [[$block findInst $node] findITerm A]]
+    for {set index 0} {$index < $count} {incr index} {
+      set loads [list [delay_ahead $loads clk_delay_${node}_$index $master]]
+    }
+    dict set ::distribution_pads $node [list [lindex $loads 0] $count]
+    incr buffers $count
+    foreach name [dict get $below $node] {
+      dict set padded $name [expr {[dict get $padded $name] + 20.0 * $count}]
+    }
+  }
+  puts "cts_registers: $buffers delay buffers in the distribution"
+}
+
+# The SRAMs are clocked 80 ps ahead of the registers: the tiles' address and enable
+# outputs reach them over a few microns and missed hold by up to 115 ps at FF with the
+# SRAMs on time, and their read data, which the tiles take, starts earlier.
+set sram_advance 80.0
+proc group_target {name latest} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {[[$inst getMaster] getName] in $::env(FLOW_MACROS)} {
+    return [expr {$latest - $::sram_advance}]
+  }
+  return $latest
+}
+
+# The pin at which a group's root takes the clock.
+proc group_input {inst} {
+  set master [[$inst getMaster] getName]
+  return [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : ($master in $::env(FLOW_MACROS) ? "clk" : "A")}]]
+}
+
+# Takes out the delay buffer whose input is the given pin; returns the pin that the
+# upstream net drives in its place.
+proc remove_delay {input} {
+  set block [ord::get_db_block]
+  set buffer [$input getInst]
+  set upstream [$input getNet]
+  set out [[$buffer findITerm Y] getNet]
+  set next {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    lappend next $iterm
+  }
+  if {[llength $next] != 1} {
+    error "cts_registers: delay buffer [$buffer getName] drives [llength $next] pins"
+  }
+  set next [lindex $next 0]
+  $next disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out
+  $next connect $upstream
+  return $next
+}
+
+proc balance_groups {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   set_propagated_clock [all_clocks]
   set before [inst_names]
   set loads [dict create]
-  for {set step 0} {$step <= 60} {incr step} {
+  set pads [dict create]
+  # A group that gave buffers back is not padded again: where the legalizer moves its
+  # buffers, one buffer more or less swung it across the whole band.
+  set frozen [dict create]
+  for {set step 0} {$step <= 12} {incr step} {
+    # The distribution, the leaf trees and each step's padding are legalized before
+    # they are timed.
+    detailed_placement -max_displacement {250 250}
     estimate_parasitics -placement
-    set means [region_arrivals slow]
-    # The target is the latest region before any padding; padding toward a moving
+    set means [group_arrivals slow]
+    # The target is the latest group before any padding; padding toward a moving
     # maximum ratchets the whole tree later by a buffer a step.
     if {$step == 0} {
       set latest [tcl::mathfunc::max {*}[dict values $means]]
+      set earliest [tcl::mathfunc::min {*}[dict values $means]]
+      puts [format "cts_registers: %d groups, mean arrivals at SS from %.1f to %.1f ps" [dict size $means] $earliest $latest]
+      pad_distribution $means $latest $master
+      continue
     }
-    # A BUFx4f adds about 16 ps: a region takes the number of buffers nearest its lag,
-    # so that it never overtakes the latest region and the padding settles.
+    # A BUFx4f adds about 16 ps: a group takes the number of buffers nearest its lag,
+    # so that it never overtakes the latest group and the padding settles.
     set early {}
-    dict for {name mean} $means {
-      if {int(($latest - $mean + 8.0) / 16.0) > 0} { lappend early $name }
+    set late 0
+    # A distribution node whose groups all ended past the target, since the legalizer
+    # moved its buffers apart, gives back buffers first, from the port down.
+    set given [dict map {name mean} $means { expr {0.0} }]
+    foreach node $::distribution_order {
+      if {![dict exists $::distribution_pads $node]} continue
+      lassign [dict get $::distribution_pads $node] head count
+      set over Inf
+      foreach name [dict get $::distribution_below $node] {
+        set over [expr {min($over, [dict get $means $name] - [dict get $given $name] - [group_target $name $latest])}]
+      }
+      set take [expr {min($count, max(0, int(($over - 8.0) / 16.0)))}]
+      for {set index 0} {$index < $take} {incr index} {
+        set head [remove_delay $head]
+      }
+      if {$take} {
+        dict set ::distribution_pads $node [list $head [expr {$count - $take}]]
+        foreach name [dict get $::distribution_below $node] {
+          dict set given $name [expr {[dict get $given $name] + 16.0 * $take}]
+          dict set frozen $name 1
+        }
+        incr late $take
+      }
     }
-    puts "cts_regions: step $step, mean arrivals at SS [dict map {k v} $means {format %.1f $v}]"
-    if {![llength $early]} break
+    dict for {name mean} $means {
+      set mean [expr {$mean - [dict get $given $name]}]
+      set target [group_target $name $latest]
+      if {int(($target - $mean + 8.0) / 16.0) > 0 && ![dict exists $frozen $name]} { lappend early $name }
+      # A group that its padding took past the target, where the legalizer moved the
+      # buffers apart, gives back its own last buffers.
+      set over [expr {int(($mean - $target - 8.0) / 16.0)}]
+      while {$over > 0 && [dict exists $pads $name] && [dict get $pads $name] > 0} {
+        dict set loads $name [list [remove_delay [lindex [dict get $loads $name] 0]]]
+        dict incr pads $name -1
+        dict set frozen $name 1
+        incr over -1
+        incr late
+      }
+    }
+    if {![llength $early] && !$late} break
+    puts "cts_registers: step $step, [llength $early] groups padded, $late delay buffers taken out"
+    if {![llength $early]} continue
     foreach name $early {
       if {![dict exists $loads $name]} {
-        dict set loads $name [list [[$block findInst $name] findITerm A]]
+        dict set loads $name [list [group_input [$block findInst $name]]]
       }
-      for {set index 0} {$index < int(($latest - [dict get $means $name] + 8.0) / 16.0)} {incr index} {
-        dict set loads $name [list [delay_ahead [dict get $loads $name] clk_delay_${name}_${step}_$index $master]]
+      set safe [regsub -all {\W} $name _]
+      for {set index 0} {$index < int(([group_target $name $latest] - [dict get $means $name] + 8.0) / 16.0)} {incr index} {
+        dict set loads $name [list [delay_ahead [dict get $loads $name] clk_delay_${safe}_${step}_$index $master]]
+        dict incr pads $name
       }
     }
   }
-  if {[llength $early]} {
-    error "cts_regions: regions $early stay more than 8 ps before the latest at SS"
+  # Groups are left between 8 ps before the target and 24 ps after it; a group that the
+  # legalizer's moves keep outside after 12 steps is reported and left as it is.
+  detailed_placement -max_displacement {250 250}
+  estimate_parasitics -placement
+  set means [group_arrivals slow]
+  puts [format "cts_registers: after padding, group means at SS from %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+  dict for {name mean} $means {
+    set target [group_target $name $latest]
+    if {$mean > $target + 24.0 || $mean < $target - 8.0} {
+      puts [format "cts_registers: group %s at %.1f ps, %+.1f ps off the target" $name $mean [expr {$mean - $target}]]
+    }
   }
   adopt_new_cells $before
 }

@@ -46,6 +46,12 @@ set cell_gds {}
 foreach vt $flow_vts {
   lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
+# A hardened block comes from its own GDS; the SRAMs have none in the platform, and keep
+# their LEF abstracts, which sign-off treats as black boxes.
+foreach lef [block_views lef] {
+  lappend cell_gds [file dirname [file dirname $lef]]/final.gds
+}
+set abstracts [expr {[info exists ::env(FLOW_MACROS)] ? $::env(FLOW_MACROS) : {}}]
 exec klayout -zz -r [file dirname [info script]]/stream_gds.py -rd lyt=$platform_dir/KLayout/asap7.lyt \
   -rd lefs=$lefs -rd def_file=$out/final.def -rd top_name=$level -rd cell_gds=$cell_gds \
-  -rd gds=$out/final.gds >@ stdout 2>@ stderr
+  -rd abstracts=$abstracts -rd gds=$out/final.gds >@ stdout 2>@ stderr

@@ -15,13 +15,18 @@ layout.read(def_file, options)
 top = layout.cell(top_name)
 
 # CELL LAYOUTS
-# Every cell but the vias that the DEF reader made is emptied of its LEF shapes and
-# filled from the platform's GDS.
+# Every cell but the vias that the DEF reader made, and the macros that have no layout
+# of their own (abstracts, named in 'abstracts'), is emptied of its LEF shapes and filled
+# from the GDS files: the platform's cells, then a hardened block's own stream. A cell
+# that a later file holds too is overwritten, so cells that both hold are not doubled.
+kept = set(globals().get("abstracts", "").split())
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_") and cell.name not in kept:
         cell.clear()
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in cell_gds.split():
-    layout.read(path)
+    layout.read(path, gds_options)
 
 # Only the design's own tree is written, so cells of the libraries that it does not use
 # stay out of the stream.

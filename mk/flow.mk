@@ -6,9 +6,13 @@ FLOW_OUT := $(BUILD)/flow
 FLOW_LEVELS := sfa_tile sfa_top
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/adopt.tcl
-# The final stage fills and streams the ECO database. FINAL_SOURCE=5_route takes the routed
-# database instead, where the ECO stage has not run; the run records say so.
-FINAL_SOURCE ?= 5_eco
+# The final stage fills and streams the ECO database (LEVEL_FINAL_SOURCE = 5_eco), or
+# the routed database where a level's ECO stage is not used; the run records say which.
+# The tile's ECO stage re-routed most of the block (run record "Tile routing, second
+# attempt"), and the top's hold misses need more buffers than an ECO on the routed top
+# can place, so both GDS come from the routed databases.
+sfa_tile_FINAL_SOURCE ?= 5_route
+sfa_top_FINAL_SOURCE ?= 5_route
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 # The tile's synthesis runs again only when one of its own units changes; the top reads
@@ -66,7 +70,7 @@ $(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/2_pdn.odb flow/place.tcl fl
 $(eval $(call flow_stamp,$(1),cts,$(FLOW_OUT)/$(1)/3_place.odb flow/cts.tcl flow/cts_blocks.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/adopt.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/adopt.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
-$(eval $(call flow_stamp,$(1),final,$(FLOW_OUT)/$(1)/$(FINAL_SOURCE).odb flow/final.tcl flow/stream_gds.py flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
+$(eval $(call flow_stamp,$(1),final,$(FLOW_OUT)/$(1)/$$($(1)_FINAL_SOURCE).odb flow/final.tcl flow/stream_gds.py flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 
 $(FLOW_OUT)/$(1)/1_synth.v: $(FLOW_OUT)/$(1)/synth.stamp
 	@echo "synth $(1)"
@@ -103,7 +107,7 @@ $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/eco.stamp
 # The GDS is written last, so it stands for the whole stage.
 $(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.stamp
 	@echo "final $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/6_final.log,$$($(1)_ENV) FLOW_FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/final.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/6_final.log,$$($(1)_ENV) FLOW_FINAL_SOURCE=$$($(1)_FINAL_SOURCE) $(OPENROAD) flow/final.tcl)
 
 $(FLOW_OUT)/$(1)/final.odb $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/$(1)/final.spef: $(FLOW_OUT)/$(1)/final.gds ;
 
