@@ -645,8 +645,12 @@ clock gate (-11.4 ps).
 
 A trial global route of the first placement overflowed by 284,435 on M2, M4 and M6. The tiles use
 M1 to M6 and the top's M7 is vertical, so no horizontal layer is free over a tile, and every wire
-between the rows' ends must run in the margins or the channel between the rows. The top has not
-been routed since the fences (Ratchaburi-SFA design review, item C4).
+between the rows' ends must run in the margins or the channel between the rows (Ratchaburi-SFA
+design review, item C4). The global route of the top with its hand-built clock tree overflows by
+662,478, every congested gcell inside a tile: the SRAMs' write data nets and the merge's relay
+chains are buffered along the rows at the height of their pins, with a repeater in the channel on
+each side of a tile, instead of reaching the margins. The route stage stops there, before detailed
+routing (run record "Top routing, first attempt").
 
 Clocking
 ~~~~~~~~
@@ -693,10 +697,15 @@ clock pin (343.7 ps at SS from the clock-tree database). The top's builder would
 and the clock gates on one tree and pad the gates to the tiles' insertion, so the tile pins get a
 tree of their own: a trunk from the clock port along the channel between the rows and a binary
 tree to the four columns of pins, padded until the tiles' registers meet the top's mean arrival
-at SS. The top's own clock pins hang from a grid of 8 by 4 region roots whose means are padded to
-within 8 ps of each other. This does not yet meet the 30 ps target: the top's register arrivals
-still spread from 744 to 1,987 ps at SS (run record "Top clock tree: tiles on a tree of their
-own, clock regions").
+at SS. The top's own clock pins are taken in groups: each clock gate with its registers, the
+other registers in a grid of 8 by 4 regions, and each SRAM. The builder builds only the trees inside
+the groups; a hand-built binary tree from the clock port reaches the 80 group roots, and delay
+buffers, placed as high in that tree as the groups below share, bring the groups' mean arrivals
+together at SS, with the SRAMs 80 ps ahead so that the tiles' outputs to them hold. This does not
+yet meet the 30 ps target: the group means lie within 875.8 to 992.1 ps at SS against a target of
+967.7 ps, 16 of the 80 groups outside -8 to +24 ps where legalization moved the padding, and the
+top misses setup by 265.1 ps at SS and hold by 79.9 ps at FF after the tree, with no hold buffers
+(run record "Top clock tree: hand-built distribution to clock gates, regions and SRAMs").
 
 
 RTL freeze

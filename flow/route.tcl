@@ -21,38 +21,44 @@ set_global_routing_layer_adjustment M4-$top_layer 0.15
 
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on any overflow that is left, so that
-# detailed routing starts only from a clean global route. At the top each extra
-# iteration took 3 to 5 minutes, and overflow was left after 9 of them in 30 minutes: the
-# top takes 3 and whatever overflow is left, which the congestion report places, so that
-# detailed routing and sign-off show where it lands.
+# detailed routing starts only from a clean global route. At the top, overflow was left
+# after 9 extra iterations in 30 minutes: the top takes 3 and keeps what is left, so that
+# the stage reports its timing and the congestion report places the overflow, then stops
+# before detailed routing (run record "Top routing, first attempt"). Detailed routing of
+# that database reached 10% of its first pass in 9 minutes with 433,345 violations.
 set congestion_report $out/5_route_congestion.rpt
 set at_top [llength [block_views lef]]
 set congestion_args [expr {$at_top ? {-congestion_iterations 3 -allow_congestion} : {-congestion_iterations 50}}]
 global_route -congestion_report_file $congestion_report {*}$congestion_args -verbose
 estimate_parasitics -global_routing
 report_stage 5_global
+if {$at_top} {
+  set handle [open $congestion_report]
+  set congested [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  if {$congested} {
+    write_db $out/5_global.odb
+    error "route: the global route leaves $congested congested gcells ($congestion_report); detailed routing is not started"
+  }
+}
 
 # REPAIR WITH GLOBAL ROUTES
 # The register-file bits fan out over the height of the tile to every read port, and
 # their wires come out longer than placement estimated, with slews over the limit. Slew
 # and capacitance are repaired ahead of timing. Hold is left to the ECO stage on the
 # routed parasitics, because here it took 25 minutes for two buffers.
-# At the top, whose global route keeps overflow, the repair and its incremental route
-# are left out in this pass.
-if {!$at_top} {
-  set before_repair [inst_names]
-  set sizes [full_fence_sizes]
-  repair_design
-  repair_timing -setup -setup_margin 5 -max_passes 10
-  restore_sizes $sizes
-  adopt_in_place $before_repair
-  global_route -start_incremental
-  # A resized storage flop may find its nearest free site well along the 2.9 um band.
-  detailed_placement -max_displacement {40 40}
-  global_route -end_incremental -congestion_report_file $out/5_route_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_stage 5_global_repair
-}
+set before_repair [inst_names]
+set sizes [full_fence_sizes]
+repair_design
+repair_timing -setup -setup_margin 5 -max_passes 10
+restore_sizes $sizes
+adopt_in_place $before_repair
+global_route -start_incremental
+# A resized storage flop may find its nearest free site well along the 2.9 um band.
+detailed_placement -max_displacement {40 40}
+global_route -end_incremental -congestion_report_file $out/5_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage 5_global_repair
 
 # ANTENNAS
 # Diodes are inserted only where the technology LEF has antenna rules. ASAP7 has none,
@@ -71,10 +77,8 @@ if {$antenna_layers} {
 }
 
 # DETAILED ROUTE
-# The top's detailed routing stops after 12 iterations, with what is left reported.
-set drt_args [expr {$at_top ? {-droute_end_iter 12} : {}}]
 detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
-  -drc_report_iter_step 5 -verbose 1 {*}$drt_args
+  -drc_report_iter_step 5 -verbose 1
 if {$antenna_layers} {
   check_antennas -report_file $out/5_route_antennas.rpt
 }

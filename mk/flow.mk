@@ -115,7 +115,13 @@ $(FLOW_OUT)/$(1)/final.odb $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/$(1)/final.spef:
 $(FLOW_OUT)/$(1)/final.png: $(FLOW_OUT)/$(1)/final.gds flow/gds_image.py
 	klayout -zz -r flow/gds_image.py -rd gds=$$< -rd png=$$@
 
-.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) picture-$(1) check-floorplan-$(1)
+# The global route's overflow over the placement picture, for the run records; the die
+# size is the floorplan stage's.
+$(FLOW_OUT)/$(1)/5_route_congestion.png: $(FLOW_OUT)/$(1)/5_route_congestion.rpt $(FLOW_OUT)/$(1)/3_place.png flow/congestion_image.py
+	python3 flow/congestion_image.py $$< $(FLOW_OUT)/$(1)/3_place.png \
+	  $$$$(sed -n 's/^floorplan: die \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p' $(FLOW_OUT)/$(1)/2_floorplan.log) $$@
+
+.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) picture-$(1) congestion-picture-$(1) check-floorplan-$(1)
 synth-$(1): $(FLOW_OUT)/$(1)/1_synth.v
 scan-$(1): $(FLOW_OUT)/$(1)/1_scan.odb
 floorplan-$(1): $(FLOW_OUT)/$(1)/2_floorplan.odb
@@ -126,6 +132,7 @@ route-$(1): $(FLOW_OUT)/$(1)/5_route.odb
 eco-$(1): $(FLOW_OUT)/$(1)/5_eco.odb
 final-$(1): $(FLOW_OUT)/$(1)/final.gds
 picture-$(1): $(FLOW_OUT)/$(1)/final.png
+congestion-picture-$(1): $(FLOW_OUT)/$(1)/5_route_congestion.png
 
 check-floorplan-$(1): $(FLOW_OUT)/$(1)/3_place.odb
 	@$$(call flow_run,$(FLOW_OUT)/$(1)/check_floorplan.log,$$($(1)_ENV) FLOW_ODB=$$< $(OPENROAD) flow/check_floorplan.tcl)

@@ -148,3 +148,23 @@ the stage did not produce that figure.
      - -
      - -
      - top_cts_regions.rst
+   * - top clock tree: hand-built distribution to 80 groups
+     - sfa_top
+     - clock tree (no hold repair)
+     - -265.1
+     - -11,102
+     - -79.9
+     - -
+     - -
+     - -
+     - top_cts_distribution.rst
+   * - top routing, first attempt
+     - sfa_top
+     - global route, 3 extra iterations; detailed route stopped at 10% of its first pass
+     - -435.5 (global route)
+     - -61,488
+     - -119.4 (global route)
+     - 662,478 (M2, M4, M6, all over the tiles)
+     - 433,345 at 10% of the first pass
+     - -
+     - top_route_first.rst

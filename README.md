@@ -21,10 +21,11 @@ top (894.8 x 448.2 um): two rows of four slices, each two stacked SRAMs beside a
 
 The design is not signed off. RTL, testbench, constraints and the flow to GDS exist for both
 levels. The tile is routed with no violation and streamed to GDS, and a whole `signoff run` of it
-is on record (`runs/`); its hand-off views are written from that layout. The top has a clock tree
-that still misses its targets and no routed database: its global route did not resolve its
-overflow and was stopped, so the top has no GDS or whole sign-off run. Every figure below names
-the run that made it.
+is on record (`runs/`): 23 checks pass, slack, electrical and clocks are open. Its hand-off views
+are written from that layout. The top has a clock tree built by hand down to its 80 clock groups,
+but its global route overflows over the tiles, where no horizontal layer is free, and the route
+stage stops there: the top has no routed database, GDS or whole sign-off run. Every figure below
+names the run that made it.
 
 The RTL is frozen at commit eac4ca2, the last change to `rtl/`. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit.
@@ -39,10 +40,10 @@ reason from a report, a review finding or a failing test, named in its commit.
 | tile after the clock tree | 0 ps | setup +2.3 ps at SS, hold +7.0 ps at FF | `make cts-sfa_tile` |
 | tile global route | no overflow | none; after repair setup -8.0 ps at SS, hold -16.4 ps at FF | `make route-sfa_tile` |
 | tile detailed route | no violation | 0 after 30 iterations; routed and extracted setup -43.5 ps at SS, hold -17.5 ps at FF, missed (the ECO stage was stopped) | `make route-sfa_tile`, runs/tile_route_second.rst |
-| tile GDS | streamed | from the routed database | `make final-sfa_tile FINAL_SOURCE=5_route` |
-| top setup slack, placed, SS | no worse than -50 ps | -86.5 ps (TNS -119.7 ps, 50 endpoints), missed; worst is the reset to `sf_ready` | `make place-sfa_top` on the tile's clock-tree views, runs/top_place_pipelined.rst |
-| top clock tree | 30 ps at port registers | register arrivals 744 to 1,987 ps at SS; tile registers within 7.7 ps of the top's mean at FF; setup -787 ps, hold -560 ps after 2,071 hold buffers, missed | `make cts-sfa_top`, runs/top_cts_regions.rst |
-| top global route | no overflow | overflow left after 9 of 50 extra iterations (30 min), stopped | `make route-sfa_top` |
+| tile GDS | streamed | from the routed database | `make final-sfa_tile` (the tile's final source is 5_route) |
+| top setup slack, placed, SS | no worse than -50 ps | -77.5 ps (TNS -266.4 ps), missed; worst a feeder job register to tile 2, then the reset to `sf_ready` (-66.6 ps) | `make place-sfa_top` on the tile's final views |
+| top clock tree | 30 ps at port registers | registers 838 to 953 ps at SS (group means 875.8 to 992.1 ps, 16 of 80 groups off the band); tile registers +5.7 ps off the top's mean at FF; setup -265.1 ps, hold -79.9 ps with no hold repair, missed | `make cts-sfa_top`, runs/top_cts_distribution.rst |
+| top global route | no overflow | 662,478 on M2, M4 and M6, every congested gcell over a tile; the stage stops before detailed routing | `make route-sfa_top`, runs/top_route_first.rst |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
 | top utilization, blocks as placed area | 52% | 52.5% placed, die 894.8 x 448.2 um (2.0:1) | `make place-sfa_top` |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
@@ -51,17 +52,17 @@ reason from a report, a review finding or a failing test, named in its commit.
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 93.3% and 90%, tile 90% and 80% | `signoff run --only mutants` |
 | scan chains flushed | every chain | tile 4 of 4, top 9 of 9 (9,212 to 10,674 stages through the tiles, 196 on `hclk`), placed netlists | `make check-scan SCAN_STAGE=place` |
-| tile whole sign-off run | SIGNOFF PASS | FAIL: slack (setup -43.5 ps SS, hold -17.8 ps FF), electrical (1,249 slew pins at SS, 4 unbuffered ports), clocks (clock-pin slew 154 ps at TT), gatesim (the bench's stream and AHB checks ran before the first reset edge; after the bench fix a `--only gatesim` run passes 16 of 16, no whole run since); DRC, LVS, IR drop, power (15.4 mW), equivalence, crossings, mutants and the rest pass | `signoff run signoff/sfa_tile.toml --record`, runs/tile_signoff_first.rst |
+| tile whole sign-off run | SIGNOFF PASS | OPEN: 23 pass, among them gatesim, DRC, LVS, IR drop, power (15.4 mW), equivalence, crossings and mutants; open slack (setup -43.5 ps SS, hold -17.8 ps FF), electrical (1,249 slew pins at SS, 4 unbuffered ports), clocks (clock-pin slew 154 ps at TT) | `signoff run signoff/sfa_tile.toml --record`, runs/tile_signoff_first.rst |
 | top whole sign-off run | SIGNOFF PASS | not run: no routed top | |
 
-The top misses its placement target by 36.5 ps. Pipelining the paths that crossed the die, keeping
-the register copies through synthesis and fencing the merge and feeder cores into the edge strips
-took setup WNS from -735 ps to -86.5 ps, once the tile's timing views came from its clock-tree
-database; views from the placed tile have no real clock tree path (0 to 2,893 ps), and on them the
-same top read -1,228 ps. The worst path is the asynchronous reset to `sf_ready`. The top's clock
-tree misses: the tiles now have a tree of their own and the top's registers hang from a grid of
-clock regions, yet the top's register arrivals still spread over 1.24 ns at SS, and hold repair,
-bounded to 3% of the cells, leaves -560 ps at FF. The tile is about 2.9 times the
+The top misses its placement target by 27.5 ps on the tile's final views; the worst paths are the
+feeder's job registers to the far tiles and the asynchronous reset to `sf_ready`. The top's clock
+tree is now a hand-built distribution to its clock gates, register regions and SRAMs, padded from
+the port down; it brought setup after the tree from -787 ps to -265 ps and hold from -560 ps to
+-80 ps, but 16 of its 80 groups stay off the band where legalization moved the padding. The top's
+global route overflows inside every tile: the SRAMs' write data and the merge's relays are
+buffered along the rows at their pins' height, straight across tiles that leave no horizontal
+layer free, instead of along the margins (runs/top_route_first.rst). The tile is about 2.9 times the
 requirements' cell estimate; LANES = 9 is the smallest lane count that meets the throughput (8
 lanes need 11 groups, 176,000 subfields per second). The records in `runs/` give the causes and
 figures, `signoff/pending` the open items that are the project's own, and the design review in
@@ -104,6 +105,7 @@ the synthesized top. Other targets:
 | `make lanes` | the tile alone at LANES = 7, 9, 11 and 12 against the model |
 | `make place-sfa_tile`, `make place-sfa_top` | synthesis, scan swap, floorplan, power grid and placement of a level |
 | `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, repair on the routed database, fill and GDS |
+| `make picture-LEVEL`, `make congestion-picture-LEVEL` | the GDS's routing layers, and the global route's overflow over the placement, as small pictures |
 | `make views-sfa_tile` | the tile's abstract and its slow, typical and fast timing views, one session each |
 | `make check-floorplan-LEVEL`, `make check-rf-distance` | floorplan and scan targets, register-file read distance |
 | `make check-reset-x`, `make check-latency`, `make check-vt` | four-state reset run, gather and subfield latency, Vt mix |
