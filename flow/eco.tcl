@@ -38,6 +38,29 @@ foreach inst [$block getInsts] {
 }
 set before_repair [inst_names]
 
+# The clock tree stays as routed: its nets and the cells that drive them are not to be
+# touched, and registers and clock gates keep their size, since a resized register would
+# move its clock pin off the wire. In the first ECO run, repair resized cells on the gated
+# clock nets, whose wires were then routed again without their non-default rule
+# (GRT-0273), and detailed routing restarted from 25,096 violations. (Registers cannot be
+# dont_touch: repair then cannot buffer their inputs, RSZ-3006.) This is not enough: in
+# the second run the incremental global route still took the rule off 10 clock nets, and
+# detailed routing's first pass grew to 66,882 violations (run record "Tile routing,
+# second attempt"); the tile's GDS comes from the routed database.
+set clock_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr clock_cells
+    }
+  }
+}
+set_dont_use [get_lib_cells {*/SDFH* */DFF* */ICG* */DHL* */DLL*}]
+puts "eco: $clock_cells clock cells and their nets kept as routed; registers and clock gates keep their size"
+
 if {$setup_wns < 0 || $hold_wns < 0 || $drv_lines > 0} {
   # Repair reads the routed parasitics; the nets that it changes have none until the
   # next extraction.
@@ -68,7 +91,7 @@ if {$setup_wns < 0 || $hold_wns < 0 || $drv_lines > 0} {
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       dict set touched [$net getName] $net
     }
   }

@@ -76,10 +76,19 @@ non-default rule of the lane clock trunks to relieve congestion (GRT-0273), and 
 started over most of the block: 25,096 violations at 40% of iteration 0 after 13 minutes. It was
 stopped, since it would have taken about as long as the first detailed route.
 
-The final stage therefore ran from the routed database (``make final-sfa_tile
-FINAL_SOURCE=5_route``): the GDS, final netlist and SPEF carry the routed misses above, setup
+The final stage therefore ran from the routed database (``make final-sfa_tile``, whose final
+source for the tile is 5_route): the GDS, final netlist and SPEF carry the routed misses above, setup
 -43.5 ps and hold -17.5 ps, and the slew and capacitance violators.
 
-Next we would keep the ECO from re-routing the clock trunks (keep their non-default rule, or
-destroy only the wires of the repaired nets without an incremental global route of the rest),
-and repair hold with delay cells placed beside their loads.
+A second ECO run kept the clock tree as routed: clock nets and the cells that drive them
+dont_touch, registers and clock gates barred from resizing. Repair again buffered 274 slew nets
+(243 buffers, 39 resized), resized 4 cells for setup and inserted 316 hold buffers (hold +5.1 ps
+estimated), and 1,122 nets lost their wires. The incremental global route still took the
+non-default rule off 10 clock nets (GRT-0273: lane clock trunks and hold-register clocks), which
+it routes again whatever their dont_touch, and detailed routing's first pass grew to 66,882
+violations at 80% after 20 minutes (0 up to 20%, then 25,714, 42,627). It was stopped; the GDS
+still comes from the routed database (the tile's final source is 5_route).
+
+Next we would route the changed nets without an incremental global route of the block (guides
+for those nets only, or detailed routing of the changed nets with the rest held as special
+wires), and repair hold with delay cells placed beside their loads.
