@@ -25,9 +25,11 @@ proc clock_root {iterm} {
 
 # The scan inputs and scan output ports that a net reaches, through buffers. The
 # scan input of a hardened block counts too, as a list of the block and its chain.
+# At the top a scan wire to a far tile passes up to a dozen repeaters; with a limit of 4
+# the trace broke on five chains of a placement whose chains were whole.
 proc scan_loads {net {depth 0}} {
   set found {}
-  if {$net eq "NULL" || $depth > 4} { return $found }
+  if {$net eq "NULL" || $depth > 32} { return $found }
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
   }
