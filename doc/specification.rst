@@ -649,8 +649,11 @@ between the rows' ends must run in the margins or the channel between the rows (
 design review, item C4). The global route of the top with its hand-built clock tree overflows by
 662,478, every congested gcell inside a tile: the SRAMs' write data nets and the merge's relay
 chains are buffered along the rows at the height of their pins, with a repeater in the channel on
-each side of a tile, instead of reaching the margins. The route stage stops there, before detailed
-routing (run record "Top routing, first attempt").
+each side of a tile, instead of reaching the margins. Placement therefore gives every pin inside a
+row, on a net of at most 16 pins that crosses a tile, a buffer in the nearest margin straight above
+or below it (4,671 buffers on 2,900 nets), which takes the overflow to 8,521 and costs the crossing
+paths about 330 ps at placement. The route stage stops while any overflow is left, before
+detailed routing (run record "Top routing, first attempt").
 
 Clocking
 ~~~~~~~~

@@ -38,6 +38,19 @@ set displacement [expr {[llength [block_views lef]] ? {250 250} : {80 80}}]
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 
+# At the top, every pin inside a row on a net that crosses a tile gets a buffer in the
+# nearest margin (flow/margin_taps.tcl), so that the net's wires run along the margins.
+# The global route's overflow fell from 662,478 without them to 8,521 (run record "Top
+# routing, first attempt").
+if {[llength [block_views lef]]} {
+  source [file dirname [info script]]/cts_blocks.tcl
+  source [file dirname [info script]]/margin_taps.tcl
+  set before_taps [inst_names]
+  margin_taps
+  adopt_new_cells $before_taps
+  detailed_placement -max_displacement $displacement
+}
+
 # The functional SDC holds scan_en at 0, so the resizer leaves its net unbuffered and
 # its slew far over the limit in shift mode. Without the case analysis it is buffered
 # like any other high-fanout input.

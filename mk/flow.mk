@@ -66,7 +66,7 @@ $(eval $(call flow_stamp,$(1),synth,$$($(1)_SYNTH_RTL) flow/synth.tcl flow/platf
 $(eval $(call flow_stamp,$(1),scan,$(FLOW_OUT)/$(1)/1_synth.v flow/scan.tcl $$($(1)_COMMON)))
 $(eval $(call flow_stamp,$(1),floorplan,$(FLOW_OUT)/$(1)/1_scan.odb flow/floorplan.tcl flow/floorplan_$(1).tcl constraints/$(1)_func.sdc $$($(1)_COMMON)))
 $(eval $(call flow_stamp,$(1),pdn,$(FLOW_OUT)/$(1)/2_floorplan.odb flow/pdn.tcl flow/pdn_$(1).tcl $$($(1)_COMMON)))
-$(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/2_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/layout_image.py constraints/$(1)_func.sdc $$($(1)_TIMED)))
+$(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/2_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/margin_taps.tcl flow/cts_blocks.tcl flow/layout_image.py constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),cts,$(FLOW_OUT)/$(1)/3_place.odb flow/cts.tcl flow/cts_blocks.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/adopt.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/adopt.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))

@@ -168,3 +168,13 @@ the stage did not produce that figure.
      - 433,345 at 10% of the first pass
      - -
      - top_route_first.rst
+   * - top with margin taps, placement to global route
+     - sfa_top
+     - global route; stopped before detailed routing
+     - -637.0 (global route); -404.5 placed, -509.7 after the tree
+     - -516,625
+     - -161.6 (global route)
+     - 8,521
+     - -
+     - -
+     - top_route_first.rst

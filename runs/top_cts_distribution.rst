@@ -71,3 +71,11 @@ the reference data inputs at the west edge (-77 ps).
 What to try next: clone the merge's record gates beside their registers or clock the gate cells'
 enables one cycle earlier; pad the SRAMs per read and write side instead of one advance; hold
 repair with fences kept clear beside the SRAMs.
+
+With margin taps
+----------------
+
+On the placement with margin taps (run record "Top routing, first attempt"), the same stage
+(``make route-sfa_top THREADS=8``) gave group means of 875.8 to 995.3 ps against a target of
+967.8 ps, setup -509.7 ps (TNS -458,109 ps) and hold -81.1 ps: the clock tree reads as before, and
+the setup misses are the crossing paths' detours.

@@ -58,13 +58,39 @@ Detailed routing was started on this database and stopped: it reached 10% of its
 when the top's overflow is not zero, and writes 5_global.odb for inspection; the top has no routed
 database, GDS or whole sign-off run.
 
+Margin taps
+-----------
+
+flow/margin_taps.tcl gives every pin inside a row, on a net of at most 16 pins that crosses a
+tile, a BUFx4f of its own in the middle of the nearest margin, straight above or below it: a load
+is driven from its buffer, a driver drives only its buffer. The net's wires then run along the
+margin, and up or down a channel or strip. A development run (the placement stage from the kept
+global placement, with the taps after legalization, then the clock tree and a global route as
+above, 4 threads) put 4,671 buffers on 2,900 nets (4,649 still there after the clock tree's repair)::
+
+    placement:  setup WNS -404.5 ps, TNS -245,922 ps     (without taps -77.5 ps)
+    clock tree: setup WNS -509.7 ps, hold WNS -81.1 ps   (without taps -265.1 and -79.9 ps)
+    M2 1874, M3 802, M4 3740, M5 210, M6 1476, M7 33:  total overflow 8,135   (without 662,478)
+
+The overflow left lies on a few straight lines over tiles (nets of more than 16 pins, left
+untapped) and at the west ends of the rows beside the feeder. The detours cost the crossing
+paths about 330 ps more at placement. The placement stage now runs the taps at the top, and
+``make route-sfa_top THREADS=8`` from placement gave the same placement and clock tree (4,671
+taps, -404.5 and -509.7 ps) and this global route, after which the stage stopped as designed::
+
+    M2 1783, M3 759, M4 3646, M5 171, M6 2124, M7 38:  total overflow 8,521 (7,772 congested gcells)
+    5_global: slow corner setup WNS -637.0 ps, TNS -516625.3 ps
+    5_global: fast corner hold WNS -161.6 ps, TNS -79801.8 ps
+    route: the global route leaves 7772 congested gcells (...); detailed routing is not started
+
+.. image:: top_route_congestion_taps.png
+
 What to try next
 ----------------
 
-- Bring each SRAM's write data and each tile's result bus to the margin on its own: a register
-  or buffer per slice in the margin above the slice (fenced there), driving the SRAM pins straight
-  down over the SRAM on M5, as the floorplan plan intends ("the wide margins carry each row's load
-  bus"), and keep placement's repair from stringing repeaters along the row.
+- Tap the nets of more than 16 pins too, or tree them along the margins, and pipeline the
+  crossing paths that the detours now miss: a register per slice in the margin for the SRAMs'
+  write data, as the floorplan plan intends ("the wide margins carry each row's load bus").
 - Or give the top a horizontal layer over the tiles: tiles with their signals and straps up to M5
   would leave M6 to the top.
 - Judge either at global route before the clock tree is run again.

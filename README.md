@@ -23,8 +23,8 @@ The design is not signed off. RTL, testbench, constraints and the flow to GDS ex
 levels. The tile is routed with no violation and streamed to GDS, and a whole `signoff run` of it
 is on record (`runs/`): 23 checks pass, slack, electrical and clocks are open. Its hand-off views
 are written from that layout. The top has a clock tree built by hand down to its 80 clock groups,
-but its global route overflows over the tiles, where no horizontal layer is free, and the route
-stage stops there: the top has no routed database, GDS or whole sign-off run. Every figure below
+but its global route still overflows (8,521, after margin taps took it from 662,478), and the
+route stage stops there: the top has no routed database, GDS or whole sign-off run. Every figure below
 names the run that made it.
 
 The RTL is frozen at commit eac4ca2, the last change to `rtl/`. A later change to `rtl/` needs a
@@ -41,11 +41,11 @@ reason from a report, a review finding or a failing test, named in its commit.
 | tile global route | no overflow | none; after repair setup -8.0 ps at SS, hold -16.4 ps at FF | `make route-sfa_tile` |
 | tile detailed route | no violation | 0 after 30 iterations; routed and extracted setup -43.5 ps at SS, hold -17.5 ps at FF, missed (the ECO stage was stopped) | `make route-sfa_tile`, runs/tile_route_second.rst |
 | tile GDS | streamed | from the routed database | `make final-sfa_tile` (the tile's final source is 5_route) |
-| top setup slack, placed, SS | no worse than -50 ps | -77.5 ps (TNS -266.4 ps), missed; worst a feeder job register to tile 2, then the reset to `sf_ready` (-66.6 ps) | `make place-sfa_top` on the tile's final views |
-| top clock tree | 30 ps at port registers | registers 838 to 953 ps at SS (group means 875.8 to 992.1 ps, 16 of 80 groups off the band); tile registers +5.7 ps off the top's mean at FF; setup -265.1 ps, hold -79.9 ps with no hold repair, missed | `make cts-sfa_top`, runs/top_cts_distribution.rst |
-| top global route | no overflow | 662,478 on M2, M4 and M6, every congested gcell over a tile; the stage stops before detailed routing | `make route-sfa_top`, runs/top_route_first.rst |
+| top setup slack, placed, SS | no worse than -50 ps | -404.5 ps (TNS -245,922 ps) with 4,671 margin taps, missed; -77.5 ps without them, on a placement that cannot be routed | `make place-sfa_top` on the tile's final views, runs/top_route_first.rst |
+| top clock tree | 30 ps at port registers | group means 875.8 to 995.3 ps at SS against 967.8 ps, 16 or more of 80 groups off the band; tile registers within 6 ps of the top's mean at FF; setup -509.7 ps (with margin taps; -265.1 ps without), hold -81.1 ps with no hold repair, missed | `make cts-sfa_top`, runs/top_cts_distribution.rst |
+| top global route | no overflow | 8,521 with margin taps (662,478 without, every congested gcell over a tile); the stage stops before detailed routing | `make route-sfa_top`, runs/top_route_first.rst |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
-| top utilization, blocks as placed area | 52% | 52.5% placed, die 894.8 x 448.2 um (2.0:1) | `make place-sfa_top` |
+| top utilization, blocks as placed area | 52% | 52.8% placed with the margin taps (52.5% without), missed; die 894.8 x 448.2 um (2.0:1) | `make place-sfa_top`, `make check-floorplan-sfa_top` |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
 | SLVT share | at most 35% of cells | 0% | `make check-vt` |
 | cells, tile and top's own | about 25,000 and 12,000 (estimates) | 72,301 and 16,789 at synthesis | `make synth-sfa_tile`, `make synth-sfa_top` |
@@ -60,9 +60,11 @@ feeder's job registers to the far tiles and the asynchronous reset to `sf_ready`
 tree is now a hand-built distribution to its clock gates, register regions and SRAMs, padded from
 the port down; it brought setup after the tree from -787 ps to -265 ps and hold from -560 ps to
 -80 ps, but 16 of its 80 groups stay off the band where legalization moved the padding. The top's
-global route overflows inside every tile: the SRAMs' write data and the merge's relays are
+global route overflowed inside every tile: the SRAMs' write data and the merge's relays were
 buffered along the rows at their pins' height, straight across tiles that leave no horizontal
-layer free, instead of along the margins (runs/top_route_first.rst). The tile is about 2.9 times the
+layer free. Placement now gives each such pin a buffer in the nearest margin, which took the
+overflow from 662,478 to 8,521 and setup after placement from -77.5 ps to -404.5 ps
+(runs/top_route_first.rst). The tile is about 2.9 times the
 requirements' cell estimate; LANES = 9 is the smallest lane count that meets the throughput (8
 lanes need 11 groups, 176,000 subfields per second). The records in `runs/` give the causes and
 figures, `signoff/pending` the open items that are the project's own, and the design review in
