@@ -77,5 +77,5 @@ With margin taps
 
 On the placement with margin taps (run record "Top routing, first attempt"), the same stage
 (``make route-sfa_top THREADS=8``) gave group means of 875.8 to 995.3 ps against a target of
-967.8 ps, setup -509.7 ps (TNS -458,109 ps) and hold -81.1 ps: the clock tree reads as before, and
+967.8 ps (17 of 80 groups outside -8 to +24 ps), setup -509.7 ps (TNS -458,109 ps) and hold -81.1 ps: the clock tree reads as before, and
 the setup misses are the crossing paths' detours.

@@ -42,7 +42,7 @@ reason from a report, a review finding or a failing test, named in its commit.
 | tile detailed route | no violation | 0 after 30 iterations; routed and extracted setup -43.5 ps at SS, hold -17.5 ps at FF, missed (the ECO stage was stopped) | `make route-sfa_tile`, runs/tile_route_second.rst |
 | tile GDS | streamed | from the routed database | `make final-sfa_tile` (the tile's final source is 5_route) |
 | top setup slack, placed, SS | no worse than -50 ps | -404.5 ps (TNS -245,922 ps) with 4,671 margin taps, missed; -77.5 ps without them, on a placement that cannot be routed | `make place-sfa_top` on the tile's final views, runs/top_route_first.rst |
-| top clock tree | 30 ps at port registers | group means 875.8 to 995.3 ps at SS against 967.8 ps, 16 or more of 80 groups off the band; tile registers within 6 ps of the top's mean at FF; setup -509.7 ps (with margin taps; -265.1 ps without), hold -81.1 ps with no hold repair, missed | `make cts-sfa_top`, runs/top_cts_distribution.rst |
+| top clock tree | 30 ps at port registers | group means 875.8 to 995.3 ps at SS against 967.8 ps, 17 of 80 groups off the band; tile registers within 6 ps of the top's mean at FF; setup -509.7 ps (with margin taps; -265.1 ps without), hold -81.1 ps with no hold repair, missed | `make cts-sfa_top`, runs/top_cts_distribution.rst |
 | top global route | no overflow | 8,521 with margin taps (662,478 without, every congested gcell over a tile); the stage stops before detailed routing | `make route-sfa_top`, runs/top_route_first.rst |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
 | top utilization, blocks as placed area | 52% | 52.8% placed with the margin taps (52.5% without), missed; die 894.8 x 448.2 um (2.0:1) | `make place-sfa_top`, `make check-floorplan-sfa_top` |
@@ -55,16 +55,17 @@ reason from a report, a review finding or a failing test, named in its commit.
 | tile whole sign-off run | SIGNOFF PASS | OPEN: 23 pass, among them gatesim, DRC, LVS, IR drop, power (15.4 mW), equivalence, crossings and mutants; open slack (setup -43.5 ps SS, hold -17.8 ps FF), electrical (1,249 slew pins at SS, 4 unbuffered ports), clocks (clock-pin slew 154 ps at TT) | `signoff run signoff/sfa_tile.toml --record`, runs/tile_signoff_first.rst |
 | top whole sign-off run | SIGNOFF PASS | not run: no routed top | |
 
-The top misses its placement target by 27.5 ps on the tile's final views; the worst paths are the
-feeder's job registers to the far tiles and the asynchronous reset to `sf_ready`. The top's clock
-tree is now a hand-built distribution to its clock gates, register regions and SRAMs, padded from
+On the tile's final views and without margin taps, the top missed its placement target by
+27.5 ps, the worst paths the feeder's job registers to the far tiles and the asynchronous reset
+to `sf_ready`; that placement could not be routed (below). The top's clock tree is now a hand-built distribution to its clock gates, register regions and SRAMs, padded from
 the port down; it brought setup after the tree from -787 ps to -265 ps and hold from -560 ps to
 -80 ps, but 16 of its 80 groups stay off the band where legalization moved the padding. The top's
 global route overflowed inside every tile: the SRAMs' write data and the merge's relays were
 buffered along the rows at their pins' height, straight across tiles that leave no horizontal
 layer free. Placement now gives each such pin a buffer in the nearest margin, which took the
 overflow from 662,478 to 8,521 and setup after placement from -77.5 ps to -404.5 ps
-(runs/top_route_first.rst). The tile is about 2.9 times the
+(runs/top_route_first.rst): the detours through the margins are what the crossing paths now
+miss. The tile is about 2.9 times the
 requirements' cell estimate; LANES = 9 is the smallest lane count that meets the throughput (8
 lanes need 11 groups, 176,000 subfields per second). The records in `runs/` give the causes and
 figures, `signoff/pending` the open items that are the project's own, and the design review in
