@@ -148,7 +148,8 @@ report_stage 4_cts_before_repair
 # timing of the top.
 set before_repair [inst_names]
 repair_design
-repair_timing -setup -setup_margin 10 -max_passes 10
+# At the top, setup repair keeps the margin taps (flow/place.tcl).
+repair_timing -setup -setup_margin 10 -max_passes 10 {*}[expr {[llength [block_views lef]] ? {-skip_buffer_removal} : {}}]
 # Hold repair that reaches the resizer's buffer limit (RSZ-0060) keeps the buffers it
 # inserted; the stage goes on and reports the hold left, so that routing and sign-off
 # show every miss. At the top, hold is not repaired here: unbounded, repair inserted
@@ -167,6 +168,16 @@ if {[llength [block_views lef]]} {
 }
 adopt_new_cells $before_repair
 detailed_placement -max_displacement $displacement
+# At the top, nets that the repair buffered across a tile get margin taps too, once the
+# repair's buffers stand where legalization put them: a buffer placed over a tile and
+# legalized into a channel afterwards left its net across the tile untapped.
+if {[llength [block_views lef]]} {
+  source [file dirname [info script]]/margin_taps.tcl
+  set before_taps [inst_names]
+  margin_taps margin_tap_cts
+  adopt_new_cells $before_taps
+  detailed_placement -max_displacement $displacement
+}
 
 check_placement -verbose
 require_supplies

@@ -263,22 +263,144 @@ proc iterm_point {iterm} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# A chain of repeaters from (x, y) to (x2, y2) um, along x first, one every 70 um at
-# most; returns the net at its far end.
-proc repeated_wire {name input from to} {
+# The hardened tiles' boxes (um), and the heights (um) at which a wire may run west to
+# east past them: the middle of each gap between rows of tiles, and 4 um outside the
+# outer rows. The tiles take M1 to M6 and the top's M7 is vertical, so a horizontal wire
+# cannot cross a tile; vertical wires cross them on M7.
+proc tile_corridors {} {
+  if {[info exists ::tile_corridors]} {
+    return $::tile_corridors
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tiles {}
+  set bands [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $::env(FLOW_MACROS)} continue
+    set box [$inst getBBox]
+    set tile [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    lappend tiles $tile
+    dict set bands [format %.3f [lindex $tile 1]] [lindex $tile 3]
+  }
+  set corridors {}
+  set core [$block getCoreArea]
+  set keys [lsort -real [dict keys $bands]]
+  if {[llength $keys]} {
+    lappend corridors [expr {max([lindex $keys 0] - 4.0, double([$core yMin]) / $dbu + 1.0)}]
+    for {set index 1} {$index < [llength $keys]} {incr index} {
+      set below [dict get $bands [lindex $keys [expr {$index - 1}]]]
+      lappend corridors [expr {($below + [lindex $keys $index]) / 2}]
+    }
+    lappend corridors [expr {min([dict get $bands [lindex $keys end]] + 4.0, double([$core yMax]) / $dbu - 1.0)}]
+  }
+  set ::tile_corridors [list $tiles $corridors]
+  return $::tile_corridors
+}
+
+# Whether a horizontal wire at height y between x1 and x2 (um) crosses a tile.
+proc crosses_tile {y x1 x2 tiles} {
+  foreach tile $tiles {
+    lassign $tile tx0 ty0 tx1 ty1
+    if {$y > $ty0 && $y < $ty1 && min($x1, $x2) < $tx1 && max($x1, $x2) > $tx0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The shortest rectilinear path (a list of points, um) from one point to another whose
+# horizontal runs cross no tile: an L either way round, or up or down a column to a
+# corridor, along it and back.
+proc corridor_path {from to} {
   lassign $from x1 y1
   lassign $to x2 y2
-  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-  set repeaters [expr {max(0, int(ceil($length / 70.0)) - 1)}]
-  set net $input
-  for {set index 1} {$index <= $repeaters} {incr index} {
-    set along [expr {$length * $index / ($repeaters + 1)}]
-    if {$along <= abs($x2 - $x1)} {
-      set point [list [expr {$x1 + ($x2 > $x1 ? $along : -$along)}] $y1]
-    } else {
-      set rest [expr {$along - abs($x2 - $x1)}]
-      set point [list $x2 [expr {$y1 + ($y2 > $y1 ? $rest : -$rest)}]]
+  lassign [tile_corridors] tiles corridors
+  set best ""
+  set best_length 0.0
+  set candidates [list [list $from [list $x2 $y1] $to] [list $from [list $x1 $y2] $to]]
+  foreach yc $corridors {
+    lappend candidates [list $from [list $x1 $yc] [list $x2 $yc] $to]
+  }
+  foreach path $candidates {
+    set length 0.0
+    set valid 1
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+      lassign $a ax ay
+      lassign $b bx by
+      set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+      if {abs($bx - $ax) > 1e-6 && [crosses_tile $ay $ax $bx $tiles]} { set valid 0 }
     }
+    if {$valid && ($best eq "" || $length < $best_length - 1e-6)} {
+      set best $path
+      set best_length $length
+    }
+  }
+  if {$best eq ""} {
+    error [format "cts_blocks: no path from (%.1f, %.1f) to (%.1f, %.1f) um avoids the tiles" $x1 $y1 $x2 $y2]
+  }
+  return [list $best $best_length]
+}
+
+# The point (um) at a distance along a path.
+proc path_point {path along} {
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$along <= $step || $b eq [lindex $path end]} {
+      set f [expr {$step > 0 ? min(1.0, $along / $step) : 0.0}]
+      return [list [expr {$ax + ($bx - $ax) * $f}] [expr {$ay + ($by - $ay) * $f}]]
+    }
+    set along [expr {$along - $step}]
+  }
+  return [lindex $path end]
+}
+
+proc inside_block {x y} {
+  legal_point $x $y
+  foreach box $::block_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+
+# A chain of repeaters from (x, y) to (x2, y2) um along the corridor path: one at each
+# corner, so that the router cannot turn a corner the other way round across a tile, and
+# one every 70 um at most along each run. A repeater that would stand on a hard block
+# slides along the path to the nearest point off it. Returns the net at its far end.
+proc repeated_wire {name input from to} {
+  lassign [corridor_path $from $to] path length
+  set stops {}
+  set start 0.0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set run [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$run < 2.0} {
+      set start [expr {$start + $run}]
+      continue
+    }
+    set count [expr {max(0, int(ceil($run / 70.0)) - 1)}]
+    for {set index 1} {$index <= $count} {incr index} {
+      lappend stops [expr {$start + $run * $index / ($count + 1)}]
+    }
+    set start [expr {$start + $run}]
+    if {$b ne [lindex $path end] && $length - $start >= 2.0} {
+      lappend stops $start
+    }
+  }
+  set net $input
+  set index 0
+  foreach along $stops {
+    set point [path_point $path $along]
+    for {set slide 0.5} {$slide < $length && [inside_block {*}$point]} {set slide [expr {$slide + 0.5}]} {
+      set point [path_point $path [expr {max(0.0, $along - $slide)}]]
+      if {![inside_block {*}$point]} break
+      set point [path_point $path [expr {min($length, $along + $slide)}]]
+    }
+    incr index
     set net [clock_buffer ${name}_r$index BUFx16f_ASAP7_75t_L {*}$point $net]
   }
   return $net
@@ -307,6 +429,8 @@ proc distribution_tree {name pins input at} {
       set cy [expr {$cy + [lindex $pin 2] / [llength $part]}]
     }
     set child ${name}_$index
+    # The node stands where the buffer can: its wires start there.
+    lassign [legal_point $cx $cy] cx cy
     set net [repeated_wire $child $input $at [list $cx $cy]]
     set node [clock_buffer $child BUFx16f_ASAP7_75t_L $cx $cy $net]
     distribution_tree $child $part $node [list $cx $cy]
@@ -550,8 +674,8 @@ proc balance_groups {} {
   set before [inst_names]
   set loads [dict create]
   set pads [dict create]
-  # A group that gave buffers back is not padded again: where the legalizer moves its
-  # buffers, one buffer more or less swung it across the whole band.
+  # A group that gave back buffers of its own root is not padded again: where the
+  # legalizer moves its buffers, one buffer more or less swung it across the whole band.
   set frozen [dict create]
   for {set step 0} {$step <= 12} {incr step} {
     # The distribution, the leaf trees and each step's padding are legalized before
@@ -588,9 +712,10 @@ proc balance_groups {} {
       }
       if {$take} {
         dict set ::distribution_pads $node [list $head [expr {$count - $take}]]
+        # The groups below stay free: their own roots take up what the node gave
+        # back too much. (Frozen here, 21 groups were left 13 to 89 ps early.)
         foreach name [dict get $::distribution_below $node] {
           dict set given $name [expr {[dict get $given $name] + 16.0 * $take}]
-          dict set frozen $name 1
         }
         incr late $take
       }

@@ -3,12 +3,17 @@
 # on both sides of a tile must climb a channel to a margin, run along it and come down
 # again. The router's patterns do not find that detour, and placement's repair strung
 # repeaters along the rows at the pins' height, across the tiles (run record "Top
-# routing, first attempt"). Each pin of such a net that stands inside a row therefore gets
-# a buffer of its own in the nearest margin, straight above or below it: a load is driven
+# routing, first attempt"). Each pin of such a net that stands at a row's height therefore
+# gets a buffer of its own in the nearest margin, straight above or below it: a load is driven
 # from its buffer, a driver drives only its buffer, which takes over the rest of the net.
 # Every wire of the net then runs along a margin, or up and down a channel or a strip.
 
-proc margin_taps {} {
+#
+# Repair after the taps can remove some of them, or buffer a net across a tile again
+# (setup repair put one buffer in a channel to drive SRAM pins on both sides of a tile),
+# so the clock-tree and route stages call margin_taps again, with a prefix of their own,
+# after their repair. (Taps made dont_touch stopped repair_design: RSZ-3006.)
+proc margin_taps {{prefix margin_tap}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
@@ -78,14 +83,17 @@ proc margin_taps {} {
     foreach pin $pins {
       lassign $pin iterm x y
       if {$iterm eq ""} continue
-      # Only pins inside a row's band, between the rows' ends, are tapped.
+      # Every pin at a row's height is tapped, in the row or in a strip beside the
+      # rows: left untapped, a pin in a strip drew the repair's buffers along a straight
+      # line across the tiles, into the channels, and later taps on those buffers made
+      # the wire zigzag between the margin and the row.
       set margin ""
       foreach row $row_boxes target [list $south_margin $north_margin] {
         lassign $row rx0 ry0 rx1 ry1
-        if {$x > $rx0 - 1.0 && $x < $rx1 + 1.0 && $y >= $ry0 - 1.0 && $y <= $ry1 + 1.0} { set margin $target }
+        if {$y >= $ry0 - 1.0 && $y <= $ry1 + 1.0} { set margin $target }
       }
       if {$margin eq ""} continue
-      set name margin_tap_$taps
+      set name ${prefix}_$taps
       set buffer [odb::dbInst_create $block $master $name]
       lassign [legal_point $x $margin] bx by
       $buffer setLocation [um_to_dbu $bx] [um_to_dbu $by]
@@ -105,5 +113,5 @@ proc margin_taps {} {
       incr taps
     }
   }
-  puts "margin_taps: $taps buffers in the margins on $nets nets that cross a tile"
+  puts "margin_taps: $prefix, $taps buffers in the margins on $nets nets that cross a tile"
 }

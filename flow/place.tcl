@@ -1,28 +1,36 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $out/2_pdn.odb
+# Repair, margin taps and setup repair on the global placement, which flow/global_place.tcl
+# wrote with the scan chains stitched.
+read_db $out/3_global.odb
 read_constraints
 set_parasitics
 set_dont_use $dont_use_cells
-
-# TAPS
-# Every cell must lie within 30 um of a tap along its wells, so taps stand 25 um apart.
-# The halo equals the floorplan's 1 um keep-out around hard blocks, so that a 6 um
-# channel keeps its 4 um of rows.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 1 -halo_width_y 1
-require_supplies
-
-# GLOBAL PLACEMENT
 set_routing_layers -signal M2-$::env(FLOW_TOP_LAYER) -clock M2-$::env(FLOW_TOP_LAYER)
-# Timing-driven placement keeps the buffers of its last repair, which join fences too.
-set before_placement [inst_names]
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
-adopt_new_cells $before_placement
 
-source [file dirname [info script]]/scan_chains.tcl
-require_constrained
-write_db $out/3_global.odb
+# HALF-ROW STAGES AND MARGIN TAPS (top only)
+# The east halves' stage registers go to the margins midway along their rows, and all
+# buffers of global placement's repair, which stood on straight lines across the tiles,
+# are taken out (flow/half_stages.tcl). Every pin at a row's height on a net that
+# crosses a tile then gets a buffer in the nearest margin (flow/margin_taps.tcl), so that the net's wires
+# run along the margins: the global route's overflow fell from 662,478 without them to
+# 8,521 (run record "Top routing, first attempt"). Both come before the first repair,
+# which then buffers the nets along the margins; tapped after it, the repair's buffers
+# in the channels were tapped too and the wires zigzagged between margin and row (run
+# record "Top routing, second attempt").
+set at_top [llength [block_views lef]]
+if {$at_top} {
+  source [file dirname [info script]]/cts_blocks.tcl
+  source [file dirname [info script]]/margin_taps.tcl
+  source [file dirname [info script]]/half_stages.tcl
+  place_half_stages
+  remove_placement_buffers
+  # The taps read the pins where they will stand.
+  detailed_placement -max_displacement {250 250}
+  set before_taps [inst_names]
+  margin_taps
+  adopt_new_cells $before_taps
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
@@ -34,22 +42,9 @@ adopt_new_cells $before_repair
 # place it, and cells outside the fences may have been left inside one. The search
 # for a legal site therefore reaches across a lane strip and along the band. At the
 # top, repair buffers on wires across a tile stand over it, up to 84 um from a row.
-set displacement [expr {[llength [block_views lef]] ? {250 250} : {80 80}}]
+set displacement [expr {$at_top ? {250 250} : {80 80}}]
 detailed_placement -max_displacement $displacement
 optimize_mirroring
-
-# At the top, every pin inside a row on a net that crosses a tile gets a buffer in the
-# nearest margin (flow/margin_taps.tcl), so that the net's wires run along the margins.
-# The global route's overflow fell from 662,478 without them to 8,521 (run record "Top
-# routing, first attempt").
-if {[llength [block_views lef]]} {
-  source [file dirname [info script]]/cts_blocks.tcl
-  source [file dirname [info script]]/margin_taps.tcl
-  set before_taps [inst_names]
-  margin_taps
-  adopt_new_cells $before_taps
-  detailed_placement -max_displacement $displacement
-}
 
 # The functional SDC holds scan_en at 0, so the resizer leaves its net unbuffered and
 # its slew far over the limit in shift mode. Without the case analysis it is buffered
@@ -67,7 +62,9 @@ set_case_analysis 0 [get_ports scan_en]
 # because it otherwise works for over twenty on the reset paths that cross the die.
 estimate_parasitics -placement
 set before_timing [inst_names]
-set repair_bound [expr {[llength [block_views lef]] ? {-max_iterations 1000} : {}}]
+# At the top, setup repair keeps the margin taps (-skip_buffer_removal): it removed
+# 135 of them after the clock tree and buffered the nets straight across the tiles again.
+set repair_bound [expr {$at_top ? {-max_iterations 1000 -skip_buffer_removal} : {}}]
 repair_timing -setup -setup_margin 10 -max_passes 10 {*}$repair_bound
 adopt_new_cells $before_timing
 detailed_placement -max_displacement $displacement

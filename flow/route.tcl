@@ -21,25 +21,35 @@ set_global_routing_layer_adjustment M4-$top_layer 0.15
 
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on any overflow that is left, so that
-# detailed routing starts only from a clean global route. At the top, overflow was left
-# after 9 extra iterations in 30 minutes: the top takes 3 and keeps what is left, so that
-# the stage reports its timing and the congestion report places the overflow, then stops
-# before detailed routing (run record "Top routing, first attempt"). Detailed routing of
-# that database reached 10% of its first pass in 9 minutes with 433,345 violations.
+# detailed routing starts only from a clean global route. At the top the router keeps what
+# is left after 30 extra iterations, so that the stage reports its timing and the
+# congestion report places the overflow. With overflow all over the tiles (first attempt),
+# 19 extra iterations took an hour; once the margin taps had left it on a few nets, an
+# iteration took seconds (run records "Top routing, first attempt" and "second attempt").
 set congestion_report $out/5_route_congestion.rpt
 set at_top [llength [block_views lef]]
-set congestion_args [expr {$at_top ? {-congestion_iterations 3 -allow_congestion} : {-congestion_iterations 50}}]
+set congestion_args [expr {$at_top ? {-congestion_iterations 30 -allow_congestion} : {-congestion_iterations 50}}]
 global_route -congestion_report_file $congestion_report {*}$congestion_args -verbose
 estimate_parasitics -global_routing
 report_stage 5_global
+# The top goes on to detailed routing with at most this much overflow left, so that its
+# first pass reaches a GDS and a whole sign-off run however dirty; detailed routing is
+# then bounded too (below), and the violations that it leaves are listed.
+set overflow_limit [expr {$at_top ? 2000 : 0}]
 if {$at_top} {
   set handle [open $congestion_report]
-  set congested [regexp -all -line {^violation type:} [read $handle]]
+  set text [read $handle]
   close $handle
-  if {$congested} {
-    write_db $out/5_global.odb
-    error "route: the global route leaves $congested congested gcells ($congestion_report); detailed routing is not started"
+  set congested [regexp -all -line {^violation type:} $text]
+  set overflow 0
+  foreach {- value} [regexp -all -inline {overflow:(\d+)} $text] {
+    incr overflow $value
   }
+  write_db $out/5_global.odb
+  if {$overflow > $overflow_limit} {
+    error "route: the global route leaves $congested congested gcells, overflow $overflow over the limit of $overflow_limit ($congestion_report); detailed routing is not started"
+  }
+  puts "route: the global route leaves $congested congested gcells, overflow $overflow (limit $overflow_limit)"
 }
 
 # REPAIR WITH GLOBAL ROUTES
@@ -50,12 +60,22 @@ if {$at_top} {
 set before_repair [inst_names]
 set sizes [full_fence_sizes]
 repair_design
-repair_timing -setup -setup_margin 5 -max_passes 10
+repair_timing -setup -setup_margin 5 -max_passes 10 {*}[expr {$at_top ? {-skip_buffer_removal} : {}}]
 restore_sizes $sizes
 adopt_in_place $before_repair
 global_route -start_incremental
 # A resized storage flop may find its nearest free site well along the 2.9 um band.
 detailed_placement -max_displacement {40 40}
+# At the top, nets that the repair buffered across a tile get margin taps, once the
+# repair's buffers are legal (flow/cts.tcl).
+if {$at_top} {
+  source [file dirname [info script]]/cts_blocks.tcl
+  source [file dirname [info script]]/margin_taps.tcl
+  set before_taps [inst_names]
+  margin_taps margin_tap_route
+  adopt_in_place $before_taps
+  detailed_placement -max_displacement {40 40}
+}
 global_route -end_incremental -congestion_report_file $out/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage 5_global_repair
@@ -77,8 +97,9 @@ if {$antenna_layers} {
 }
 
 # DETAILED ROUTE
+# At the top the router stops after 20 iterations, violations or not.
 detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 {*}[expr {$at_top ? {-droute_end_iter 20} : {}}]
 if {$antenna_layers} {
   check_antennas -report_file $out/5_route_antennas.rpt
 }

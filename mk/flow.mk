@@ -35,6 +35,9 @@ sfa_top_TOP_LAYER := M7
 # placement on, so a new view runs them again.
 sfa_tile_COMMON := $(FLOW_COMMON)
 sfa_tile_TIMED := $(FLOW_COMMON)
+# Scripts that the stages read only at a level with hardened blocks.
+sfa_tile_BLOCK_SCRIPTS :=
+sfa_top_BLOCK_SCRIPTS := flow/cts_blocks.tcl flow/margin_taps.tcl flow/half_stages.tcl
 sfa_top_COMMON := $(FLOW_COMMON) $(FLOW_OUT)/sfa_tile/views/sfa_tile.lef
 sfa_top_TIMED := $(sfa_top_COMMON) \
   $(foreach corner,slow typical fast,$(FLOW_OUT)/sfa_tile/views/sfa_tile_$(corner).lib \
@@ -66,9 +69,10 @@ $(eval $(call flow_stamp,$(1),synth,$$($(1)_SYNTH_RTL) flow/synth.tcl flow/platf
 $(eval $(call flow_stamp,$(1),scan,$(FLOW_OUT)/$(1)/1_synth.v flow/scan.tcl $$($(1)_COMMON)))
 $(eval $(call flow_stamp,$(1),floorplan,$(FLOW_OUT)/$(1)/1_scan.odb flow/floorplan.tcl flow/floorplan_$(1).tcl constraints/$(1)_func.sdc $$($(1)_COMMON)))
 $(eval $(call flow_stamp,$(1),pdn,$(FLOW_OUT)/$(1)/2_floorplan.odb flow/pdn.tcl flow/pdn_$(1).tcl $$($(1)_COMMON)))
-$(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/2_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/scan_trace.tcl flow/margin_taps.tcl flow/cts_blocks.tcl flow/layout_image.py constraints/$(1)_func.sdc $$($(1)_TIMED)))
-$(eval $(call flow_stamp,$(1),cts,$(FLOW_OUT)/$(1)/3_place.odb flow/cts.tcl flow/cts_blocks.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
-$(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/adopt.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
+$(eval $(call flow_stamp,$(1),global,$(FLOW_OUT)/$(1)/2_pdn.odb flow/global_place.tcl flow/scan_chains.tcl flow/scan_trace.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
+$(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/3_global.odb flow/place.tcl $$($(1)_BLOCK_SCRIPTS) flow/layout_image.py constraints/$(1)_func.sdc $$($(1)_TIMED)))
+$(eval $(call flow_stamp,$(1),cts,$(FLOW_OUT)/$(1)/3_place.odb flow/cts.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
+$(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/adopt.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/adopt.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),final,$(FLOW_OUT)/$(1)/$$($(1)_FINAL_SOURCE).odb flow/final.tcl flow/stream_gds.py flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 
@@ -87,6 +91,10 @@ $(FLOW_OUT)/$(1)/2_floorplan.odb: $(FLOW_OUT)/$(1)/floorplan.stamp
 $(FLOW_OUT)/$(1)/2_pdn.odb: $(FLOW_OUT)/$(1)/pdn.stamp
 	@echo "pdn $(1)"
 	@$$(call flow_run,$(FLOW_OUT)/$(1)/2_pdn.log,$$($(1)_ENV) $(OPENROAD) flow/pdn.tcl)
+
+$(FLOW_OUT)/$(1)/3_global.odb: $(FLOW_OUT)/$(1)/global.stamp
+	@echo "global placement $(1)"
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/3_global.log,$$($(1)_ENV) $(OPENROAD) flow/global_place.tcl)
 
 $(FLOW_OUT)/$(1)/3_place.odb: $(FLOW_OUT)/$(1)/place.stamp
 	@echo "place $(1)"
