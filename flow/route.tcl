@@ -27,6 +27,7 @@ set_global_routing_layer_adjustment M4-$top_layer 0.15
 # 19 extra iterations took an hour; once the margin taps had left it on a few nets, an
 # iteration took seconds (run records "Top routing, first attempt" and "second attempt").
 set congestion_report $out/5_route_congestion.rpt
+file delete -force $congestion_report
 set at_top [llength [block_views lef]]
 set congestion_args [expr {$at_top ? {-congestion_iterations 30 -allow_congestion} : {-congestion_iterations 50}}]
 global_route -congestion_report_file $congestion_report {*}$congestion_args -verbose
@@ -37,9 +38,13 @@ report_stage 5_global
 # then bounded too (below), and the violations that it leaves are listed.
 set overflow_limit [expr {$at_top ? 2000 : 0}]
 if {$at_top} {
-  set handle [open $congestion_report]
-  set text [read $handle]
-  close $handle
+  # The router writes no congestion report when it leaves no overflow.
+  set text ""
+  if {[file exists $congestion_report]} {
+    set handle [open $congestion_report]
+    set text [read $handle]
+    close $handle
+  }
   set congested [regexp -all -line {^violation type:} $text]
   set overflow 0
   foreach {- value} [regexp -all -inline {overflow:(\d+)} $text] {
