@@ -649,11 +649,29 @@ between the rows' ends must run in the margins or the channel between the rows (
 design review, item C4). The global route of the top with its hand-built clock tree overflows by
 662,478, every congested gcell inside a tile: the SRAMs' write data nets and the merge's relay
 chains are buffered along the rows at the height of their pins, with a repeater in the channel on
-each side of a tile, instead of reaching the margins. Placement therefore gives every pin inside a
-row, on a net of at most 16 pins that crosses a tile, a buffer in the nearest margin straight above
-or below it (4,671 buffers on 2,900 nets), which takes the overflow to 8,521 and costs the crossing
-paths about 330 ps at placement. The route stage stops while any overflow is left, before
-detailed routing (run record "Top routing, first attempt").
+each side of a tile, instead of reaching the margins.
+
+Placement therefore routes those wires by their buffers (run record "Top routing, second
+attempt"):
+
+- the feeder's east-half stages (write data, address, write strobes and job of tiles 2 and 3, 6
+  and 7) are spread over a 120 x 20 um box in their row's outer margin, midway between the
+  feeder's fence and the pins of the row's last slice, each register with its output inverter;
+  global placement had left them beside the feeder, where they were no stage at all;
+- every buffer of global placement's repair is taken out, since it stood on a straight line
+  across a tile, and the placement is legalized;
+- every pin at a row's height, in a row or in a strip beside the rows, on a net of at most 16 pins
+  that crosses a tile, gets a buffer in its row's outer margin straight above or below it (margin
+  taps, 8,208 buffers on 3,188 nets);
+- the repair then buffers the wires along the margins, and keeps the taps (setup repair runs
+  with ``-skip_buffer_removal``); the clock-tree and route stages tap again whatever their
+  repair has buffered across a tile, once the new buffers are legal.
+
+The clock distribution's wires keep to the same corridors (section Clocking). The top's global
+route then has no overflow after 30 extra iterations, and setup after placement is -228.0 ps at
+SS. The route stage goes on to detailed routing at the top with at most 2,000 overflow left,
+bounds detailed routing to 20 iterations, and repairs only slew and capacitance on the global
+routes at the top.
 
 Clocking
 ~~~~~~~~
@@ -704,11 +722,14 @@ at SS. The top's own clock pins are taken in groups: each clock gate with its re
 other registers in a grid of 8 by 4 regions, and each SRAM. The builder builds only the trees inside
 the groups; a hand-built binary tree from the clock port reaches the 80 group roots, and delay
 buffers, placed as high in that tree as the groups below share, bring the groups' mean arrivals
-together at SS, with the SRAMs 80 ps ahead so that the tiles' outputs to them hold. This does not
-yet meet the 30 ps target: the group means lie within 875.8 to 992.1 ps at SS against a target of
-967.7 ps, 16 of the 80 groups outside -8 to +24 ps where legalization moved the padding, and the
-top misses setup by 265.1 ps at SS and hold by 79.9 ps at FF after the tree, with no hold buffers
-(run record "Top clock tree: hand-built distribution to clock gates, regions and SRAMs").
+together at SS, with the SRAMs 80 ps ahead so that the tiles' outputs to them hold. The
+distribution's wires run along the shortest path whose horizontal runs cross no tile, up or down
+to the channel between the rows or to a margin, with a repeater at each corner. This does not
+yet meet the 30 ps target: the group means lie within 958.5 to 1,068.7 ps at SS, 6 of the 80
+groups 14 to 34 ps early where legalization moved the padding, registers from 738.9 to
+1,104.6 ps, and the top misses setup by 508.6 ps at SS and hold by 96.7 ps at FF after the tree,
+with no hold buffers (run records "Top clock tree: hand-built distribution to clock gates,
+regions and SRAMs" and "Top routing, second attempt", run 5).
 
 
 RTL freeze

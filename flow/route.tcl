@@ -65,7 +65,12 @@ if {$at_top} {
 set before_repair [inst_names]
 set sizes [full_fence_sizes]
 repair_design
-repair_timing -setup -setup_margin 5 -max_passes 10 {*}[expr {$at_top ? {-skip_buffer_removal} : {}}]
+# At the top, setup repair on global routes worked for over 15 minutes on 767 endpoints
+# without an end in sight; the paths that it would work on miss by up to 530 ps for their
+# length, which sizing does not mend. The top repairs slew and capacitance only here.
+if {!$at_top} {
+  repair_timing -setup -setup_margin 5 -max_passes 10
+}
 restore_sizes $sizes
 adopt_in_place $before_repair
 global_route -start_incremental

@@ -178,3 +178,53 @@ the stage did not produce that figure.
      - -
      - -
      - top_route_first.rst
+   * - top run 1: clock corridors, taps after every repair
+     - sfa_top
+     - global route; stopped before detailed routing
+     - -715.2 (global route); -658.7 after the tree
+     - -586,463
+     - -170.6 (global route)
+     - 4,495
+     - -
+     - -
+     - top_route_second.rst
+   * - top run 2: east-half stages in the margins, taps before the repair
+     - sfa_top
+     - clock tree; stopped
+     - -1,219.8 after the tree; -269.0 placed
+     - -1,139,515
+     - -102.6
+     - -
+     - -
+     - -
+     - top_route_second.rst
+   * - top run 3: placement buffers out on the moved stages, taps after the repair
+     - sfa_top
+     - placement; stopped
+     - -629.3 placed
+     - -526,553
+     - -
+     - -
+     - -
+     - -
+     - top_route_second.rst
+   * - top run 4: every pin at a row's height tapped, before the repair
+     - sfa_top
+     - global route; stopped before detailed routing
+     - -842.4 (global route); -269.0 placed, -789.4 after the tree
+     - -190,496
+     - -155.1 (global route)
+     - 4,199
+     - -
+     - -
+     - top_route_second.rst
+   * - top run 5: all placement buffers out, taps on legal cells, 30 router iterations
+     - sfa_top
+     - detailed route, cut off in its first pass (8,172 violations at 90%)
+     - -533.8 (global route); -228.0 placed, -508.6 after the tree
+     - -96,529
+     - -145.7 (global route)
+     - 0
+     - -
+     - -
+     - top_route_second.rst

@@ -23,8 +23,9 @@ The design is not signed off. RTL, testbench, constraints and the flow to GDS ex
 levels. The tile is routed with no violation and streamed to GDS, and a whole `signoff run` of it
 is on record (`runs/`): 23 checks pass, slack, electrical and clocks are open. Its hand-off views
 are written from that layout. The top has a clock tree built by hand down to its 80 clock groups,
-but its global route still overflows (8,521, after margin taps took it from 662,478), and the
-route stage stops there: the top has no routed database, GDS or whole sign-off run. Every figure below
+and its global route has no overflow (run 5, after margin taps took it from 662,478 and 8,521).
+Its first detailed route was cut off in its first pass (8,172 violations at 90%), so the top has
+no routed database, GDS or whole sign-off run yet. Every figure below
 names the run that made it.
 
 The RTL is frozen at commit eac4ca2, the last change to `rtl/`. A later change to `rtl/` needs a
@@ -41,11 +42,11 @@ reason from a report, a review finding or a failing test, named in its commit.
 | tile global route | no overflow | none; after repair setup -8.0 ps at SS, hold -16.4 ps at FF | `make route-sfa_tile` |
 | tile detailed route | no violation | 0 after 30 iterations; routed and extracted setup -43.5 ps at SS, hold -17.5 ps at FF, missed (the ECO stage was stopped) | `make route-sfa_tile`, runs/tile_route_second.rst |
 | tile GDS | streamed | from the routed database | `make final-sfa_tile` (the tile's final source is 5_route) |
-| top setup slack, placed, SS | no worse than -50 ps | -404.5 ps (TNS -245,922 ps) with 4,671 margin taps, missed; -77.5 ps without them, on a placement that cannot be routed | `make place-sfa_top` on the tile's final views, runs/top_route_first.rst |
-| top clock tree | 30 ps at port registers | group means 875.8 to 995.3 ps at SS against 967.8 ps, 17 of 80 groups off the band; tile registers within 6 ps of the top's mean at FF; setup -509.7 ps (with margin taps; -265.1 ps without), hold -81.1 ps with no hold repair, missed | `make cts-sfa_top`, runs/top_cts_distribution.rst |
-| top global route | no overflow | 8,521 with margin taps (662,478 without, every congested gcell over a tile); the stage stops before detailed routing | `make route-sfa_top`, runs/top_route_first.rst |
+| top setup slack, placed, SS | no worse than -50 ps | -228.0 ps (TNS -6,817 ps) with 8,208 margin taps and the east-half stages in the margins, missed | `make place-sfa_top THREADS=8` on the tile's final views, runs/top_route_second.rst (run 5) |
+| top clock tree | 30 ps at port registers | group means 958.5 to 1,068.7 ps at SS, 6 of 80 groups off the band (-34 to -14 ps); registers 738.9 to 1,104.6 ps at SS; setup -508.6 ps, hold -96.7 ps with no hold repair, missed | `make cts-sfa_top THREADS=8`, runs/top_route_second.rst (run 5), runs/top_cts_distribution.rst |
+| top global route | no overflow | none after 30 extra iterations (4 min 43 s); setup -533.8 ps at SS, hold -145.7 ps at FF; first attempts 662,478 and 8,521 | `make route-sfa_top THREADS=8`, runs/top_route_second.rst (run 5), runs/top_route_first.rst |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
-| top utilization, blocks as placed area | 52% | 52.8% placed with the margin taps (52.5% without), missed; die 894.8 x 448.2 um (2.0:1) | `make place-sfa_top`, `make check-floorplan-sfa_top` |
+| top utilization, blocks as placed area | 52% | 53.1% placed with the margin taps (52.5% without), missed; die 894.8 x 448.2 um (2.0:1) | `make place-sfa_top THREADS=8`, `make check-floorplan-sfa_top` |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
 | SLVT share | at most 35% of cells | 0% | `make check-vt` |
 | cells, tile and top's own | about 25,000 and 12,000 (estimates) | 72,301 and 16,789 at synthesis | `make synth-sfa_tile`, `make synth-sfa_top` |
@@ -55,17 +56,18 @@ reason from a report, a review finding or a failing test, named in its commit.
 | tile whole sign-off run | SIGNOFF PASS | OPEN: 23 pass, among them gatesim, DRC, LVS, IR drop, power (15.4 mW), equivalence, crossings and mutants; open slack (setup -43.5 ps SS, hold -17.8 ps FF), electrical (1,249 slew pins at SS, 4 unbuffered ports), clocks (clock-pin slew 154 ps at TT) | `signoff run signoff/sfa_tile.toml --record`, runs/tile_signoff_first.rst |
 | top whole sign-off run | SIGNOFF PASS | not run: no routed top | |
 
-On the tile's final views and without margin taps, the top missed its placement target by
-27.5 ps, the worst paths the feeder's job registers to the far tiles and the asynchronous reset
-to `sf_ready`; that placement could not be routed (below). The top's clock tree is now a hand-built distribution to its clock gates, register regions and SRAMs, padded from
-the port down; it brought setup after the tree from -787 ps to -265 ps and hold from -560 ps to
--80 ps, but 16 of its 80 groups stay off the band where legalization moved the padding. The top's
-global route overflowed inside every tile: the SRAMs' write data and the merge's relays were
-buffered along the rows at their pins' height, straight across tiles that leave no horizontal
-layer free. Placement now gives each such pin a buffer in the nearest margin, which took the
-overflow from 662,478 to 8,521 and setup after placement from -77.5 ps to -404.5 ps
-(runs/top_route_first.rst): the detours through the margins are what the crossing paths now
-miss. The tile is about 2.9 times the
+The top's clock tree is a hand-built distribution to its clock gates, register regions and
+SRAMs, padded from the port down, whose wires keep to the corridors between and beside the rows
+of tiles. The tiles leave no horizontal routing layer free, so every wire between the two sides
+of a tile must climb to a margin: placement gives each pin at a row's height on such a net a
+buffer in the nearest margin (margin taps), after taking out global placement's buffers, which
+stood on straight lines across the tiles, and before the repair, so that the repair buffers the
+wires along the margins. The feeder's east-half stages, which global placement had left beside
+the feeder, are spread over the margins midway along their rows. Together these took the top's
+global-route overflow from 662,478 to none and setup after placement from -404.5 ps to
+-228.0 ps (runs/top_route_first.rst, runs/top_route_second.rst). The worst paths now run from
+the merge's margin stages of the west tiles to their relays in the east strip, from the south
+tiles' free flags to the feeder, and from the scan inputs to the first flops of far chains. The tile is about 2.9 times the
 requirements' cell estimate; LANES = 9 is the smallest lane count that meets the throughput (8
 lanes need 11 groups, 176,000 subfields per second). The records in `runs/` give the causes and
 figures, `signoff/pending` the open items that are the project's own, and the design review in
