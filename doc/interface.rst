@@ -471,6 +471,13 @@ one takes one wait state before the two-cycle ERROR response. Reserved bits read
   accesses to DONE_COUNT and LAST_ID get an error.
 - The fabric's status snapshot clears while STATUS[9] is set, so after a compute reset DONE_COUNT and
   LAST_ID read 0, as the compute side holds, until the first snapshot after the reset arrives.
+- The first snapshot after a compute reset is taken in the first ``clk`` cycle after the reset,
+  before the feeder has registered the tiles' free flags, so it may show every tile busy
+  (STATUS[7:0] all 1 and STATUS[8] 0). The next snapshot, a few ``hclk`` cycles later, shows the
+  tiles as they are.
+- The snapshot also clears during ``hresetn``. After a fabric reset, DONE_COUNT and LAST_ID read 0
+  without an error until the first snapshot after the reset arrives, although the compute side's
+  counts continue; STATUS[7:0] and STATUS[8] read 0 until then as well.
 - DONE_COUNT and LAST_ID read a snapshot that the compute side refreshes continuously over the status
   crossing.
 - An erroneous access gets the two-cycle AHB-Lite ERROR response (``hreadyout`` low with ``hresp``

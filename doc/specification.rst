@@ -342,7 +342,9 @@ during their resets.
    * - ``hresetn``
      - Returns CTRL, SCORE_MIN and ERROR to their reset values and abandons any crossing in flight.
        When the reset ends the fabric sends CTRL and SCORE_MIN again, so the compute side takes the
-       reset values. Jobs, DONE_COUNT and LAST_ID continue.
+       reset values. Jobs, DONE_COUNT and LAST_ID continue on the compute side, but the fabric's
+       snapshot of them reads 0 until the first snapshot after the reset arrives (Ratchaburi-SFA
+       interfaces, section Control registers).
 
 With both resets together, each side does as above and the resend after the later release leaves
 the two sides in agreement.
