@@ -65,6 +65,12 @@ set bus_width 46.0
 # 52%. That gives about 890 x 445 um. The row of four slices takes about 690 um, so
 # the west and east strips hold the feeder, the merge and the port registers, and the
 # margins north and south of the rows take the buses.
+#
+# The top's own cells are few, but every wire that crosses the die needs buffers:
+# margin taps, repair buffers and the spread feeder stages took the placed top to
+# 53.1% of a core sized with the tile's growth of 1.17 (run record "Top routing,
+# second attempt", run 5). The top's core is sized with a growth of 3.5 instead.
+set growth 3.5
 set aspect 2.0
 set margin 0.54
 set placed_area [expr {$macro_area + $cell_area * $growth}]
@@ -256,7 +262,9 @@ foreach inst [$block getInsts] {
 
 set margins [dict create]
 foreach inst $merge_cells {
-  if {[regexp {^u_merge/(g_margin\[[012456]\]\.(grant|px_loaded|rec_held|px_data_hold|rec_data_hold|u_px_gate/|u_rec_gate/)|tile_px_ready\[[012456]\])} [clean_name $inst]]} {
+  # Margin stages and relays of the tiles away from the east strip; the placement
+  # stage puts the relays midway between margin and merge (flow/half_stages.tcl).
+  if {[regexp {^u_merge/(g_margin\[[012456]\]\.(grant|px_loaded|rec_held|px_data_hold|rec_data_hold|u_px_gate/|u_rec_gate/|px_relay_data|rec_relay_data|rec_relayed|u_px_relay_gate/|u_rec_relay_gate/)|tile_px_ready\[[012456]\]|px_valid_relay\[[012456]\])} [clean_name $inst]]} {
     dict set margins $inst 1
   }
 }
@@ -300,6 +308,18 @@ fence merge [list [expr {$east_edge + $keep_out}] $y0 $x1 $y1] $east_fence
 set m5_straps {}
 for {set at $x0} {$at < $x1} {set at [expr {$at + 10.8}]} {
   lappend m5_straps [list [expr {$at + 0.25}] [expr {$at + 0.66}]]
+}
+# The SRAM grid adds a pair every 5.4 um over each SRAM, counted from the west edge of
+# its 1 um halo with an offset of 1 um, so from the SRAM's own west edge, covering 0 to
+# 0.312 um (pdn_sfa_top.tcl). A pin on the same track would reach no wire below it, so
+# those tracks are kept free too.
+foreach index [dict keys $slices] {
+  foreach part {reference subfield} {
+    lassign [box_of [dict get $slices $index $part]] sram_x0 - sram_x1 -
+    for {set at $sram_x0} {$at < $sram_x1 + 1.0} {set at [expr {$at + 5.4}]} {
+      lappend m5_straps [list [expr {$at - 0.05}] [expr {$at + 0.362}]]
+    }
+  }
 }
 
 # West, north to south: the subfield stream beside the north row, clock, reset and

@@ -77,21 +77,32 @@ proc place_half_stages {} {
       set y0 [expr {$south_bottom - 2.0 - $depth}]
     }
     set x0 [expr {$centre - $width / 2}]
-    set columns [expr {int(ceil(sqrt([llength $insts] * $width / $depth)))}]
-    set rows [expr {int(ceil(double([llength $insts]) / $columns))}]
-    set index 0
-    foreach inst $insts {
-      set x [expr {$x0 + ($index % $columns + 0.5) * $width / $columns}]
-      set y [expr {$y0 + ($index / $columns + 0.5) * $depth / $rows}]
-      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $inst setPlacementStatus PLACED
-      incr index
-    }
+    spread_in_box $insts $x0 $y0 $width $depth
     puts [format "half_stages: half %d, %d registers and clock gates in (%.1f, %.1f) to (%.1f, %.1f) um" \
       $half [llength $insts] $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $depth}]]
     set moved [concat $moved $insts]
   }
+  puts "half_stages: [move_output_inverters $moved] output inverters moved"
+}
 
+# Spreads cells evenly over a box, in rows and columns of about equal pitch; legalization
+# follows.
+proc spread_in_box {insts x0 y0 width depth} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set columns [expr {int(ceil(sqrt([llength $insts] * $width / $depth)))}]
+  set rows [expr {int(ceil(double([llength $insts]) / $columns))}]
+  set index 0
+  foreach inst $insts {
+    set x [expr {$x0 + ($index % $columns + 0.5) * $width / $columns}]
+    set y [expr {$y0 + ($index / $columns + 0.5) * $depth / $rows}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+}
+
+# Moves each register's single output inverter beside it, and returns how many moved.
+proc move_output_inverters {moved} {
   # A register's output inverter (the scan flops have only QN) moves beside it: left
   # behind, the write data ran from the margin back to an inverter beside the feeder.
   set inverters 0
@@ -106,8 +117,8 @@ proc place_half_stages {} {
       }
       set cell [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
       if {$cell ne "" && [string match INV* [[$cell getMaster] getName]]} {
-        # The inverter leaves the feeder's fence, which legalization would pull it
-        # back into, 280 um from its wire's buffers.
+        # The inverter leaves its fence, which legalization would pull it back into,
+        # 280 um from its wire's buffers.
         if {[$cell getGroup] ne "NULL"} {
           [$cell getGroup] removeInst $cell
         }
@@ -116,7 +127,74 @@ proc place_half_stages {} {
       }
     }
   }
-  puts "half_stages: $inverters output inverters moved"
+  return $inverters
+}
+
+# MERGE RELAYS (top only)
+# A relay register after each tile's margin stage splits the way from the tile to the
+# merge in the east strip in two. Fenced with the merge, the relays stood in the east
+# strip, and the margin stage of tile 0 drove its relay 515 um away in one cycle
+# (-508.6 ps after the clock tree, run 5). The floorplan leaves the relays of tiles 0 to
+# 2 and 4 to 6 out of the merge's fence, and after global placement each tile's relay
+# registers and clock gates are spread over a box in its row's outer margin, midway
+# between the tile's margin stage and the merge's fence, above (north row) or below
+# (south row) the feeder's half stages.
+proc place_relay_stages {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set merge [$block findRegion merge]
+  if {$merge eq "NULL"} {
+    error "relay_stages: the floorplan has no merge fence"
+  }
+  set fence_x0 [expr {double([[lindex [$merge getBoundaries] 0] xMin]) / $dbu}]
+  set north [$block findInst u_tile0]
+  set south [$block findInst u_tile4]
+  if {$north eq "NULL" || $south eq "NULL"} {
+    error "relay_stages: u_tile0 or u_tile4 is missing"
+  }
+  set north_top [expr {double([[$north getBBox] yMax]) / $dbu}]
+  set south_bottom [expr {double([[$south getBBox] yMin]) / $dbu}]
+  set width 40.0
+  set depth 20.0
+  # Clear of the half stages' 20 um deep boxes, 2 um from the rows
+  set offset 26.0
+
+  set relays [dict create]
+  set margin_x [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_merge/(g_margin\[(\d)\]\.(px_relay_data|rec_relay_data|rec_relayed|u_px_relay_gate/|u_rec_relay_gate/)|px_valid_relay\[(\d)\])} $name -> - a - b]} {
+      set tile [expr {$a ne "" ? $a : $b}]
+      if {$tile in {3 7} || [$master findMTerm CLK] eq "NULL"} continue
+      dict lappend relays $tile $inst
+    } elseif {[regexp {^u_merge/g_margin\[(\d)\]\.(px_data_hold|rec_data_hold)} $name -> tile]} {
+      set box [$inst getBBox]
+      dict lappend margin_x $tile [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  set moved {}
+  foreach tile {0 1 2 4 5 6} {
+    if {![dict exists $relays $tile] || ![dict exists $margin_x $tile]} {
+      error "relay_stages: tile $tile has no relay or no margin registers"
+    }
+    set xs [dict get $margin_x $tile]
+    set from [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre [expr {($from + $fence_x0) / 2}]
+    set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $relays $tile]]
+    if {$tile < 4} {
+      set y0 [expr {$north_top + $offset}]
+    } else {
+      set y0 [expr {$south_bottom - $offset - $depth}]
+    }
+    set x0 [expr {$centre - $width / 2}]
+    spread_in_box $insts $x0 $y0 $width $depth
+    puts [format "relay_stages: tile %d, margin stage at x %.1f um, %d registers and clock gates in (%.1f, %.1f) to (%.1f, %.1f) um" \
+      $tile $from [llength $insts] $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $depth}]]
+    set moved [concat $moved $insts]
+  }
+  puts "relay_stages: [move_output_inverters $moved] output inverters moved"
 }
 
 # Global placement's repair buffered long wires along straight lines, over the tiles;

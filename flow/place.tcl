@@ -9,7 +9,8 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$::env(FLOW_TOP_LAYER) -clock M2-$::env(FLOW_TOP_LAYER)
 
 # HALF-ROW STAGES AND MARGIN TAPS (top only)
-# The east halves' stage registers go to the margins midway along their rows, and all
+# The east halves' stage registers and the merge's relays go to the margins midway
+# along their rows, and all
 # buffers of global placement's repair, which stood on straight lines across the tiles,
 # are taken out (flow/half_stages.tcl). Every pin at a row's height on a net that
 # crosses a tile then gets a buffer in the nearest margin (flow/margin_taps.tcl), so that the net's wires
@@ -24,6 +25,7 @@ if {$at_top} {
   source [file dirname [info script]]/margin_taps.tcl
   source [file dirname [info script]]/half_stages.tcl
   place_half_stages
+  place_relay_stages
   remove_placement_buffers
   # The taps read the pins where they will stand.
   detailed_placement -max_displacement {250 250}

@@ -8,8 +8,9 @@
 # south edge.
 #
 # At the top, the RTL already threads tile k's four chains between scan_in[k] and
-# scan_out[k]. The top's own flops of that domain go to the chain of the nearest tile
-# and are put ahead of it, in nearest-neighbour order from the scan input pin.
+# scan_out[k]. Each chain starts on the flop nearest its scan input pin; the top's
+# other flops of that domain go to the chain of the nearest tile and are put ahead of
+# it, in nearest-neighbour order from that first flop.
 set chain_plan [dict create \
   sfa_tile {0 clk {} 1 clk {} 2 clk {} 3 clk {}} \
   sfa_top  {0 clk u_tile0 1 clk u_tile1 2 clk u_tile2 3 clk u_tile3
@@ -84,6 +85,22 @@ proc stitch {net insts} {
   return $net
 }
 
+# Index of the entry {inst x y} nearest to x, y, the first of equals
+proc nearest_entry {entries x y} {
+  set best 0
+  set nearest ""
+  set index 0
+  foreach entry $entries {
+    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set best $index
+    }
+    incr index
+  }
+  return $best
+}
+
 set by_domain [dict create]
 foreach {chain domain tile} [dict get $chain_plan $level] {
   dict lappend by_domain $domain [list $chain $tile]
@@ -131,7 +148,22 @@ dict for {domain chains} $by_domain {
     continue
   }
 
-  # Nearest tile, then nearest-neighbour order from the scan input pin
+  # Each chain starts on the free flop nearest its scan input pin, so that the input's
+  # functional budget covers a short wire only: with the top's flops grouped by tile
+  # alone, scan_in[6] ran 450 um to a first flop beside tile 6 (run record "Top routing,
+  # second attempt", run 5).
+  set heads [dict create]
+  foreach chain_tile $chains {
+    set chain [lindex $chain_tile 0]
+    set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best [nearest_entry $members $x $y]
+    dict set heads $chain [lindex $members $best]
+    set members [lreplace $members $best $best]
+  }
+
+  # Nearest tile, then nearest-neighbour order from the chain's first flop
   set groups [dict create]
   foreach entry $members {
     lassign $entry inst x y
@@ -151,23 +183,10 @@ dict for {domain chains} $by_domain {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set tile_in [[$block findInst $tile] findITerm "scan_in\[0\]"]
     set left [expr {[dict exists $groups $chain] ? [dict get $groups $chain] : {}}]
-    set box [lindex [$scan_in getBPins] 0]
-    set box [$box getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set order {}
+    lassign [dict get $heads $chain] inst x y
+    set order [list $inst]
     while {[llength $left]} {
-      set best 0
-      set nearest ""
-      set index 0
-      foreach entry $left {
-        set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
-          set best $index
-        }
-        incr index
-      }
+      set best [nearest_entry $left $x $y]
       lassign [lindex $left $best] inst x y
       lappend order $inst
       set left [lreplace $left $best $best]
