@@ -14,6 +14,11 @@ FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/adopt.tcl
 sfa_tile_FINAL_SOURCE ?= 5_route
 sfa_top_FINAL_SOURCE ?= 5_route
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# A detailed router takes 25 to 32 GB at either level. Two of them, or one beside another
+# level's route stage, passed the machine's 47 GB, and the kernel killed the tile's router
+# (run record "Top routing, third attempt"). The route and ECO stages of every build folder
+# on the machine therefore take turns.
+ROUTE_LOCK := flock $(TMPDIR)/sfa_route.lock
 
 # The tile's synthesis runs again only when one of its own units changes; the top reads
 # every file.
@@ -106,11 +111,11 @@ $(FLOW_OUT)/$(1)/4_cts.odb: $(FLOW_OUT)/$(1)/cts.stamp
 
 $(FLOW_OUT)/$(1)/5_route.odb: $(FLOW_OUT)/$(1)/route.stamp
 	@echo "route $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_route.log,$$($(1)_ENV) $(OPENROAD) flow/route.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_route.log,$$($(1)_ENV) $(ROUTE_LOCK) $(OPENROAD) flow/route.tcl)
 
 $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/eco.stamp
 	@echo "eco $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_eco.log,$$($(1)_ENV) $(OPENROAD) flow/eco.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_eco.log,$$($(1)_ENV) $(ROUTE_LOCK) $(OPENROAD) flow/eco.tcl)
 
 # The GDS is written last, so it stands for the whole stage.
 $(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.stamp
