@@ -496,22 +496,26 @@ row's load bus east and its four result buses to the merge.
 - A slice is 33.25 um + channel + 127.87 um, about 161.1 um of hard blocks, and a row of four
   slices with three channels between them takes about 690 um at 6 um channels.
 - A slice holds 21,482 um2 of tile and 4,197 um2 of SRAM, so the eight slices take 205,400 um2.
-  With about 2,000 um2 of top cells this needs about 399,000 um2 at 52%. At the roughly 2:1 of the
-  requirements (item 6) that is about 890 x 445 um, and the row of slices leaves strips at the
-  west and east ends for the feeder, the merge and the port registers.
+  The scan netlist holds 2,979 um2 of top cells, and placement more than triples them: margin
+  taps, repair buffers and the stages moved to the margins took a core sized with the tile's
+  growth of 1.17 to 53.1% (run record "Top routing, second attempt", run 5). The top's core is
+  therefore sized with a growth of 3.5, about 415,000 um2 at 52%. At the roughly 2:1 of the
+  requirements (item 6) that is 911 x 455 um, and the row of slices leaves strips at the west and
+  east ends for the feeder, the merge and the port registers.
 - Every channel between hard blocks is at most 12 um. Its width follows from the wires that run
   along it, at 70% of the M3 (36 nm) and M5 (48 nm) tracks, 34 wires per um. Wires that only
   cross a channel, such as the read data between an SRAM and its tile, need no width. Write data
   reaches the SRAM pins from the margins on M5 and M6, over the SRAMs.
-- The buses in each margin carry 1,172 wires and need 46 um, so the margins are 50.6 um.
+- The buses in each margin carry 1,172 wires and need 46 um, so the margins of 54.7 um hold
+  them.
 
 The subfield SRAM is narrower than the reference SRAM, so in front of each subfield SRAM a bay of
 22.5 um opens onto the margin. It holds margin registers. The bay is not a channel between two
 hard blocks, since its far side is open, but if it were counted as one it would exceed the 12 um
 limit (Ratchaburi-SFA design review, item C5).
 
-The figures below are from the placed top (``make place-sfa_top``), taken before the top
-pipelining (section Top placement).
+The figures below are from the placed top of run 6 (run record "Top routing, third attempt",
+on the tile's clock-tree views).
 
 .. list-table:: Top, measured at placement
    :header-rows: 1
@@ -519,13 +523,13 @@ pipelining (section Top placement).
    * - figure
      - value
    * - die width x height
-     - 894.834 x 448.200 um
+     - 912.492 x 456.570 um
    * - aspect ratio
      - 2.0:1
    * - utilization, hard blocks counted as placed area
-     - 52.0% at floorplan, 53.1% placed
+     - 52.0% at floorplan, 51.4% placed
    * - strip, west and east
-     - 103.6 um each
+     - 112.5 um each
    * - channel, SRAM column to tile
      - 6.0 um
    * - channel, tile to next slice
@@ -533,7 +537,7 @@ pipelining (section Top placement).
    * - channel between the rows
      - 10.0 um
    * - bus margin, north and south
-     - 50.6 um
+     - 54.7 um
    * - bay in front of each subfield SRAM
      - 22.5 um, open onto the margin
 
@@ -660,18 +664,21 @@ attempt"):
   and 7) are spread over a 120 x 20 um box in their row's outer margin, midway between the
   feeder's fence and the pins of the row's last slice, each register with its output inverter;
   global placement had left them beside the feeder, where they were no stage at all;
+- the merge's relays of tiles 0 to 2 and 4 to 6 leave the merge's fence and are spread over a
+  40 x 20 um box each in their row's outer margin, midway between the tile's margin stage and
+  the fence; fenced in the east strip, the relay of tile 0 was 515 um from its margin stage;
 - every buffer of global placement's repair is taken out, since it stood on a straight line
   across a tile, and the placement is legalized;
 - every pin at a row's height, in a row or in a strip beside the rows, on a net of at most 16 pins
   that crosses a tile, gets a buffer in its row's outer margin straight above or below it (margin
-  taps, 8,208 buffers on 3,188 nets);
+  taps, 6,427 buffers on 3,315 nets in run 6);
 - the repair then buffers the wires along the margins, and keeps the taps (setup repair runs
   with ``-skip_buffer_removal``); the clock-tree and route stages tap again whatever their
   repair has buffered across a tile, once the new buffers are legal.
 
 The clock distribution's wires keep to the same corridors (section Clocking). The top's global
-route then has no overflow after 30 extra iterations, and setup after placement is -228.0 ps at
-SS. The route stage goes on to detailed routing at the top with at most 2,000 overflow left,
+route then has no overflow after 30 extra iterations. Setup after placement is -169.3 ps at SS
+(TNS -1,467 ps) with the relays midway (run 6), against -228.0 ps (TNS -6,817 ps) without. The route stage goes on to detailed routing at the top with at most 2,000 overflow left,
 bounds detailed routing to 20 iterations, and repairs only slew and capacitance on the global
 routes at the top.
 
@@ -727,11 +734,11 @@ buffers, placed as high in that tree as the groups below share, bring the groups
 together at SS, with the SRAMs 80 ps ahead so that the tiles' outputs to them hold. The
 distribution's wires run along the shortest path whose horizontal runs cross no tile, up or down
 to the channel between the rows or to a margin, with a repeater at each corner. This does not
-yet meet the 30 ps target: the group means lie within 958.5 to 1,068.7 ps at SS, 6 of the 80
-groups 14 to 34 ps early where legalization moved the padding, registers from 738.9 to
-1,104.6 ps, and the top misses setup by 508.6 ps at SS and hold by 96.7 ps at FF after the tree,
-with no hold buffers (run records "Top clock tree: hand-built distribution to clock gates,
-regions and SRAMs" and "Top routing, second attempt", run 5).
+yet meet the 30 ps target: in run 6 the group means lie within 1,025.9 to 1,128.6 ps at SS, 3 of
+the 80 groups off the band (+33.2, +33.1 and -10.7 ps), and the top misses setup by 582.6 ps at SS
+and hold by 113.3 ps at FF after the tree, with no hold buffers (run records "Top clock tree:
+hand-built distribution to clock gates, regions and SRAMs" and "Top routing, third attempt",
+run 6).
 
 
 RTL freeze

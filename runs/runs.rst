@@ -228,3 +228,43 @@ the stage did not produce that figure.
      - -
      - -
      - top_route_second.rst
+   * - tile rebuilt on a new machine (12 threads from the route stage)
+     - sfa_tile
+     - detailed route, killed by the kernel at iteration 13 (out of memory)
+     - -298.1 (global route, after repair); -7.2 placed, +2.3 after the tree
+     - -3,963
+     - -195.4 (global route, after repair)
+     - 0
+     - 719 at 90% of iteration 13
+     - 9,964 placed
+     - top_route_third.rst
+   * - top run 6: relays midway, growth 3.5, chains from the pin
+     - sfa_top
+     - detailed route, 11,559 violations after iteration 0; see the record
+     - -460.8 (global route); -169.3 placed, -582.6 after the tree
+     - -28,590
+     - -129.6 (global route)
+     - 0
+     - -
+     - -
+     - top_route_third.rst
+   * - top run 7: stages before the chains, reset bound from the pin, pins off the SRAM straps
+     - sfa_top
+     - global placement, diverged and stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_route_third.rst
+   * - top run 8: run 7 without the reset constraint change
+     - sfa_top
+     - global placement, diverged and stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_route_third.rst

@@ -20,12 +20,16 @@ top (894.8 x 448.2 um): two rows of four slices, each two stacked SRAMs beside a
 ## Status
 
 The design is not signed off. RTL, testbench, constraints and the flow to GDS exist for both
-levels. The tile is routed with no violation and streamed to GDS, and a whole `signoff run` of it
-is on record (`runs/`): 23 checks pass, slack, electrical and clocks are open. Its hand-off views
-are written from that layout. The top has a clock tree built by hand down to its 80 clock groups,
-and its global route has no overflow (run 5, after margin taps took it from 662,478 and 8,521).
-Its first detailed route was cut off in its first pass (8,172 violations at 90%), so the top has
-no routed database, GDS or whole sign-off run yet. Every figure below
+levels. An earlier build routed the tile with no violation and streamed it to GDS, and a whole
+`signoff run` of that tile is on record (`runs/`): 23 checks pass, slack, electrical and clocks are
+open. Built again on a new machine from the committed scripts, the tile's clock tree came out
+different (hold +5.8 ps after the tree against +7.0 ps), its global route spread the register
+file's clock arrivals over 320 ps (setup -298.1 ps, hold -195.4 ps after repair), and its detailed
+routing was killed by the kernel at iteration 13 when the top's router ran beside it; the route
+stages now take turns. The top has a clock tree built by hand down to its 80 clock groups and no
+global-route overflow (runs 5 and 6), and its first detailed route ran on the tile's clock-tree
+views (runs/top_route_third.rst). Neither level has a GDS from the current scripts, and the top has
+no whole sign-off run. Every figure below
 names the run that made it.
 
 The RTL is frozen at commit eac4ca2, the last change to `rtl/`. A later change to `rtl/` needs a
@@ -42,11 +46,13 @@ reason from a report, a review finding or a failing test, named in its commit.
 | tile global route | no overflow | none; after repair setup -8.0 ps at SS, hold -16.4 ps at FF | `make route-sfa_tile` |
 | tile detailed route | no violation | 0 after 30 iterations; routed and extracted setup -43.5 ps at SS, hold -17.5 ps at FF, missed (the ECO stage was stopped) | `make route-sfa_tile`, runs/tile_route_second.rst |
 | tile GDS | streamed | from the routed database | `make final-sfa_tile` (the tile's final source is 5_route) |
-| top setup slack, placed, SS | no worse than -50 ps | -228.0 ps (TNS -6,817 ps) with 8,208 margin taps and the east-half stages in the margins, missed | `make place-sfa_top THREADS=8` on the tile's final views, runs/top_route_second.rst (run 5) |
-| top clock tree | 30 ps at port registers | group means 958.5 to 1,068.7 ps at SS, 6 of 80 groups off the band (-34 to -14 ps); registers 738.9 to 1,104.6 ps at SS; setup -508.6 ps, hold -96.7 ps with no hold repair, missed | `make cts-sfa_top THREADS=8`, runs/top_route_second.rst (run 5), runs/top_cts_distribution.rst |
-| top global route | no overflow | none after 30 extra iterations (4 min 43 s); setup -533.8 ps at SS, hold -145.7 ps at FF; first attempts 662,478 and 8,521 | `make route-sfa_top THREADS=8`, runs/top_route_second.rst (run 5), runs/top_route_first.rst |
+| tile, built again (current scripts) | no violation | global route after repair setup -298.1 ps at SS, hold -195.4 ps at FF, clock arrivals 307.9 to 628.5 ps; detailed route killed at iteration 13 (719 violations) | `make final-sfa_tile` (8 threads to the tree, 12 from the route stage), runs/top_route_third.rst |
+| top setup slack, placed, SS | no worse than -50 ps | -169.3 ps (TNS -1,467 ps) with the merge's relays and the feeder's east-half stages midway along the margins, missed | `make place-sfa_top THREADS=4 TILE_VIEW_SOURCE=4_cts`, runs/top_route_third.rst (run 6) |
+| top clock tree | 30 ps at port registers | group means 1,025.9 to 1,128.6 ps at SS, 3 of 80 groups off the band (+33.2, +33.1, -10.7 ps); setup -582.6 ps, hold -113.3 ps with no hold repair, missed | `make cts-sfa_top`, runs/top_route_third.rst (run 6), runs/top_cts_distribution.rst |
+| top global route | no overflow | none (6 min 44 s); setup -460.8 ps at SS, hold -129.6 ps at FF after slew repair; first attempts 662,478 and 8,521 | `make route-sfa_top THREADS=12`, runs/top_route_third.rst (run 6), runs/top_route_first.rst |
+| top detailed route | no violation | 11,559 violations after the first of at most 20 iterations (43 min on 12 threads, 28 to 32 GB); not finished, no routed database | `make route-sfa_top THREADS=12`, runs/top_route_third.rst (run 6) |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
-| top utilization, blocks as placed area | 52% | 53.1% placed with the margin taps (52.5% without), missed; die 894.8 x 448.2 um (2.0:1) | `make place-sfa_top THREADS=8`, `make check-floorplan-sfa_top` |
+| top utilization, blocks as placed area | 52% | 51.4% placed; die 912.5 x 456.6 um (2.0:1), core sized with a growth of 3.5 for the top's cells | `make place-sfa_top`, `make check-floorplan-sfa_top` (run 6: utilization passes, three AHB-Lite pins on SRAM straps fail) |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
 | SLVT share | at most 35% of cells | 0% | `make check-vt` |
 | cells, tile and top's own | about 25,000 and 12,000 (estimates) | 72,301 and 16,789 at synthesis | `make synth-sfa_tile`, `make synth-sfa_top` |
@@ -65,9 +71,12 @@ stood on straight lines across the tiles, and before the repair, so that the rep
 wires along the margins. The feeder's east-half stages, which global placement had left beside
 the feeder, are spread over the margins midway along their rows. Together these took the top's
 global-route overflow from 662,478 to none and setup after placement from -404.5 ps to
--228.0 ps (runs/top_route_first.rst, runs/top_route_second.rst). The worst paths now run from
-the merge's margin stages of the west tiles to their relays in the east strip, from the south
-tiles' free flags to the feeder, and from the scan inputs to the first flops of far chains. The tile is about 2.9 times the
+-228.0 ps (runs/top_route_first.rst, runs/top_route_second.rst); the merge's relays, midway
+between each tile's margin stage and the east strip, took it to -169.3 ps (run 6). After the tree
+the worst paths run from a feeder register's scan output into a moved relay (the chains are
+stitched before the relays move), from `rst_n` to the reset synchronizer (the constraint counts
+the tree's insertion into the bound), from the south tiles' free flags to the feeder and the SRAM
+selects, and from the feeder's write data to `u_sram_ref1`. The tile is about 2.9 times the
 requirements' cell estimate; LANES = 9 is the smallest lane count that meets the throughput (8
 lanes need 11 groups, 176,000 subfields per second). The records in `runs/` give the causes and
 figures, `signoff/pending` the open items that are the project's own, and the design review in
@@ -80,7 +89,8 @@ reaches is the reference fill's wait for the read grant, which never occurs at n
 and seven tile mutants survive; each was argued to change no output, or only subfield SRAM reads
 that no output uses, but none was proved so by a tool. After a compute reset the first status
 snapshot may show every tile busy, and after a fabric reset DONE_COUNT and LAST_ID read 0 until the
-first capture arrives; the bench accepts both, and the specification does not yet state them. The
+first capture arrives; the bench accepts both, and the interfaces document states both (section
+Control registers); no test checks either. The
 top's scan check runs two-state in Verilator, so an unknown value there shows only as a mismatch.
 
 ## Tools
