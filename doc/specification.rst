@@ -680,7 +680,9 @@ The clock distribution's wires keep to the same corridors (section Clocking). Th
 route then has no overflow after 30 extra iterations. Setup after placement is -169.3 ps at SS
 (TNS -1,467 ps) with the relays midway (run 6), against -228.0 ps (TNS -6,817 ps) without. The route stage goes on to detailed routing at the top with at most 2,000 overflow left,
 bounds detailed routing to 20 iterations, and repairs only slew and capacitance on the global
-routes at the top.
+routes at the top. In run 6 the top's detailed route left 9 violations, eight of them M4 spacing
+where each column's two SRAMs meet, with setup -492.5 ps at SS and hold -137.4 ps at FF after
+extraction (run record "Top routing, third attempt").
 
 Clocking
 ~~~~~~~~

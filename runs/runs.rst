@@ -240,12 +240,12 @@ the stage did not produce that figure.
      - top_route_third.rst
    * - top run 6: relays midway, growth 3.5, chains from the pin
      - sfa_top
-     - detailed route, 11,559 violations after iteration 0; see the record
-     - -460.8 (global route); -169.3 placed, -582.6 after the tree
-     - -28,590
-     - -129.6 (global route)
+     - detailed route (20 iterations); no GDS, the tile has none
+     - -492.5 (routed); -460.8 global route, -169.3 placed, -582.6 after the tree
+     - -31,555
+     - -137.4 (routed)
      - 0
-     - -
+     - 9
      - -
      - top_route_third.rst
    * - top run 7: stages before the chains, reset bound from the pin, pins off the SRAM straps

@@ -5,14 +5,18 @@ The machine that held the earlier build folders was replaced, so the tile was bu
 its committed scripts (``make final-sfa_tile views-sfa_tile``, 8 threads up to the clock tree, 12
 from the route stage on). While it routed, the top ran on views written from the tile's
 clock-tree database (``TILE_VIEW_SOURCE=4_cts``, each corner in a session of its own) in build
-folders of their own, 4 threads. Their abstract closes M1 to M6 over the whole tile, as the routed
-tile's does (every layer already holds a shape after the tree), so the top's placement and routing
-over the tile are the same as on the final views; the timing views carry the tree's estimated
-latency instead of the routed one (343.4 ps at SS).
+folders of their own: ``make route-sfa_top TILE_VIEW_SOURCE=4_cts BUILD=...``, the top's stages
+up to the tree on 4 threads and its route stage on 12. These views' abstract closes M1 to M6
+over the whole tile, as the routed tile's does (every layer already holds a shape after the
+tree), so the top's placement and routing over the tile are the same as on the final views; the
+timing views carry the tree's estimated latency instead of the routed one (343.4 ps at SS). The
+placement picture in ``runs/sfa_top_place.png`` is run 6's.
 
 The tile's placement came out as before (setup -7.2 ps, TNS -16.3 ps); after the tree setup is
 +2.3 ps at SS and hold +5.8 ps at FF (+7.0 ps in the earlier run), so the tree is not the
-earlier one. Its global route then came out far worse than the earlier run's (record "Tile
+earlier one. Since the earlier tile run the placement stage was split at global placement (the
+database is written and read back in between), and the tile's stages were then marked up to date
+instead of being run again; that is the likely cause, not yet shown. Its global route then came out far worse than the earlier run's (record "Tile
 routing, second attempt": setup -90.1 ps, hold -13.1 ps, clock spread 124 ps)::
 
     5_global: slow corner setup WNS -326.7 ps, TNS -11808.3 ps
@@ -24,8 +28,8 @@ routing, second attempt": setup -90.1 ps, hold -13.1 ps, clock spread 124 ps)::
 The spread is the register file's: the latest clock pins (545 to 671 ps at SS) are entries of
 one slot, whose leaf net ``clknet_2_3__leaf_u_refrf/g_half[0].g_slot[3].entry_clk`` runs from its
 buffer at y = 119 um to flops at 128 to 159 um and one at 16 um (58 fF of wire, 189 ps on its
-last wire). A slot's entries lie along the whole 168 um of the register-file band, and the tree
-builder's clusters follow the slot, not the band. Detailed routing went on from this database,
+last wire). A slot's entries lie along the whole 168 um of the register-file band, and each
+slot's clock gate drives a tree of its own whose leaves reach entries far apart. Detailed routing went on from this database,
 since the top's views come from the tree and the top's GDS needs only the tile's layout; the
 tile's timing from this route is listed as a miss, and the next run of the tile has to cluster
 the entries' clocks by height first.
@@ -41,8 +45,8 @@ The top's route stage of run 6 (below) had been started beside it, to be held at
 its own detailed routing until the tile's router ended; the hold watched another build folder and
 never took effect. The top's router grew from 7.5 to 15.8 GB in its first minutes, and with the
 tile's 26.5 GB and a global placement's 7.8 GB the machine's 47 GB were passed (the kernel's
-process table at the kill). The tile has no routed database from this session, so neither
-level has a GDS from it. Two detailed routers must not run side by side on this machine.
+process table at the kill). The tile has no routed database from this build, so neither level
+has a GDS from it. Two detailed routers must not run side by side on this machine.
 
 Run 6: merge relays midway, a larger core, pins off the SRAM straps, chains from the pin
 ---------------------------------------------------------------------------------------
@@ -102,11 +106,30 @@ Global and detailed routing of run 6 (``make route-sfa_top``, 12 threads)::
     margin_taps: margin_tap_route, 0 buffers in the margins on 1 nets that cross a tile
     5_global_repair: slow corner setup WNS -460.8 ps, TNS -28590.2 ps
     5_global_repair: fast corner hold WNS -129.6 ps, TNS -141297.4 ps
-    detailed route, iteration 0: 11,559 violations (43 minutes; 28 to 32 GB)
 
-The detailed route did not finish: it was stopped in iteration 1 (8,203 violations at 30%), so
-run 6 has no routed database, and the top's first routed database is still to come. The first
-iteration's 11,559 violations are 1.4 times run 5's 8,172 at 90% of its first iteration.
+Detailed routing, 20 iterations at most at the top::
+
+    iterations 0 to 14   11,559  1,284  670  24  9  9  9  9  9  9  9  9  9  9  9
+    DRT-0267 cpu time = 18:03:36, elapsed time = 01:50:55, memory = 30291.73 (MB), peak = 35559.42 (MB)
+    route: 9 violations after detailed routing
+    Total wire length = 2575712 um (M2 564,120, M3 619,500, M4 558,119, M5 450,461, M6 187,923, M7 195,587)
+    5_route: slow corner setup WNS -492.5 ps, TNS -31555.2 ps
+    5_route: fast corner hold WNS -137.4 ps, TNS -132740.7 ps
+    5_route: slow corner clock clk, 6161 registers, insertion 1116.2 ps (749.9 to 1240.8), spread 490.9 ps
+
+This is the top's first routed database (``5_route.odb`` and its SPEF). The first iteration took 43
+minutes; from the fourth on, each took a few. The nine violations left are all at the SRAM
+columns:
+
+- eight M4 spacing violations, one in each column, between the subfield SRAM's first read-data
+  wire (``sfm_rdata[0]``, ``[128]`` and so on) and the reference SRAM stacked against it
+  (``u_sram_ref0`` to ``u_sram_ref7``), at the height where the two SRAMs meet (y = 139.27 and
+  317.28 um): the SRAMs abut with no gap, and that pin lies at the joint;
+- one M6 short of ``sfm_rdata[255]`` at tile 1's pins.
+
+The top has no GDS from this run: its final stage streams the tile's GDS into it, and the tile has
+none from this build. Setup after routing (-492.5 ps) is 32 ps worse than at global route; hold
+(-137.4 ps) is left to sign-off, with no hold repair at the top.
 
 Run 7: stages placed before the chains, the reset bound from the pin, pins off the straps
 -----------------------------------------------------------------------------------------
@@ -140,6 +163,8 @@ What comes next
 - Top global placement: take the timing-driven repair's buffers out of the picture (no
   timing-driven step at the top, or a bound on its area) and judge the convergence before any
   other change; then apply run 7's changes again.
+- Top SRAM columns: leave a gap between the two stacked SRAMs, or keep the subfield SRAM's first
+  read-data wire off the joint, for the eight M4 spacing violations.
 - Top paths, from run 6 after the tree: the south tiles' free flags and tile 5's ``sf_free``
   through the SRAM wrapper's select (-474 to -420 ps), the feeder's write data into
   ``u_sram_ref1`` (-445 ps on 251 endpoints) and into the east half stages (-355 ps), and the

@@ -15,7 +15,9 @@ registers.
 The routed tile's GDS shows M2 to M6 (blue, orange, green, red, yellow), drawn by
 `make picture-sfa_tile` (flow/gds_image.py) and reduced to 480 pixels. The placed tile (127.9 x 168 um): west strip with the loader, the register-file band with its nine
 read ports, nine lane strips, and the score unit, peak fit and gather in the east strip. The placed
-top (894.8 x 448.2 um): two rows of four slices, each two stacked SRAMs beside a tile.
+top of run 6 (912.5 x 456.6 um, runs/top_route_third.rst): two rows of four slices, each two
+stacked SRAMs beside a tile, the feeder (west) and merge (east) fences, and in the margins the
+feeder's east-half stages and the merge's relays.
 
 ## Status
 
@@ -27,9 +29,9 @@ different (hold +5.8 ps after the tree against +7.0 ps), its global route spread
 file's clock arrivals over 320 ps (setup -298.1 ps, hold -195.4 ps after repair), and its detailed
 routing was killed by the kernel at iteration 13 when the top's router ran beside it; the route
 stages now take turns. The top has a clock tree built by hand down to its 80 clock groups and no
-global-route overflow (runs 5 and 6), and its first detailed route ran on the tile's clock-tree
-views (runs/top_route_third.rst). Neither level has a GDS from the current scripts, and the top has
-no whole sign-off run. Every figure below
+global-route overflow (runs 5 and 6), and its first detailed route, on the tile's clock-tree
+views, left 9 violations (run 6, runs/top_route_third.rst). Neither level has a GDS from the
+current scripts, and the top has no whole sign-off run. Every figure below
 names the run that made it.
 
 The RTL is frozen at commit eac4ca2, the last change to `rtl/`. A later change to `rtl/` needs a
@@ -50,7 +52,7 @@ reason from a report, a review finding or a failing test, named in its commit.
 | top setup slack, placed, SS | no worse than -50 ps | -169.3 ps (TNS -1,467 ps) with the merge's relays and the feeder's east-half stages midway along the margins, missed | `make place-sfa_top THREADS=4 TILE_VIEW_SOURCE=4_cts`, runs/top_route_third.rst (run 6) |
 | top clock tree | 30 ps at port registers | group means 1,025.9 to 1,128.6 ps at SS, 3 of 80 groups off the band (+33.2, +33.1, -10.7 ps); setup -582.6 ps, hold -113.3 ps with no hold repair, missed | `make cts-sfa_top`, runs/top_route_third.rst (run 6), runs/top_cts_distribution.rst |
 | top global route | no overflow | none (6 min 44 s); setup -460.8 ps at SS, hold -129.6 ps at FF after slew repair; first attempts 662,478 and 8,521 | `make route-sfa_top THREADS=12`, runs/top_route_third.rst (run 6), runs/top_route_first.rst |
-| top detailed route | no violation | 11,559 violations after the first of at most 20 iterations (43 min on 12 threads, 28 to 32 GB); not finished, no routed database | `make route-sfa_top THREADS=12`, runs/top_route_third.rst (run 6) |
+| top detailed route | no violation | 9 after 20 iterations (1 h 51 min on 12 threads, peak 35.6 GB): 8 M4 spacing at the joint of each SRAM column, 1 M6 short at tile 1's pins; routed and extracted setup -492.5 ps at SS, hold -137.4 ps at FF, missed; no GDS (the tile has none from this build) | `make route-sfa_top THREADS=12`, runs/top_route_third.rst (run 6) |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
 | top utilization, blocks as placed area | 52% | 51.4% placed; die 912.5 x 456.6 um (2.0:1), core sized with a growth of 3.5 for the top's cells | `make place-sfa_top`, `make check-floorplan-sfa_top` (run 6: utilization passes, three AHB-Lite pins on SRAM straps fail) |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
