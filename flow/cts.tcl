@@ -59,6 +59,83 @@ foreach inst [$block getInsts] {
   set tile_clock_net [[$iterm getNet] getName]
   $iterm disconnect
 }
+# REGISTER-FILE SLOT GATES
+# Each slot of the tile's register file has one clock gate in the RTL, and its 32
+# entry flops lie along the whole height of the storage band: one leaf net reached
+# flops 143 um apart, the register file's arrivals spread over 320 ps at global route
+# and storage clock pins reached a slew of 154 ps at TT (run record "Tile, built again").
+# Before the tree, each slot gate is cloned once for every quarter of the band's height
+# that holds some of its flops; each copy takes that quarter's flops and stands at
+# their centroid, in the storage fence. The copies share the gate's clock, enable and
+# test-enable nets, so the function is the RTL's (a cloned clock gate).
+proc split_slot_gates {pattern parts} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set y0 [$core yMin]
+  set height [expr {double([$core yMax] - $y0)}]
+  set gates 0
+  set copies 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![regexp $pattern [string map {\\ {}} [$inst getName]] -> half slot]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    set sinks [dict create]
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set box [[$iterm getInst] getBBox]
+      set part [expr {min($parts - 1, int((([$box yMin] + [$box yMax]) / 2.0 - $y0) * $parts / $height))}]
+      dict lappend sinks $part $iterm
+    }
+    if {![dict size $sinks]} {
+      error "slot gate [$inst getName] drives no register"
+    }
+    incr gates
+    set first 1
+    foreach part [lsort -integer [dict keys $sinks]] {
+      set members [dict get $sinks $part]
+      set xs 0.0
+      set ys 0.0
+      foreach iterm $members {
+        set box [[$iterm getInst] getBBox]
+        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set x [expr {round($xs / [llength $members])}]
+      set y [expr {round($ys / [llength $members])}]
+      if {$first} {
+        # The RTL's gate serves the lowest quarter that it clocks.
+        set gate $inst
+        set first 0
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] rf_gate_h${half}_s${slot}_q${part}]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block rf_gclk_h${half}_s${slot}_q${part}]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach iterm $members {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+          $group addInst $gate
+        }
+        incr copies
+      }
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+    }
+  }
+  if {!$gates} {
+    error "no register-file slot gate matches $pattern"
+  }
+  puts "cts: $gates register-file slot gates, $copies copies added for band quarters"
+}
+if {![llength [block_views lef]]} {
+  split_slot_gates {^u_refrf/g_half\[(\d)\]\.g_slot\[(\d)\]\.u_gate/u_icg$} 4
+}
+
 # At the top, the distribution to the clock gates and register regions is built by hand
 # (cts_blocks.tcl), and the builder builds the leaf trees below it and the tree of the
 # fabric clock.

@@ -55,7 +55,7 @@ VT_SLVT_LIMIT ?= 35
 check-vt:
 	@mkdir -p $(CHECKS_OUT)
 	@VT_ODB=$(VT_ODB) VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) \
-	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/check_vt.tcl > $(CHECKS_OUT)/vt.log 2>&1; \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS_check) flow/check_vt.tcl > $(CHECKS_OUT)/vt.log 2>&1; \
 	grep -v '^check-vt \(PASS\|FAIL\)' $(CHECKS_OUT)/vt.log | grep '^\(cells\|LVT\|RVT\|SLVT\|other\|ERROR\|\[ERROR\)' ; \
 	if grep -q '^check-vt PASS' $(CHECKS_OUT)/vt.log; then \
 	  grep '^check-vt PASS' $(CHECKS_OUT)/vt.log; \

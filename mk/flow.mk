@@ -13,7 +13,23 @@ FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/adopt.tcl
 # can place, so both GDS come from the routed databases.
 sfa_tile_FINAL_SOURCE ?= 5_route
 sfa_top_FINAL_SOURCE ?= 5_route
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# THREADS
+# Every stage runs on a fixed number of threads, set here and not on the command line,
+# so that a build from an empty folder repeats the recorded runs (the run records name
+# these counts). The routers take 12: one runs at a time (ROUTE_LOCK below), and the
+# other stages leave room for a second build's placement beside it.
+override FLOW_THREADS_scan := 8
+override FLOW_THREADS_floorplan := 8
+override FLOW_THREADS_pdn := 8
+override FLOW_THREADS_global := 8
+override FLOW_THREADS_place := 8
+override FLOW_THREADS_cts := 8
+override FLOW_THREADS_route := 12
+override FLOW_THREADS_eco := 12
+override FLOW_THREADS_final := 8
+override FLOW_THREADS_views := 8
+override FLOW_THREADS_check := 4
+OPENROAD = openroad -exit -no_init -threads $(FLOW_THREADS_$(1))
 # A detailed router takes 25 to 32 GB at either level. Two of them, or one beside another
 # level's route stage, passed the machine's 47 GB, and the kernel killed the tile's router
 # (run record "Top routing, third attempt"). The route and ECO stages of every build folder
@@ -59,8 +75,10 @@ $(FLOW_OUT)/$(1)/$(2).stamp: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# $(1) log, then the command; the log's tail is shown when the tool fails
-flow_run = $(2) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+# $(1) log, then the command; the log's tail is shown when the tool fails. GNU time
+# writes the stage's wall time and peak memory beside the log (LOG without .log, .time),
+# for the run records' runtime tables.
+flow_run = /usr/bin/time -v -o $(basename $(1)).time env $(2) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 
 define flow_level
 $(1)_DIR := $(FLOW_OUT)/$(1)
@@ -87,40 +105,40 @@ $(FLOW_OUT)/$(1)/1_synth.v: $(FLOW_OUT)/$(1)/synth.stamp
 
 $(FLOW_OUT)/$(1)/1_scan.odb: $(FLOW_OUT)/$(1)/scan.stamp
 	@echo "scan $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/1_scan.log,$$($(1)_ENV) $(OPENROAD) flow/scan.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/1_scan.log,$$($(1)_ENV) $$(call OPENROAD,scan) flow/scan.tcl)
 
 $(FLOW_OUT)/$(1)/2_floorplan.odb: $(FLOW_OUT)/$(1)/floorplan.stamp
 	@echo "floorplan $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/2_floorplan.log,$$($(1)_ENV) $(OPENROAD) flow/floorplan.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/2_floorplan.log,$$($(1)_ENV) $$(call OPENROAD,floorplan) flow/floorplan.tcl)
 
 $(FLOW_OUT)/$(1)/2_pdn.odb: $(FLOW_OUT)/$(1)/pdn.stamp
 	@echo "pdn $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/2_pdn.log,$$($(1)_ENV) $(OPENROAD) flow/pdn.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/2_pdn.log,$$($(1)_ENV) $$(call OPENROAD,pdn) flow/pdn.tcl)
 
 $(FLOW_OUT)/$(1)/3_global.odb: $(FLOW_OUT)/$(1)/global.stamp
 	@echo "global placement $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/3_global.log,$$($(1)_ENV) $(OPENROAD) flow/global_place.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/3_global.log,$$($(1)_ENV) $$(call OPENROAD,global) flow/global_place.tcl)
 
 $(FLOW_OUT)/$(1)/3_place.odb: $(FLOW_OUT)/$(1)/place.stamp
 	@echo "place $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/3_place.log,$$($(1)_ENV) $(OPENROAD) flow/place.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/3_place.log,$$($(1)_ENV) $$(call OPENROAD,place) flow/place.tcl)
 
 $(FLOW_OUT)/$(1)/4_cts.odb: $(FLOW_OUT)/$(1)/cts.stamp
 	@echo "cts $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/4_cts.log,$$($(1)_ENV) $(OPENROAD) flow/cts.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/4_cts.log,$$($(1)_ENV) $$(call OPENROAD,cts) flow/cts.tcl)
 
 $(FLOW_OUT)/$(1)/5_route.odb: $(FLOW_OUT)/$(1)/route.stamp
 	@echo "route $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_route.log,$$($(1)_ENV) $(ROUTE_LOCK) $(OPENROAD) flow/route.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_route.log,$$($(1)_ENV) $(ROUTE_LOCK) $$(call OPENROAD,route) flow/route.tcl)
 
 $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/eco.stamp
 	@echo "eco $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_eco.log,$$($(1)_ENV) $(ROUTE_LOCK) $(OPENROAD) flow/eco.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_eco.log,$$($(1)_ENV) $(ROUTE_LOCK) $$(call OPENROAD,eco) flow/eco.tcl)
 
 # The GDS is written last, so it stands for the whole stage.
 $(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.stamp
 	@echo "final $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/6_final.log,$$($(1)_ENV) FLOW_FINAL_SOURCE=$$($(1)_FINAL_SOURCE) $(OPENROAD) flow/final.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/6_final.log,$$($(1)_ENV) FLOW_FINAL_SOURCE=$$($(1)_FINAL_SOURCE) $$(call OPENROAD,final) flow/final.tcl)
 
 $(FLOW_OUT)/$(1)/final.odb $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/$(1)/final.spef: $(FLOW_OUT)/$(1)/final.gds ;
 
@@ -148,7 +166,7 @@ picture-$(1): $(FLOW_OUT)/$(1)/final.png
 congestion-picture-$(1): $(FLOW_OUT)/$(1)/5_route_congestion.png
 
 check-floorplan-$(1): $(FLOW_OUT)/$(1)/3_place.odb
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/check_floorplan.log,$$($(1)_ENV) FLOW_ODB=$$< $(OPENROAD) flow/check_floorplan.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/check_floorplan.log,$$($(1)_ENV) FLOW_ODB=$$< $$(call OPENROAD,check) flow/check_floorplan.tcl)
 	@tail -n 25 $(FLOW_OUT)/$(1)/check_floorplan.log
 endef
 
@@ -157,5 +175,5 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # Register-file read distance of every lane (requirements, item 7)
 .PHONY: check-rf-distance
 check-rf-distance: $(FLOW_OUT)/sfa_tile/3_place.odb
-	@$(call flow_run,$(FLOW_OUT)/sfa_tile/rf_distance.log,$(sfa_tile_ENV) FLOW_ODB=$< $(OPENROAD) flow/rf_distance.tcl)
+	@$(call flow_run,$(FLOW_OUT)/sfa_tile/rf_distance.log,$(sfa_tile_ENV) FLOW_ODB=$< $(call OPENROAD,check) flow/rf_distance.tcl)
 	@cat $(FLOW_OUT)/sfa_tile/rf_distance.log | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'

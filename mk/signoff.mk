@@ -1,11 +1,13 @@
 # SIGN-OFF AND CI
 SIGNOFF_OUT := $(BUILD)/signoff
+# Sign-off runs its tools on a fixed number of jobs, like the flow stages.
+override SIGNOFF_JOBS := 8
 
 .PHONY: ci ci-function ci-early signoff
 
 ci-function:
-	signoff run signoff/sfa_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile
-	signoff run signoff/sfa_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top
+	signoff run signoff/sfa_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_tile
+	signoff run signoff/sfa_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top
 
 ci-early: place-sfa_tile synth-sfa_top
 	signoff run signoff/sfa_tile.toml --early $(BUILD)/flow/sfa_tile/3_place.odb --out $(SIGNOFF_OUT)/early_tile
@@ -25,7 +27,7 @@ OWN_CHECKS := check-floorplan-sfa_tile check-floorplan-sfa_top check-rf-distance
 signoff: final-sfa_tile views-sfa_tile final-sfa_top
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level || failed=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || failed=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \

@@ -12,7 +12,7 @@ TILE_VIEW_INPUTS := $(FLOW_OUT)/sfa_tile/$(TILE_VIEW_SOURCE).odb flow/abstract.t
 
 # $(1) corner
 tile_view = $(call flow_run,$(TILE_VIEWS)/sfa_tile_$(1).log,$(sfa_tile_ENV) \
-  FLOW_VIEW_SOURCE=$(TILE_VIEW_SOURCE) FLOW_VIEW_CORNER=$(1) $(OPENROAD) flow/abstract.tcl)
+  FLOW_VIEW_SOURCE=$(TILE_VIEW_SOURCE) FLOW_VIEW_CORNER=$(1) $(call OPENROAD,views) flow/abstract.tcl)
 
 # The slow session writes the abstract too.
 $(TILE_VIEWS)/sfa_tile.lef $(TILE_VIEWS)/sfa_tile_slow.lib $(TILE_VIEWS)/sfa_tile_slow.arrival &: $(TILE_VIEW_INPUTS)

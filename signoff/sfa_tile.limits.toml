@@ -20,3 +20,8 @@ name = ["clk"]
 modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: die 127.872 x 168.000 um, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21500

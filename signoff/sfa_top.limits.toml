@@ -59,3 +59,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_subfields_per_second"
 min = 210000
+
+# Outline at RTL freeze: die 912.492 x 456.570 um (2.0:1), sized for 52% utilization with the hard blocks counted
+[[goal]]
+figure = "die_area_um2"
+max = 417000
