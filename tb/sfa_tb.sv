@@ -20,6 +20,8 @@ module sfa_tb;
 
   localparam logic [31:0] CTRL_RESET = 32'h0000_ff01;
   localparam logic [31:0] SCORE_MIN_RESET = 32'h0000_8000;
+  localparam logic [31:0] CTRL_FOUR_TILES = 32'h0000_0f01;
+  localparam logic [31:0] CTRL_DISABLED = 32'h0000_ff00;
 
   // The tie job's texture, found by a search of seeds. Its scores along y are
   // 32399, 32426 and 32421, so the fit is 8 * 22 / 32 = 5.5 sixteenths.
@@ -518,6 +520,26 @@ module sfa_tb;
     #(0.1);
     if (!rst_n && (sf_ready || ref_ready)) begin
       fail("sf_ready or ref_ready still high 100 ps after rst_n fell");
+    end
+  end
+
+  // The compute copy of CTRL.enable is 0 until the fabric's resend arrives.
+  // The release passes four clk flops to rst_n_core and then a two-flop
+  // synchronizer on hclk, at least one hclk period, before the fabric can
+  // send, so both ready outputs must stay low for the first eight clk edges.
+  localparam int RELEASE_QUIET_EDGES = 8;
+  int release_edges = RELEASE_QUIET_EDGES;
+
+  always @(posedge rst_n) begin
+    release_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && release_edges < RELEASE_QUIET_EDGES) begin
+      release_edges++;
+      if (sf_ready || ref_ready) begin
+        fail($sformatf("sf_ready or ref_ready high at clk edge %0d after rst_n rose, before the resend", release_edges));
+      end
     end
   end
 
@@ -1155,6 +1177,8 @@ module sfa_tb;
   // Compute reset alone: while loading, then in the middle of the packets
   // of the jobs that followed
   task automatic test_reset_compute();
+    logic [15:0] threshold;
+    logic [31:0] data;
     cycle_limit = 50000;
     schedule_base = 5;
     add_texture_jobs(8);
@@ -1177,25 +1201,47 @@ module sfa_tb;
       fail($sformatf("DONE_COUNT %0d right after the compute reset", ahb_rdata[0]));
     end
     ahb_write(ADDR_ERROR, 32'h7);
-    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(8, 15)});
+    threshold = median_score(8, 15);
+    ahb_write(ADDR_SCORE_MIN, {16'd0, threshold});
+
+    // Mask down to four tiles and leave an error standing. The fabric keeps
+    // both through the next compute reset and sends CTRL again.
+    wait_streams(16, 16);
+    ahb_write(ADDR_CTRL, CTRL_FOUR_TILES);
+    ahb_read(8'h40, data, 1'b1);
+    tiles_allowed = CTRL_FOUR_TILES[15:8];
 
     wait_records(1 + timing_random(5));
     wait_cycles(timing_random(250));
     $display("compute reset at cycle %0d after %0d records of this round", cycle, records_since_reset);
     compute_reset(COMPUTE_RESET_NS, 8);
+
+    // First hclk cycle after the release
+    ahb_queue(1'b0, ADDR_CTRL, '0);
+    ahb_queue(1'b0, ADDR_SCORE_MIN, '0);
+    ahb_queue(1'b0, ADDR_ERROR, '0);
+    ahb_queue(1'b0, ADDR_DONE_COUNT, '0);
+    ahb_run();
+    if (ahb_error[0] || ahb_error[1] || ahb_error[2] || ahb_rdata[0] !== CTRL_FOUR_TILES
+        || ahb_rdata[1] !== {16'd0, threshold} || ahb_rdata[2] !== 32'h1) begin
+      fail($sformatf("after the compute reset CTRL %h SCORE_MIN %h ERROR %h, expected %h, %h and 1",
+                     ahb_rdata[0], ahb_rdata[1], ahb_rdata[2], CTRL_FOUR_TILES, {16'd0, threshold}));
+    end
+    if (!ahb_error[3] && ahb_rdata[3] != 0) begin
+      fail($sformatf("DONE_COUNT %0d right after the second compute reset", ahb_rdata[3]));
+    end
     check_status_registers(1'b0);
 
-    // The new jobs are taken after the reset, and their results are not awaited
+    // The new jobs go to the four tiles of the mask that was sent again, and
+    // their results are not awaited
     wait_cycles(2600);
-    if (sf_job != 24 || ref_job != 24) begin
-      fail($sformatf("only %0d subfields and %0d windows taken after the second compute reset", sf_job - 16, ref_job - 16));
+    if (sf_job != 20 || ref_job != 20) begin
+      fail($sformatf("%0d subfields and %0d windows taken after the second compute reset, expected 4 each",
+                     sf_job - 16, ref_job - 16));
     end
-    begin
-      logic [31:0] status;
-      ahb_read(ADDR_STATUS, status);
-      if (status[8:0] !== 9'h0ff) begin
-        fail($sformatf("STATUS %h with eight jobs started", status));
-      end
+    ahb_read(ADDR_STATUS, data);
+    if (data[8:0] !== {1'b0, CTRL_FOUR_TILES[15:8]}) begin
+      fail($sformatf("STATUS %h with four jobs started on tiles 0 to 3", data));
     end
     abandon_jobs();
   endtask
@@ -1218,9 +1264,9 @@ module sfa_tb;
   endtask
 
   // A fabric reset alone, with an AHB write and reads in the first cycle after it
-  task automatic fabric_reset_with_access(logic [15:0] threshold);
-    $display("fabric reset at cycle %0d", cycle);
-    fabric_reset_hold(FABRIC_RESET_CYCLES + timing_random(2));
+  task automatic fabric_reset_with_access(logic [15:0] threshold, int cycles);
+    $display("fabric reset of %0d hclk cycles at cycle %0d", cycles, cycle);
+    fabric_reset_hold(cycles);
     ahb_queue(1'b1, ADDR_SCORE_MIN, {16'd0, threshold});
     ahb_queue(1'b0, ADDR_SCORE_MIN, '0);
     ahb_queue(1'b0, ADDR_CTRL, '0);
@@ -1235,8 +1281,38 @@ module sfa_tb;
     end
   endtask
 
-  // Both resets together while the tiles compute
+  // Fabric reset of the minimum length with reads of CTRL, SCORE_MIN and
+  // ERROR in the first cycle after it
+  string fabric_reset_label = "";
+
+  task automatic fabric_reset_and_read();
+    fabric_reset_hold(FABRIC_RESET_CYCLES);
+    ahb_queue(1'b0, ADDR_CTRL, '0);
+    ahb_queue(1'b0, ADDR_SCORE_MIN, '0);
+    ahb_queue(1'b0, ADDR_ERROR, '0);
+    ahb_run();
+    if (ahb_error[0] || ahb_error[1] || ahb_error[2] || ahb_rdata[0] !== CTRL_RESET
+        || ahb_rdata[1] !== SCORE_MIN_RESET || ahb_rdata[2] !== 32'd0) begin
+      fail($sformatf("%s: first reads after hresetn give CTRL %h SCORE_MIN %h ERROR %h, responses %0d%0d%0d",
+                     fabric_reset_label, ahb_rdata[0], ahb_rdata[1], ahb_rdata[2],
+                     ahb_error[0], ahb_error[1], ahb_error[2]));
+    end
+  endtask
+
+  // hresetn falls a given number of hclk edges after rst_n
+  int fabric_reset_delay = 0;
+
+  task automatic fabric_reset_beside_compute();
+    @(negedge rst_n);
+    repeat (fabric_reset_delay) @(posedge hclk);
+    fabric_reset_and_read();
+  endtask
+
+  // Both resets together while the tiles compute, each at its minimum
+  // length, in either order of release. Then the fabric reset alone, with an
+  // update crossing, and again while packets leave.
   task automatic test_reset_both();
+    logic [15:0] threshold;
     cycle_limit = 55000;
     schedule_base = 1;
     add_texture_jobs(8);
@@ -1244,19 +1320,39 @@ module sfa_tb;
     ahb_write(ADDR_SCORE_MIN, 32'h0000_1234);
     ahb_write(ADDR_CTRL, 32'h0000_5501);
     wait_cycles(2000 + timing_random(4000));
-    $display("both resets at cycle %0d", cycle);
+    fabric_reset_delay = timing_random(4);
+    fabric_reset_label = "both resets";
+    $display("both resets at cycle %0d, hresetn %0d hclk edges after rst_n", cycle, fabric_reset_delay);
     fork
       compute_reset(COMPUTE_RESET_NS, 8);
-      fabric_reset_hold(FABRIC_RESET_CYCLES + 1);
+      fabric_reset_beside_compute();
     join
-    // Release hresetn with a read of CTRL in the first cycle
+
+    // First hclk cycle after the later release
     ahb_queue(1'b0, ADDR_CTRL, '0);
     ahb_queue(1'b0, ADDR_SCORE_MIN, '0);
+    ahb_queue(1'b0, ADDR_ERROR, '0);
+    ahb_queue(1'b0, ADDR_DONE_COUNT, '0);
     ahb_run();
-    if (ahb_rdata[0] !== CTRL_RESET || ahb_rdata[1] !== SCORE_MIN_RESET) begin
-      fail($sformatf("after both resets CTRL %h SCORE_MIN %h", ahb_rdata[0], ahb_rdata[1]));
+    if (ahb_rdata[0] !== CTRL_RESET || ahb_rdata[1] !== SCORE_MIN_RESET || ahb_rdata[2] !== 32'd0) begin
+      fail($sformatf("after both resets CTRL %h SCORE_MIN %h ERROR %h", ahb_rdata[0], ahb_rdata[1], ahb_rdata[2]));
     end
-    ahb_write(ADDR_SCORE_MIN, {16'd0, median_score(8, 15)});
+    if (!ahb_error[3] && ahb_rdata[3] != 0) begin
+      fail($sformatf("DONE_COUNT %0d right after both resets", ahb_rdata[3]));
+    end
+    ahb_write(ADDR_ERROR, 32'h7);
+    threshold = median_score(8, 15);
+    ahb_write(ADDR_SCORE_MIN, {16'd0, threshold});
+
+    // Fabric reset alone
+    wait_cycles(3000 + timing_random(20000));
+    ahb_write(ADDR_SCORE_MIN, {16'd0, threshold});
+    repeat (timing_random(8)) @(posedge hclk);
+    fabric_reset_with_access(threshold, FABRIC_RESET_CYCLES);
+    wait_records(1 + timing_random(4));
+    wait_cycles(timing_random(250));
+    fabric_reset_with_access(threshold, FABRIC_RESET_CYCLES);
+
     wait_jobs(42000);
     check_status_registers(1'b1);
     check_round_robin(8, 15, 8'hff);
@@ -1369,11 +1465,117 @@ module sfa_tb;
     end
   endtask
 
-  // A reset of either side in each cycle of a configuration crossing
+  // CONFIGURATION CROSSING SWEEPS
+  // A compute reset empties the stream queues, and the allocator fills them
+  // again only from the compute copy of CTRL, so ref_ready shows whether that
+  // copy lets a tile be taken.
+
+  localparam int ALLOCATION_WAIT_CYCLES = 100;
+
+  task automatic expect_allocation(string label, bit expected);
+    int waited = 0;
+    while (!ref_ready && !sf_ready && waited < ALLOCATION_WAIT_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if ((ref_ready || sf_ready) != expected) begin
+      fail($sformatf("%s: %s", label, expected ? "no tile allocated" : "a tile allocated against CTRL"));
+    end
+  endtask
+
+  // The compute copy of CTRL, seen through the allocation of one window
+  task automatic probe_compute_ctrl(string label, logic [31:0] ctrl);
+    logic [31:0] status;
+    bit allocates = ctrl[0] && ctrl[15:8] != 8'd0;
+    expect_allocation(label, allocates);
+    if (allocates) begin
+      hold_one_window();
+      ahb_read(ADDR_STATUS, status);
+      if ((status[7:0] & ~ctrl[15:8]) != 8'd0) begin
+        fail($sformatf("%s: STATUS %h, a tile outside the mask of CTRL %h is busy", label, status, ctrl));
+      end
+    end
+  endtask
+
+  // Polls STATUS until it shows the idle state after a compute reset.
+  // Before that it may read 0, or all tiles busy from the first snapshot.
+  task automatic wait_status_idle(string label);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      polls++;
+      if ((status[9] && status[8:0] !== 9'd0)
+          || (!status[9] && status[8:0] !== 9'd0 && status[8:0] !== 9'h0ff && status[8:0] !== 9'h100)) begin
+        fail($sformatf("%s: STATUS %h in poll %0d", label, status, polls));
+      end
+    end while (status[9:0] !== 10'h100 && polls < STATUS_POLLS);
+    if (status[9:0] !== 10'h100) begin
+      fail($sformatf("%s: STATUS not idle in %0d polls after the resets", label, STATUS_POLLS));
+    end
+  endtask
+
+  // Both resets at their minimum lengths, rst_n in each clk cycle 0 to 31
+  // after a CTRL or SCORE_MIN write and hresetn from two hclk cycles ahead
+  // of it to three behind, so either reset can end last. Both sides must
+  // then hold the reset values.
+  int both_compute_delay = 0;
+  int both_fabric_delay = 0;
+
+  task automatic both_sweep_compute();
+    #(real'(both_compute_delay) * clk_period_ns + 0.21);
+    rst_n = 1'b0;
+    #(COMPUTE_RESET_NS);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic both_sweep_fabric();
+    repeat (both_fabric_delay) @(posedge hclk);
+    fabric_reset_and_read();
+  endtask
+
+  task automatic sweep_both_resets();
+    for (int fabric = 0; fabric < 8; fabric++) begin
+      for (int compute = 4 * fabric - 8; compute < 4 * fabric + 12; compute++) begin
+        string label;
+        if (compute < 0 || compute >= 32) begin
+          continue;
+        end
+        label = $sformatf("both resets %0d clk and %0d hclk cycles after a write", compute, fabric);
+        ahb_write(ADDR_CTRL, CTRL_DISABLED);
+        wait_update_taken();
+        if (compute % 2 == 0) begin
+          ahb_write(ADDR_CTRL, {16'd0, 8'(1 << (compute / 2 % 8)), 8'd0});
+        end else begin
+          ahb_write(ADDR_SCORE_MIN, 32'h0000_1357 ^ 32'(compute));
+        end
+
+        both_compute_delay = compute;
+        both_fabric_delay = fabric;
+        fabric_reset_label = label;
+        fork
+          both_sweep_compute();
+          both_sweep_fabric();
+        join
+
+        wait_update_taken();
+        ahb_expect(ADDR_CTRL, CTRL_RESET);
+        ahb_expect(ADDR_SCORE_MIN, SCORE_MIN_RESET);
+        wait_status_idle(label);
+        expect_status_snapshot(label, 9'h100, 32'd0, 16'd0);
+        expect_allocation(label, 1'b1);
+      end
+    end
+    ahb_expect(ADDR_ERROR, 32'd0);
+  endtask
+
+  // Resets of either side and of both in each cycle of a configuration
+  // crossing, then of either side in each cycle of a status capture
   task automatic test_reset_crossing();
     logic [15:0] threshold;
     logic [31:0] data;
-    cycle_limit = 72000;
+    logic [31:0] ctrl;
+    cycle_limit = 125000;
     schedule_base = 3;
     add_texture_jobs(8);
     threshold = median_score(0, 7);
@@ -1381,10 +1583,23 @@ module sfa_tb;
     ref_hold = 1'b1;
     start_up();
 
-    // Compute reset 0 to 31 clk cycles after a SCORE_MIN or CTRL write
+    // Compute reset 0 to 31 clk cycles after a SCORE_MIN or CTRL write. The
+    // CTRL values enable a single tile, clear the enable or clear the mask,
+    // so the allocation after the reset shows the compute copy.
+    ctrl = CTRL_RESET;
     for (int phase = 0; phase < 32; phase++) begin
-      logic [31:0] value = (phase % 2 == 0) ? {16'd0, threshold ^ 16'(phase)} : 32'h0000_aa01 | 32'(phase % 4 << 8);
+      int step = phase / 2;
+      logic [31:0] value;
       logic [7:0] address = (phase % 2 == 0) ? ADDR_SCORE_MIN : ADDR_CTRL;
+      if (phase % 2 == 0) begin
+        value = {16'd0, threshold ^ 16'(phase)};
+      end else if (step % 2 == 0) begin
+        value = 32'h0000_0001 | (32'h0000_0100 << (step / 2));
+      end else if (step % 4 == 1) begin
+        value = CTRL_DISABLED;
+      end else begin
+        value = 32'h0000_0001;
+      end
       ahb_write(address, value);
       #(real'(phase) * clk_period_ns + 0.21);
       rst_n = 1'b0;
@@ -1392,17 +1607,34 @@ module sfa_tb;
       rst_n = 1'b1;
       wait_update_taken();
       ahb_expect(address, value);
+      if (address == ADDR_CTRL) begin
+        ctrl = value;
+      end
+      probe_compute_ctrl($sformatf("compute reset %0d clk cycles after a write", phase), ctrl);
     end
 
-    // Fabric reset 0 to 11 hclk cycles after a write
+    // Fabric reset 0 to 11 hclk cycles after a write. Enable is cleared on
+    // both sides and the queues are emptied first, so an allocation after
+    // the reset shows that the compute side took the reset value of CTRL.
     for (int phase = 0; phase < 12; phase++) begin
+      string label = $sformatf("fabric reset %0d hclk cycles after a write", phase);
+      ahb_write(ADDR_CTRL, CTRL_DISABLED);
+      wait_update_taken();
+      compute_reset(COMPUTE_RESET_NS);
+      wait_update_taken();
+      expect_allocation(label, 1'b0);
+
       ahb_write(phase % 2 == 0 ? ADDR_SCORE_MIN : ADDR_CTRL, 32'h0000_5a01 ^ 32'(phase));
       repeat (phase) @(posedge hclk);
       fabric_reset(FABRIC_RESET_CYCLES);
       wait_update_taken();
       ahb_expect(ADDR_CTRL, CTRL_RESET);
       ahb_expect(ADDR_SCORE_MIN, SCORE_MIN_RESET);
+      expect_allocation(label, 1'b1);
     end
+
+    sweep_both_resets();
+    $display("sweep of both resets done at cycle %0d", cycle);
 
     sweep_status_compute_reset();
     $display("status sweep of the compute reset done at cycle %0d", cycle);
@@ -1626,7 +1858,7 @@ module sfa_tb;
     ref_gap_percent = 55;
     sf_hold = 1'b1;
     wait_cycles(300 + timing_random(200));
-    fabric_reset_with_access(threshold);
+    fabric_reset_with_access(threshold, FABRIC_RESET_CYCLES + timing_random(2));
 
     // Windows alone make their tiles busy, allocations do not
     while (ref_job < 3 || ref_beat < 20) begin
@@ -1639,16 +1871,16 @@ module sfa_tb;
     sf_hold = 1'b0;
     wait_streams(4, 4);
     ref_hold = 1'b1;
-    fabric_reset_with_access(threshold);
+    fabric_reset_with_access(threshold, FABRIC_RESET_CYCLES + timing_random(2));
     wait_streams(8, 4);
     wait_cycles(3);
     ref_gap_percent = 0;
     ref_hold = 1'b0;
     wait_cycles(10000 + timing_random(20000));
-    fabric_reset_with_access(threshold);
+    fabric_reset_with_access(threshold, FABRIC_RESET_CYCLES + timing_random(2));
     wait_records(2 + timing_random(4));
     wait_cycles(timing_random(250));
-    fabric_reset_with_access(threshold);
+    fabric_reset_with_access(threshold, FABRIC_RESET_CYCLES + timing_random(2));
     wait_jobs(45000);
     check_round_robin(0, 7, 8'hff);
     latency_report(0, 7, 1'b0);
