@@ -14,3 +14,4 @@ include mk/signoff.mk
 include mk/checks.mk
 include mk/scan.mk
 include mk/sta.mk
+include mk/handoff.mk
