@@ -25,10 +25,7 @@ The design is not signed off. RTL, testbench, constraints and the flow to GDS ex
 levels. An earlier build routed the tile with no violation and streamed it to GDS, and a whole
 `signoff run` of that tile is on record (`runs/`): 23 checks pass, slack, electrical and clocks are
 open. Built again on a new machine from the committed scripts, the tile's clock tree came out
-different (hold +5.8 ps after the tree against +7.0 ps), its global route spread the register
-file's clock arrivals over 320 ps (setup -298.1 ps, hold -195.4 ps after repair), and its detailed
-routing was killed by the kernel at iteration 13 when the top's router ran beside it; the route
-stages now take turns. The top has a clock tree built by hand down to its 80 clock groups and no
+different (hold +5.8 ps after the tree against +7.0 ps). The stages give byte-identical databases at 4 and 8 threads, so the difference came from the scripts that changed in between, and every stage now runs on a thread count fixed in mk/flow.mk. With each register-file slot gate cloned per quarter of the band, the clock spread at global route fell from 320.6 to 188.4 ps and setup after repair from -298.1 to -130.1 ps, but the detailed route still had 3,950 violations after 10 iterations when the session ended: the legalization after the clock tree piles lane cells at the lane fences' edges, where the router's violations lie (runs/tile_route_third.rst). The top has a clock tree built by hand down to its 80 clock groups and no
 global-route overflow (runs 5 and 6), and its first detailed route, on the tile's clock-tree
 views, left 9 violations (run 6, runs/top_route_third.rst). Neither level has a GDS from the
 current scripts, and the top has no whole sign-off run. Every figure below
@@ -48,7 +45,7 @@ reason from a report, a review finding or a failing test, named in its commit.
 | tile global route | no overflow | none; after repair setup -8.0 ps at SS, hold -16.4 ps at FF | `make route-sfa_tile` |
 | tile detailed route | no violation | 0 after 30 iterations; routed and extracted setup -43.5 ps at SS, hold -17.5 ps at FF, missed (the ECO stage was stopped) | `make route-sfa_tile`, runs/tile_route_second.rst |
 | tile GDS | streamed | from the routed database | `make final-sfa_tile` (the tile's final source is 5_route) |
-| tile, built again (current scripts) | no violation | global route after repair setup -298.1 ps at SS, hold -195.4 ps at FF, clock arrivals 307.9 to 628.5 ps; detailed route killed at iteration 13 (719 violations) | `make final-sfa_tile` (8 threads to the tree, 12 from the route stage), runs/top_route_third.rst |
+| tile, built again (current scripts) | no violation | slot gates cloned per band quarter: after the tree storage clock-pin slew 30.4 ps (82.5 ps before); at global route clock arrivals 291.2 to 479.5 ps (spread 188.4 ps, was 320.6 ps), after repair setup -130.1 ps at SS, hold -33.4 ps at FF; detailed route 3,950 violations after 10 iterations, not finished in the session, no GDS | `make route-sfa_tile` (stages on the thread counts of mk/flow.mk), runs/tile_route_third.rst |
 | top setup slack, placed, SS | no worse than -50 ps | -169.3 ps (TNS -1,467 ps) with the merge's relays and the feeder's east-half stages midway along the margins, missed | `make place-sfa_top THREADS=4 TILE_VIEW_SOURCE=4_cts`, runs/top_route_third.rst (run 6) |
 | top clock tree | 30 ps at port registers | group means 1,025.9 to 1,128.6 ps at SS, 3 of 80 groups off the band (+33.2, +33.1, -10.7 ps); setup -582.6 ps, hold -113.3 ps with no hold repair, missed | `make cts-sfa_top`, runs/top_route_third.rst (run 6), runs/top_cts_distribution.rst |
 | top global route | no overflow | none (6 min 44 s); setup -460.8 ps at SS, hold -129.6 ps at FF after slew repair; first attempts 662,478 and 8,521 | `make route-sfa_top THREADS=12`, runs/top_route_third.rst (run 6), runs/top_route_first.rst |
@@ -94,6 +91,12 @@ snapshot may show every tile busy, and after a fabric reset DONE_COUNT and LAST_
 first capture arrives; the bench accepts both, and the interfaces document states both (section
 Control registers); no test checks either. The
 top's scan check runs two-state in Verilator, so an unknown value there shows only as a mismatch.
+The reset tests run each reset at its minimum length alone and with the other, read the registers
+in the first cycle after each release and sweep both resets over every cycle of the configuration
+crossing, but the compute copy of SCORE_MIN is checked after only one crossing phase (it shows only
+through the low-score flag of a record), a fabric reset during an AHB-Lite data phase or wait
+state is not tested (the interfaces document does not say what happens to that transfer), and each
+sign-off run draws one random start state per test.
 
 ## Tools
 
@@ -129,6 +132,7 @@ the synthesized top. Other targets:
 | `make check-scan` | traces every scan chain of both levels and flushes a pattern through each in gate-level simulation |
 | `make check-flat-timing` | OpenSTA on the top with all eight tile netlists and their SPEFs, both modes, SS and FF |
 | `make check-clocks` | insertion delay, spread and skew of each level's clocks, and each tile's clock pin against the top's registers |
+| `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC per mode of both levels, from the final databases, into `build/handoff` (the top's timing models rest on the SRAMs' typical-only views and are marked as estimates) |
 
 The checks that read layout take the final netlists, databases and SPEFs by default, and make
 variables name others. They never start a flow stage themselves.
@@ -147,5 +151,5 @@ keep it out of the checkout; every result can be rebuilt from the committed file
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `mk/` | make rules |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interfaces, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |
