@@ -5,7 +5,9 @@ The architecture went through two design reviews before the RTL. Each finding is
 through the design that fails, with its fix as now specified in Ratchaburi-SFA specification and
 Ratchaburi-SFA interfaces. The first review covered ordinary operation (O), limits, errors and mode
 changes (L), and budgets (B). The second covered the interfaces fixed after it (R). Changes to the
-architecture made after the first synthesis and placement were reviewed the same way (C).
+architecture made after the first synthesis and placement were reviewed the same way (C). The design as
+landed with the top's first routed database (run 6) and the earlier routed tile was reviewed for
+closure (D); those findings are open unless their row names a fix.
 
 Covering runs are the testbench runs (workload, rated, reset_compute, reset_both, reset_crossing,
 ahb, streams, mask) and the project's own checks:
@@ -238,3 +240,79 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
      - The top reads views from a tile with its tree. The reset path to ``sf_ready`` and the top
        tree are not yet fixed.
      - pending: ``make place-sfa_top`` at -50 ps or better, ``make cts-sfa_top``
+   * - D1
+     - The top's register arrivals run from 750 to 1,241 ps at route (spread 491 ps, insertion 1.1 ns)
+       on a hand-built distribution padded from the port down, so no top path is safe at 1 GHz and
+       hold is left without repair.
+     - high
+     - Not yet fixed. The tree is to be built from the data flow, with a trunk along the channel, one
+       balanced branch per slice and leaf clusters per slice and strip.
+     - run 6 (record "Top routing, third attempt"): setup -492.5 ps, hold -137.4 ps
+   * - D2
+     - Slice-local logic is timed across the die: the south tiles' free flags reach the feeder (-474
+       to -420 ps), tile 5's ``sf_free`` reaches its own SRAM's select through four margin taps (-459
+       ps), the feeder's write data reach ``u_sram_ref1`` (-445 ps) and the reset copies reach the
+       merge's clock-gate enables (-359 to -321 ps).
+     - high
+     - Not yet fixed. Port selects move beside their slice, and flags for the feeder get register
+       stages that the allocator tolerates.
+     - run 6 after the tree
+   * - D3
+     - ``rst_n`` is asynchronous, but its input delay counts from the clock's mean arrival, so the
+       tree's insertion lands in a one-period bound that no wire can meet (-501 ps).
+     - medium
+     - Not yet fixed. Its assertion is to be constrained as asynchronous to the clear pins, with the
+       deassertion left to recovery and removal checks. An earlier try (run 7) changed the reference
+       and was not kept.
+     - run 6 after the tree
+   * - D4
+     - Scan chains are stitched before the relays and half stages move, so scan links run 300 um (-597
+       ps).
+     - medium
+     - Not yet fixed. Run 7 moved the stages ahead of the stitching, but its global placement diverged
+       (D5).
+     - run 6 after the tree; runs 7 and 8
+   * - D5
+     - The top's global placement diverges when three pins move by 1 um (runs 7 and 8), and its
+       timing-driven repair adds 72% to the movable area.
+     - high
+     - Not yet fixed. The designed stages are to be placed and fixed before global placement.
+     - runs 7 and 8 (record "Top routing, third attempt")
+   * - D6
+     - Eight M4 spacing violations where each column's two SRAMs abut, and one M6 short at tile 1's
+       pins.
+     - medium
+     - Not yet fixed. The stacked SRAMs need the spacing their pins need.
+     - run 6 detailed route, 9 violations
+   * - D7
+     - The tile's clock-tree stage added 9,073 hold buffers (6.4% of the area) for 9,031 flops.
+     - medium
+     - Not yet fixed. The paths that take them are to be found and the cause fixed instead of
+       buffering.
+     - earlier routed tile (record "Tile routing, second attempt")
+   * - D8
+     - Read-port select and storage fan-out nets are left unbuffered in the band (worst slew 0.776 ns
+       at a read mux).
+     - medium
+     - Not yet fixed.
+     - earlier tile sign-off run (record "Tile: whole sign-off runs"), 1,249 slew pins
+   * - D9
+     - The ECO stage reroutes the whole block: its incremental global route drops the clock nets' non-
+       default rule (25,096 and 66,882 violations).
+     - medium
+     - Not yet fixed. The ECO is to be a local change on the routed database.
+     - record "Tile routing, second attempt"
+   * - D10
+     - Four tile ports (``job_valid``, ``px_ready``, ``scan_out[0]``, ``scan_out[3]``) meet logic
+       without a buffer.
+     - low
+     - Not yet fixed.
+     - earlier tile sign-off run, electrical
+   * - D11
+     - The tile's detailed route takes 3 to 4 h on 12 threads and the top's about 2 h, each at 25 to
+       35 GB, so ``make signoff`` from an empty build does not fit a session.
+     - high
+     - In part. The register-file slot gates are cloned per band quarter (clock spread at global route
+       320.6 to 188.4 ps). The router's violations sit where the legalization after the tile's tree
+       piles lane cells at the lane fences' edges; that is not yet fixed.
+     - record "Tile routing, third attempt": 3,950 violations after 10 iterations

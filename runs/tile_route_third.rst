@@ -41,22 +41,24 @@ its flops. The log reads ``cts: 16 register-file slot gates, 23 copies added for
 
 Same placed database (3_place, identical in both), the tree without and with the split:
 
-====================================================  ===================  ===================
-figure                                                 one gate per slot    gate per quarter
-====================================================  ===================  ===================
-after the tree, SS setup / FF hold (ps)                +2.3 / +5.8          +2.3 / +9.3
-after the tree, SS arrivals (ps)                       302.0 to 399.0       284.3 to 418.4
-storage flop clock-pin slew, worst, after the tree     82.5 ps              30.4 ps
-global route, SS arrivals (ps)                         307.9 to 628.5       291.2 to 479.5
-global route, SS arrival spread                        320.6 ps             188.4 ps
-global route, SS setup / FF hold (ps)                  -326.7 / -157.8      -268.7 / -33.4
-after repair at global route, SS setup / FF hold (ps)  -298.1 / -195.4      -130.1 / -33.4
-====================================================  ===================  ===================
+=====================================================  =================  ================
+figure                                                 one gate per slot  gate per quarter
+=====================================================  =================  ================
+after the tree, SS setup / FF hold (ps)                +2.3 / +5.8        +2.3 / +9.3
+after the tree, SS arrivals (ps)                       302.0 to 399.0     284.3 to 418.4
+storage flop clock-pin slew, worst, after the tree     82.5 ps            30.4 ps
+global route, SS arrivals (ps)                         307.9 to 628.5     291.2 to 479.5
+global route, SS arrival spread                        320.6 ps           188.4 ps
+global route, SS setup / FF hold (ps)                  -326.7 / -157.8    -268.7 / -33.4
+after repair at global route, SS setup / FF hold (ps)  -298.1 / -195.4    -130.1 / -33.4
+=====================================================  =================  ================
 
 The slew figure is the worst of the 528 register-file clock pins outside the read ports, from
 placement parasitics after the tree; the signed-off figure at TT needs the routed tile. The
-spread at global route is still 188 ps, and the latest arrivals are no longer the register
-file's alone, so the clock tree stays an open item (signoff/pending, tile-rebuild).
+spread at global route is still 188 ps, so the tile's clock tree stays an open item
+(signoff/pending, tile-rebuild). The "one gate per slot" column is the rebuilt tile of the record
+"Top routing, third attempt", whose clock-tree database is identical to this run's without the
+split.
 
 Route stage
 -----------
@@ -100,15 +102,15 @@ After the tree, 15 of the 204 lane bins are over 85% (up to 102%), in columns at
 fences' west edge (x 25 to 30 um) and near their east edge (x 45 to 50 um), in the same lanes
 as the violations, with near-empty columns between them:
 
-=====================================================  ==================  ==========
-database                                                lane bins over 85%  worst bin
-=====================================================  ==================  ==========
-placed (3_place)                                        0                   60%
-tree built, before legalization                         0                   66%
-tree built and legalized, before any repair             15                  102%
-after the tree stage without hold repair                15                  102%
-after the tree stage (4_cts, as routed)                 16                  106%
-=====================================================  ==================  ==========
+===========================================  ==================  =========
+database                                     lane bins over 85%  worst bin
+===========================================  ==================  =========
+placed (3_place)                             0                   60%
+tree built, before legalization              0                   66%
+tree built and legalized, before any repair  15                  102%
+after the tree stage without hold repair     15                  102%
+after the tree stage (4_cts, as routed)      16                  106%
+===========================================  ==================  =========
 
 The legalization right after clock_tree_synthesis, before any repair, makes the piles
 (``detailed_placement -max_displacement 80``: average move 0.6 um, largest 28.6 um, HPWL +10%).
@@ -117,7 +119,12 @@ in the west strip. Counted by unit in the rows between y = 130 and 150 um (lane 
 multiplier's cells in the 5 um at the lanes' west edge were 111 against 292 in the 15 um beside
 it after placement, and 223 against 182 after the tree.
 
-Two quick trials on the same placed database narrowed it down without removing the piles:
+Trials on the same placed database narrowed it down without removing the piles:
+
+- The legalizer alone, run again on the placed database, moves nothing, so the placement is
+  legal and stable.
+- The tree built without the slot-gate split (the rebuilt tile of the record "Top routing, third
+  attempt") has the piles too, 20 lane bins over 85%, so the split does not cause them.
 
 - Adopting the tree's new cells into the fence that each stands in, before the legalization,
   left 17 lane bins over 85%.
@@ -125,6 +132,31 @@ Two quick trials on the same placed database narrowed it down without removing t
   (of about 1,570), but none of lanes 4 and 5 and two of lane 8, although every lane received
   41 to 46 cells of the tree. Bounded to 10 um, it stopped on a BUFx24 that the tree's clock-net
   repair had put at the edge of the 2.9 um storage fence (DPL-0017, ``wire10838``).
+- With every old cell, or every old lane cell but the clock gates, held LOCKED around the
+  legalization (so that only the tree's cells and the gates that the tree builder moved could
+  move), the legalizer stopped on lane 1's own flops (DPL-0017 on
+  ``u_rr_square/square[10]`` and ``u_ir_mul/product[3]``), which had not moved since placement
+  and which no cell overlaps before the legalization (positions and sizes read from the
+  database). The legalizer after the tree thus rejects places that the placement stage's
+  legalizer accepted, in six of the nine lanes; why is the next thing to find.
+
+Runtime
+-------
+
+The flow now writes each stage's wall time and peak memory beside its log (GNU time), and
+``python3 flow/stage_times.py build/flow/LEVEL`` prints them, failing where a stage has none.
+The tile's stages up to placement, from the CI build of this commit (8 threads, beside the
+router)::
+
+    1_synth 2.5 m 0.3 GB   1_scan 0.2 m 0.7 GB   2_floorplan 0.2 m 0.6 GB   2_pdn 0.8 m 1.2 GB
+    3_global 4.0 m 1.3 GB  3_place 2.6 m 1.4 GB
+    4_cts 4.5 m 1.7 GB (sampled)   5_route: global route and repair about 30 m, detailed route
+    over 3 h 40 m on 12 threads, 32.8 GB, unfinished
+
+With the top's run-6 figures (detailed route 1 h 51 min on 12 threads, 35.6 GB, after about
+1 h 15 min of earlier stages and global routing) and the two routers taking turns,
+``make signoff`` from an empty build needs more than 7 h before its sign-off runs on this
+machine (15 cores, 47 GB), so it does not fit a session until the tile's router is faster.
 
 Next
 ----
