@@ -315,4 +315,4 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
      - In part. The register-file slot gates are cloned per band quarter (clock spread at global route
        320.6 to 188.4 ps). The router's violations sit where the legalization after the tile's tree
        piles lane cells at the lane fences' edges; that is not yet fixed.
-     - record "Tile routing, third attempt": 3,950 violations after 10 iterations
+     - record "Tile routing, third attempt": 2,559 violations after 12 iterations

@@ -270,11 +270,11 @@ the stage did not produce that figure.
      - top_route_third.rst
    * - tile, slot gates per band quarter, thread counts fixed (8, routers 12)
      - sfa_tile
-     - detailed route, 10 iterations, not finished in the session
+     - detailed route, 12 iterations, not finished in the session
      - -130.1 (global route, after repair); -7.2 placed, +2.3 after the tree
      - -1,875
      - -33.4 (global route, after repair)
      - 0
-     - 3,950 after iteration 9
+     - 2,559 after iteration 11
      - 9,964 placed
      - tile_route_third.rst

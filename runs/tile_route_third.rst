@@ -70,14 +70,14 @@ Global routing took 1 min 48 s with no overflow (799,609 um). Repair at global r
 Detailed routing on 12 threads (DRT-0199 and DRT-0267 lines; CPU time over elapsed time shows
 how many threads the iteration kept busy)::
 
-    iteration          0       1       2      3      4      5      6      7      8      9
-    violations    48,685  21,549  18,479  9,313  7,196  5,909  5,205  4,713  4,197  3,950
-    elapsed (min)   18.7    22.7    19.0   16.4   11.6   11.3   13.8   14.8   16.1   17.7
-    CPU / elapsed   10.1    10.8    10.6   10.1    8.7    6.6    4.9    4.6    3.7    3.4
-    peak 32.8 GB
+    iteration          0       1       2      3      4      5      6      7      8      9     10     11
+    violations    48,685  21,549  18,479  9,313  7,196  5,909  5,205  4,713  4,197  3,950  3,128  2,559
+    elapsed (min)   18.7    22.7    19.0   16.4   11.6   11.3   13.8   14.8   16.1   17.7   28.0   19.4
+    CPU / elapsed   10.1    10.8    10.6   10.1    8.7    6.6    4.9    4.6    3.7    3.4    2.4    2.3
+    peak 32.8 GB; iteration 10 ran beside the CI build
 
-From iteration 5 on, each iteration removed only 5 to 12% of the violations left, took longer
-than the one before, and kept fewer threads busy: the work left sits in a few crowded regions,
+From iteration 5 on, each iteration removed only 5 to 21% of the violations left, took longer
+than the early ones, and kept fewer threads busy: the work left sits in a few crowded regions,
 which the router's workers cannot share. At that rate the stage needs several more hours, more
 than the session had, so it was still in its iterations when the session closed and wrote no
 database. Nothing from this route is used.
@@ -139,6 +139,9 @@ Trials on the same placed database narrowed it down without removing the piles:
   and which no cell overlaps before the legalization (positions and sizes read from the
   database). The legalizer after the tree thus rejects places that the placement stage's
   legalizer accepted, in six of the nine lanes; why is the next thing to find.
+- The tree builder moves each lane's three clock gates by 3 to 19 um. Put back where placement
+  had them before the legalization, the legalizer still moved cells by 48,114 um in all (49,239
+  without), so the moved gates are not the cause either.
 
 Runtime
 -------
@@ -151,7 +154,7 @@ router)::
     1_synth 2.5 m 0.3 GB   1_scan 0.2 m 0.7 GB   2_floorplan 0.2 m 0.6 GB   2_pdn 0.8 m 1.2 GB
     3_global 4.0 m 1.3 GB  3_place 2.6 m 1.4 GB
     4_cts 4.5 m 1.7 GB (sampled)   5_route: global route and repair about 30 m, detailed route
-    over 3 h 40 m on 12 threads, 32.8 GB, unfinished
+    over 4 h on 12 threads, 32.8 GB, unfinished
 
 With the top's run-6 figures (detailed route 1 h 51 min on 12 threads, 35.6 GB, after about
 1 h 15 min of earlier stages and global routing) and the two routers taking turns,

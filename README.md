@@ -25,7 +25,7 @@ The design is not signed off. RTL, testbench, constraints and the flow to GDS ex
 levels. An earlier build routed the tile with no violation and streamed it to GDS, and a whole
 `signoff run` of that tile is on record (`runs/`): 23 checks pass, slack, electrical and clocks are
 open. Built again on a new machine from the committed scripts, the tile's clock tree came out
-different (hold +5.8 ps after the tree against +7.0 ps). The stages give byte-identical databases at 4 and 8 threads, so the difference came from the scripts that changed in between, and every stage now runs on a thread count fixed in mk/flow.mk. With each register-file slot gate cloned per quarter of the band, the clock spread at global route fell from 320.6 to 188.4 ps and setup after repair from -298.1 to -130.1 ps, but the detailed route still had 3,950 violations after 10 iterations when the session ended: the legalization after the clock tree piles lane cells at the lane fences' edges, where the router's violations lie (runs/tile_route_third.rst). The top has a clock tree built by hand down to its 80 clock groups and no
+different (hold +5.8 ps after the tree against +7.0 ps). The stages give byte-identical databases at 4 and 8 threads, so the difference came from the scripts that changed in between, and every stage now runs on a thread count fixed in mk/flow.mk. With each register-file slot gate cloned per quarter of the band, the clock spread at global route fell from 320.6 to 188.4 ps and setup after repair from -298.1 to -130.1 ps, but the detailed route still had 2,559 violations after 12 iterations when the session ended: the legalization after the clock tree piles lane cells at the lane fences' edges, where the router's violations lie (runs/tile_route_third.rst). The top has a clock tree built by hand down to its 80 clock groups and no
 global-route overflow (runs 5 and 6), and its first detailed route, on the tile's clock-tree
 views, left 9 violations (run 6, runs/top_route_third.rst). Neither level has a GDS from the
 current scripts, and the top has no whole sign-off run. Every figure below
@@ -45,7 +45,7 @@ reason from a report, a review finding or a failing test, named in its commit.
 | tile global route | no overflow | none; after repair setup -8.0 ps at SS, hold -16.4 ps at FF | `make route-sfa_tile` |
 | tile detailed route | no violation | 0 after 30 iterations; routed and extracted setup -43.5 ps at SS, hold -17.5 ps at FF, missed (the ECO stage was stopped) | `make route-sfa_tile`, runs/tile_route_second.rst |
 | tile GDS | streamed | from the routed database | `make final-sfa_tile` (the tile's final source is 5_route) |
-| tile, built again (current scripts) | no violation | slot gates cloned per band quarter: after the tree storage clock-pin slew 30.4 ps (82.5 ps before); at global route clock arrivals 291.2 to 479.5 ps (spread 188.4 ps, was 320.6 ps), after repair setup -130.1 ps at SS, hold -33.4 ps at FF; detailed route 3,950 violations after 10 iterations, not finished in the session, no GDS | `make route-sfa_tile` (stages on the thread counts of mk/flow.mk), runs/tile_route_third.rst |
+| tile, built again (current scripts) | no violation | slot gates cloned per band quarter: after the tree storage clock-pin slew 30.4 ps (82.5 ps before); at global route clock arrivals 291.2 to 479.5 ps (spread 188.4 ps, was 320.6 ps), after repair setup -130.1 ps at SS, hold -33.4 ps at FF; detailed route 2,559 violations after 12 iterations (4 h on 12 threads), not finished in the session, no GDS | `make route-sfa_tile` (stages on the thread counts of mk/flow.mk), runs/tile_route_third.rst |
 | top setup slack, placed, SS | no worse than -50 ps | -169.3 ps (TNS -1,467 ps) with the merge's relays and the feeder's east-half stages midway along the margins, missed | `make place-sfa_top THREADS=4 TILE_VIEW_SOURCE=4_cts`, runs/top_route_third.rst (run 6) |
 | top clock tree | 30 ps at port registers | group means 1,025.9 to 1,128.6 ps at SS, 3 of 80 groups off the band (+33.2, +33.1, -10.7 ps); setup -582.6 ps, hold -113.3 ps with no hold repair, missed | `make cts-sfa_top`, runs/top_route_third.rst (run 6), runs/top_cts_distribution.rst |
 | top global route | no overflow | none (6 min 44 s); setup -460.8 ps at SS, hold -129.6 ps at FF after slew repair; first attempts 662,478 and 8,521 | `make route-sfa_top THREADS=12`, runs/top_route_third.rst (run 6), runs/top_route_first.rst |
