@@ -98,3 +98,76 @@ proc restore_sizes {sizes} {
   }
   puts "fences: $restored cells of full fences back to their size"
 }
+
+# LEGALIZATION WITH FENCES
+# The legalizer searches for a fence member's site only inside the fence's bounding box,
+# starting from the member's own place; a member that stands across the fence's west
+# edge is first pushed out of the fence, west of it, and its search then finds no site.
+# One such member makes the legalizer give up on the whole group: it takes every member
+# off its site and packs them toward the fence's corners, then moves them back only
+# part of the way. After the tile's clock tree, 27 lane tree buffers stood across lane
+# fences, and the lanes' cells piled up at the fences' edges (5 um bins over 85% full:
+# 0 after placement, 15 to 24 after the tree, up to 106%), where detailed routing then
+# left most of its violations (run record "Tile routing, fourth attempt"). Each member
+# outside its fence is therefore set at the nearest site row position inside it before
+# every legalization.
+# The nearest multiple of step from origin at or above (at or below) value
+proc grid_above {value origin step} {
+  return [expr {$value + (($step - ($value - $origin) % $step) % $step)}]
+}
+proc grid_below {value origin step} {
+  return [expr {$value - (($value - $origin) % $step)}]
+}
+
+proc pull_into_fences {} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set core [$block getCoreArea]
+  set pulled 0
+  foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        set b [$inst getBBox]
+        set width [expr {[$b xMax] - [$b xMin]}]
+        set height [expr {[$b yMax] - [$b yMin]}]
+        set best ""
+        foreach box $boxes {
+          if {[$b xMin] >= [$box xMin] && [$b xMax] <= [$box xMax]
+              && [$b yMin] >= [$box yMin] && [$b yMax] <= [$box yMax]} {
+            set best inside
+            break
+          }
+          set x_low [grid_above [$box xMin] [$core xMin] $site_width]
+          set x_high [grid_below [expr {[$box xMax] - $width}] [$core xMin] $site_width]
+          set y_low [grid_above [$box yMin] [$core yMin] $row_height]
+          set y_high [grid_below [expr {[$box yMax] - $height}] [$core yMin] $row_height]
+          if {$x_high < $x_low || $y_high < $y_low} continue
+          set x [grid_below [expr {min(max([$b xMin], $x_low), $x_high)}] [$core xMin] $site_width]
+          set y [grid_below [expr {min(max([$b yMin], $y_low), $y_high)}] [$core yMin] $row_height]
+          set x [expr {max($x, $x_low)}]
+          set y [expr {max($y, $y_low)}]
+          set distance [expr {abs($x - [$b xMin]) + abs($y - [$b yMin])}]
+          if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $x $y $distance]
+          }
+        }
+        if {$best eq "inside"} continue
+        if {$best eq ""} {
+          error "fence member [$inst getName] fits in no box of its fence"
+        }
+        $inst setLocation [lindex $best 0] [lindex $best 1]
+        incr pulled
+      }
+    }
+  }
+  puts "fences: $pulled members set inside their fence ahead of legalization"
+}
+
+proc legalize {displacement} {
+  pull_into_fences
+  detailed_placement -max_displacement $displacement
+}

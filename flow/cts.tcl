@@ -207,7 +207,7 @@ if {[llength $tile_pins]} {
 }
 
 estimate_parasitics -placement
-detailed_placement -max_displacement $displacement
+legalize $displacement
 
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the mean clock arrival at the registers, which the SDC
@@ -244,7 +244,7 @@ if {[llength [block_views lef]]} {
   puts "cts: hold repair stopped at its buffer limit: $message"
 }
 adopt_new_cells $before_repair
-detailed_placement -max_displacement $displacement
+legalize $displacement
 # At the top, nets that the repair buffered across a tile get margin taps too, once the
 # repair's buffers stand where legalization put them: a buffer placed over a tile and
 # legalized into a channel afterwards left its net across the tile untapped.
@@ -253,7 +253,7 @@ if {[llength [block_views lef]]} {
   set before_taps [inst_names]
   margin_taps margin_tap_cts
   adopt_new_cells $before_taps
-  detailed_placement -max_displacement $displacement
+  legalize $displacement
 }
 
 check_placement -verbose

@@ -680,7 +680,7 @@ proc balance_groups {} {
   for {set step 0} {$step <= 12} {incr step} {
     # The distribution, the leaf trees and each step's padding are legalized before
     # they are timed.
-    detailed_placement -max_displacement {250 250}
+    legalize {250 250}
     estimate_parasitics -placement
     set means [group_arrivals slow]
     # The target is the latest group before any padding; padding toward a moving
@@ -751,7 +751,7 @@ proc balance_groups {} {
   }
   # Groups are left between 8 ps before the target and 24 ps after it; a group that the
   # legalizer's moves keep outside after 12 steps is reported and left as it is.
-  detailed_placement -max_displacement {250 250}
+  legalize {250 250}
   estimate_parasitics -placement
   set means [group_arrivals slow]
   puts [format "cts_registers: after padding, group means at SS from %.1f to %.1f ps" \

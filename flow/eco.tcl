@@ -80,7 +80,7 @@ if {$setup_wns < 0 || $hold_wns < 0 || $drv_lines > 0} {
   }
   restore_sizes $sizes
   adopt_in_place $before_repair
-  detailed_placement -max_displacement {20 20}
+  legalize {20 20}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

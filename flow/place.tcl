@@ -28,7 +28,7 @@ if {$at_top} {
   place_relay_stages
   remove_placement_buffers
   # The taps read the pins where they will stand.
-  detailed_placement -max_displacement {250 250}
+  legalize {250 250}
   set before_taps [inst_names]
   margin_taps
   adopt_new_cells $before_taps
@@ -45,7 +45,7 @@ adopt_new_cells $before_repair
 # for a legal site therefore reaches across a lane strip and along the band. At the
 # top, repair buffers on wires across a tile stand over it, up to 84 um from a row.
 set displacement [expr {$at_top ? {250 250} : {80 80}}]
-detailed_placement -max_displacement $displacement
+legalize $displacement
 optimize_mirroring
 
 # The functional SDC holds scan_en at 0, so the resizer leaves its net unbuffered and
@@ -69,7 +69,7 @@ set before_timing [inst_names]
 set repair_bound [expr {$at_top ? {-max_iterations 1000 -skip_buffer_removal} : {}}]
 repair_timing -setup -setup_margin 10 -max_passes 10 {*}$repair_bound
 adopt_new_cells $before_timing
-detailed_placement -max_displacement $displacement
+legalize $displacement
 
 # Tie cells left without a load by the scan outputs
 set block [ord::get_db_block]

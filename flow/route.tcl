@@ -75,7 +75,7 @@ restore_sizes $sizes
 adopt_in_place $before_repair
 global_route -start_incremental
 # A resized storage flop may find its nearest free site well along the 2.9 um band.
-detailed_placement -max_displacement {40 40}
+legalize {40 40}
 # At the top, nets that the repair buffered across a tile get margin taps, once the
 # repair's buffers are legal (flow/cts.tcl).
 if {$at_top} {
@@ -84,7 +84,7 @@ if {$at_top} {
   set before_taps [inst_names]
   margin_taps margin_tap_route
   adopt_in_place $before_taps
-  detailed_placement -max_displacement {40 40}
+  legalize {40 40}
 }
 global_route -end_incremental -congestion_report_file $out/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -107,9 +107,12 @@ if {$antenna_layers} {
 }
 
 # DETAILED ROUTE
-# At the top the router stops after 20 iterations, violations or not.
+# The router stops after 20 iterations, violations or not, so that a pass of the whole
+# flow reaches both GDS and the sign-off runs in a session; the violations left are
+# sign-off's to report. Unbounded, the tile's router ran over 4 hours (run record
+# "Tile routing, third attempt").
 detailed_route -output_drc $out/5_route_drc.rpt -output_maze $out/5_route_maze.log \
-  -drc_report_iter_step 5 -verbose 1 {*}[expr {$at_top ? {-droute_end_iter 20} : {}}]
+  -drc_report_iter_step 5 -verbose 1 -droute_end_iter 20
 if {$antenna_layers} {
   check_antennas -report_file $out/5_route_antennas.rpt
 }

@@ -1,8 +1,13 @@
 # TILE VIEWS FOR THE TOP
 # The top reads the tile as an abstract LEF, one Liberty model per corner and the
 # tile's GDS. They are written from the routed tile, each corner in an openroad session
-# of its own. TILE_VIEW_SOURCE=3_place gives early views from the placed tile.
-TILE_VIEW_SOURCE ?= final
+# of its own. They are written from the tile's clock-tree database, so that the top's
+# stages run while the tile is routed: routed one after the other, the two levels did
+# not fit one make signoff into a session. The views then carry the tree's latency with
+# placement parasitics, not the routed tile's; the top's flat sign-off timing reads the
+# routed tile, so any difference shows there.
+# TILE_VIEW_SOURCE=final gives views from the routed tile, 3_place early ones.
+TILE_VIEW_SOURCE ?= 4_cts
 TILE_VIEWS := $(FLOW_OUT)/sfa_tile/views
 TILE_VIEW_CORNERS := slow typical fast
 TILE_VIEW_FILES := $(TILE_VIEWS)/sfa_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/sfa_tile_$(corner).lib \
