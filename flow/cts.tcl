@@ -217,6 +217,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_before_repair
+if {![llength [block_views lef]]} {
+  source [file dirname [info script]]/scan_trace.tcl
+  source [file dirname [info script]]/scan_order.tcl
+  scan_order_by_leaf {0 1 2 3}
+  estimate_parasitics -placement
+}
 
 # TIMING REPAIR
 # Placement leaves the register file's storage inputs over the slew limit, so slew and

@@ -1,0 +1,120 @@
+# SCAN ORDER WITH THE CLOCK TREE
+# A shift from one flop to the next is a hold path. Stitched by location before the
+# tree existed, neighbours in a chain hung on different branches, and the clock
+# reconvergence credit covered only the trunk: the hold repair then put about 7,000 of
+# the tile's 9,968 hold buffers on scan inputs (run record "Tile routing, fourth
+# attempt"). Once the tree is built, each chain keeps its flops, its first and its last
+# flop, and is stitched again leaf by leaf: flops on one leaf net follow each other in
+# nearest-neighbour order, and the leaves follow each other from the latest mean clock
+# arrival at the fast corner to the earliest. A synchronizer's first stage keeps its
+# second stage right behind it.
+proc scan_order_by_leaf {chains} {
+  set arrival [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if {[dict exists $corners fast]} {
+        dict set arrival [string map {\\ {}} [get_full_name $pin]] [dict get $corners fast]
+      }
+    }
+  }
+
+  set relinked 0
+  foreach chain $chains {
+    lassign [trace_chain $chain] members end
+    if {![string match scan_out* $end]} {
+      error "scan chain $chain ends in $end"
+    }
+
+    # Units of one flop, or of a synchronizer's two stages
+    set units {}
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      set inst [lindex $members $index]
+      set unit [list $inst]
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string match {*meta\[*} $name] || [string match {*meta$*} $name]} {
+        incr index
+        lappend unit [lindex $members $index]
+      }
+      if {![dict exists $arrival $name/CLK]} {
+        error "no clock arrival at $name/CLK"
+      }
+      set box [$inst getBBox]
+      lappend units [list $unit [dict get $arrival $name/CLK] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $units] < 3} continue
+
+    # Leaves by falling mean arrival
+    set by_leaf [dict create]
+    foreach unit [lrange $units 1 end-1] {
+      set leaf [[[lindex $unit 0 0] findITerm CLK] getNet]
+      dict lappend by_leaf [$leaf getName] $unit
+    }
+    set leaves {}
+    dict for {leaf leaf_units} $by_leaf {
+      set sum 0.0
+      foreach unit $leaf_units {
+        set sum [expr {$sum + [lindex $unit 1]}]
+      }
+      lappend leaves [list $leaf [expr {$sum / [llength $leaf_units]}]]
+    }
+
+    lassign [lindex $units 0] order - x y
+    foreach entry [lsort -real -decreasing -index 1 $leaves] {
+      set left [dict get $by_leaf [lindex $entry 0]]
+      while {[llength $left]} {
+        set best 0
+        set nearest ""
+        set index 0
+        foreach unit $left {
+          set distance [expr {abs([lindex $unit 2] - $x) + abs([lindex $unit 3] - $y)}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set best $index
+          }
+          incr index
+        }
+        lassign [lindex $left $best] insts - x y
+        lappend order {*}$insts
+        set left [lreplace $left $best $best]
+      }
+    }
+    lappend order {*}[lindex $units end 0]
+
+    # Each scan input moves to the output net of the flop before it. A buffer left
+    # without a load is removed, with the buffers ahead of it.
+    set orphans {}
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set si [[lindex $order $index] findITerm SI]
+      set net [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+      set old [$si getNet]
+      if {$old eq $net} continue
+      $si disconnect
+      $si connect $net
+      incr relinked
+      lappend orphans $old
+    }
+    foreach net [lsort -unique $orphans] {
+      while {$net ne "NULL"} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} { incr loads }
+          if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$loads || [llength [$net getBTerms]] || $driver eq ""
+            || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+      }
+    }
+
+    lassign [trace_chain $chain] check end
+    if {[llength $check] != [llength $members] || ![string match scan_out* $end]} {
+      error "scan chain $chain broke in reordering: [llength $check] of [llength $members] flops, ends in $end"
+    }
+  }
+  puts "scan: chains [join $chains {, }] stitched again leaf by leaf, $relinked scan inputs moved"
+}
