@@ -287,9 +287,13 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
    * - D7
      - The tile's clock-tree stage added 9,073 hold buffers (6.4% of the area) for 9,031 flops.
      - medium
-     - Not yet fixed. The paths that take them are to be found and the cause fixed instead of
-       buffering.
-     - earlier routed tile (record "Tile routing, second attempt")
+     - In part. About 7,000 of them were on scan links between neighbours of a chain on different
+       branches of the tree. The tree stage stitches the chains again leaf by leaf (flow/scan_order.tcl),
+       which leaves 3,148 hold buffers. Of those, 1,279 sit between the read-data ports and the
+       loader, whose minimum input delay is 0 ps at the mean clock arrival; that budget is not
+       changed.
+     - tile run 8 (record "Tile routing, fourth attempt"): 9,968 to 3,148 hold buffers, scan shift
+       check passes
    * - D8
      - Read-port select and storage fan-out nets are left unbuffered in the band (worst slew 0.776 ns
        at a read mux).
@@ -312,7 +316,10 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
      - The tile's detailed route takes 3 to 4 h on 12 threads and the top's about 2 h, each at 25 to
        35 GB, so ``make signoff`` from an empty build does not fit a session.
      - high
-     - In part. The register-file slot gates are cloned per band quarter (clock spread at global route
-       320.6 to 188.4 ps). The router's violations sit where the legalization after the tile's tree
-       piles lane cells at the lane fences' edges; that is not yet fixed.
-     - record "Tile routing, third attempt": 2,559 violations after 12 iterations
+     - In part for the tile. A fence member standing across its fence's west edge made the
+       legalizer pack its whole group toward the fence corners; every member is now set inside its
+       fence before each legalization. With that and the scan order of D7, the tile's detailed
+       route finished clean in 58 min. Detailed routing is bounded to 20 iterations at both levels.
+       The top's route is not yet faster.
+     - tile run 8 (record "Tile routing, fourth attempt"): 0 violations after 8 iterations, route
+       stage 1 h 6 min

@@ -278,3 +278,23 @@ the stage did not produce that figure.
      - 2,559 after iteration 11
      - 9,964 placed
      - tile_route_third.rst
+   * - tile run 7: fence members set inside their fences before legalization, routes bounded to 20
+     - sfa_tile
+     - detailed route, stopped in iteration 1 for run 8
+     - -8.2 (global route, after repair); +2.3 after the tree
+     - -16.4
+     - -32.3 (global route, after repair)
+     - 0
+     - 25,129 after iteration 0
+     - -
+     - tile_route_fourth.rst
+   * - tile run 8: run 7 with the scan chains stitched again leaf by leaf after the tree
+     - sfa_tile
+     - GDS (detailed route 0 after 8 iterations, 58 min)
+     - +10.6 (routed); -11.4 global route, +1.8 after the tree
+     - 0
+     - -25.3 (routed, TNS -3,438.8)
+     - 0
+     - 0
+     - 10,588 routed (77,085 cells)
+     - tile_route_fourth.rst

@@ -41,11 +41,10 @@ reason from a report, a review finding or a failing test, named in its commit.
 | gather path | at most 10 cycles | 9, 9, 9, 10 cycles (beats 0 to 3) | `make check-latency` |
 | register-file read distance | 20 um | 10.6 um worst lane | `make check-rf-distance` |
 | tile setup slack, placed, SS | no worse than -50 ps | -7.2 ps (TNS -16.3 ps) | `make place-sfa_tile` |
-| tile after the clock tree | 0 ps | setup +2.3 ps at SS, hold +7.0 ps at FF | `make cts-sfa_tile` |
-| tile global route | no overflow | none; after repair setup -8.0 ps at SS, hold -16.4 ps at FF | `make route-sfa_tile` |
-| tile detailed route | no violation | 0 after 30 iterations; routed and extracted setup -43.5 ps at SS, hold -17.5 ps at FF, missed (the ECO stage was stopped) | `make route-sfa_tile`, runs/tile_route_second.rst |
-| tile GDS | streamed | from the routed database | `make final-sfa_tile` (the tile's final source is 5_route) |
-| tile, built again (current scripts) | no violation | slot gates cloned per band quarter: after the tree storage clock-pin slew 30.4 ps (82.5 ps before); at global route clock arrivals 291.2 to 479.5 ps (spread 188.4 ps, was 320.6 ps), after repair setup -130.1 ps at SS, hold -33.4 ps at FF; detailed route 2,559 violations after 12 iterations (4 h on 12 threads), not finished in the session, no GDS | `make route-sfa_tile` (stages on the thread counts of mk/flow.mk), runs/tile_route_third.rst |
+| tile after the clock tree | 0 ps | setup +1.8 ps at SS, hold +14.2 ps at FF; 3,148 hold buffers (9,968 with the chains stitched before the tree) | `make cts-sfa_tile`, runs/tile_route_fourth.rst (run 8) |
+| tile global route | no overflow | none (655,001 um); after repair setup -11.4 ps at SS, hold -23.5 ps at FF | `make route-sfa_tile`, run 8 |
+| tile detailed route | no violation | 0 after 8 iterations (58 min on 12 threads, peak 29.2 GB; route stage 1 h 6 min); routed and extracted setup +10.6 ps at SS, hold -25.3 ps at FF (TNS -3,438.8 ps), missed (no ECO stage) | `make route-sfa_tile`, run 8 |
+| tile GDS | streamed | from the routed database of run 8, commit f87c556 | `make final-sfa_tile` (the tile's final source is 5_route) |
 | top setup slack, placed, SS | no worse than -50 ps | -169.3 ps (TNS -1,467 ps) with the merge's relays and the feeder's east-half stages midway along the margins, missed | `make place-sfa_top THREADS=4 TILE_VIEW_SOURCE=4_cts`, runs/top_route_third.rst (run 6) |
 | top clock tree | 30 ps at port registers | group means 1,025.9 to 1,128.6 ps at SS, 3 of 80 groups off the band (+33.2, +33.1, -10.7 ps); setup -582.6 ps, hold -113.3 ps with no hold repair, missed | `make cts-sfa_top`, runs/top_route_third.rst (run 6), runs/top_cts_distribution.rst |
 | top global route | no overflow | none (6 min 44 s); setup -460.8 ps at SS, hold -129.6 ps at FF after slew repair; first attempts 662,478 and 8,521 | `make route-sfa_top THREADS=12`, runs/top_route_third.rst (run 6), runs/top_route_first.rst |
