@@ -41,7 +41,8 @@ foreach corner {slow fast} {
 report_stage 6_final
 
 # GDS
-set lefs [concat $tech_lef [cell_lefs] [macro_views lef] [block_views lef]]
+# KLayout resolves a relative LEF path against the DEF's folder.
+set lefs [lmap lef [concat $tech_lef [cell_lefs] [macro_views lef] [block_views lef]] {file normalize $lef}]
 set cell_gds {}
 foreach vt $flow_vts {
   lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds

@@ -29,13 +29,14 @@ for path in cell_gds.split():
     layout.read(path, gds_options)
 
 # Only the design's own tree is written, so cells of the libraries that it does not use
-# stay out of the stream.
+# stay out of the stream. The abstracts stay in it as empty cells, as sign-off reads them
+# as black boxes from their LEFs.
 stream = pya.Layout()
 stream.dbu = layout.dbu
 stream_top = stream.create_cell(top_name)
 stream_top.copy_tree(top)
 
-empty = [cell.name for cell in stream.each_cell() if cell.is_empty()]
+empty = [cell.name for cell in stream.each_cell() if cell.is_empty() and cell.name not in kept]
 orphans = [cell.name for cell in stream.each_cell() if cell.name != top_name and cell.parent_cells() == 0]
 if empty or orphans:
     print("gds: cells without layout: %s; orphan cells: %s" % (" ".join(empty), " ".join(orphans)))
