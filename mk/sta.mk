@@ -5,7 +5,8 @@
 STA_OUT := $(BUILD)/sta
 STA_THREADS ?= 2
 STA_FLOW_TARGETS := $(TILE_VIEW_FILES) $(foreach level,$(FLOW_LEVELS),$(addprefix $(FLOW_OUT)/$(level)/, \
-  1_synth.v 1_scan.odb 2_floorplan.odb 2_pdn.odb 3_place.odb 4_cts.odb 5_route.odb final.gds))
+  1_synth.v 1_scan.odb 2_floorplan.odb 2_pdn.odb 3_place.odb 4_cts.odb 5_route.odb final.gds \
+  final.odb final.v final.spef))
 sta_inputs = $(filter-out $(STA_FLOW_TARGETS),$(1))
 
 # Shell lines that show a session's labelled lines and clear ok unless the session
