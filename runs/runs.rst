@@ -298,3 +298,13 @@ the stage did not produce that figure.
      - 0
      - 10,588 routed (77,085 cells)
      - tile_route_fourth.rst
+   * - top run 9: tile run 8's clock-tree views, fence members set inside before legalization
+     - sfa_top
+     - GDS (detailed route 8 after 20 iterations)
+     - -563.4 (routed); -484.3 global route, -227.7 placed, -474.4 after the tree
+     - -30,525
+     - -145.2 (routed)
+     - 0
+     - 8
+     - -
+     - top_route_fourth.rst

@@ -22,14 +22,23 @@ feeder's east-half stages and the merge's relays.
 ## Status
 
 The design is not signed off. RTL, testbench, constraints and the flow to GDS exist for both
-levels. An earlier build routed the tile with no violation and streamed it to GDS, and a whole
-`signoff run` of that tile is on record (`runs/`): 23 checks pass, slack, electrical and clocks are
-open. Built again on a new machine from the committed scripts, the tile's clock tree came out
-different (hold +5.8 ps after the tree against +7.0 ps). The stages give byte-identical databases at 4 and 8 threads, so the difference came from the scripts that changed in between, and every stage now runs on a thread count fixed in mk/flow.mk. With each register-file slot gate cloned per quarter of the band, the clock spread at global route fell from 320.6 to 188.4 ps and setup after repair from -298.1 to -130.1 ps, but the detailed route still had 2,559 violations after 12 iterations when the session ended: the legalization after the clock tree piles lane cells at the lane fences' edges, where the router's violations lie (runs/tile_route_third.rst). The top has a clock tree built by hand down to its 80 clock groups and no
-global-route overflow (runs 5 and 6), and its first detailed route, on the tile's clock-tree
-views, left 9 violations (run 6, runs/top_route_third.rst). Neither level has a GDS from the
-current scripts, and the top has no whole sign-off run. Every figure below
-names the run that made it.
+levels, and both levels now have a GDS from the committed scripts. The tile (run 8, commit
+f87c556) routed with no violation in 58 minutes, once the legalizer no longer packed fenced
+groups toward their fence corners and the scan chains were stitched again leaf by leaf after the
+clock tree (hold buffers from 9,968 to 3,148). Its whole sign-off run passes 24 checks, among
+them DRC, LVS, routing, IR drop, equivalence, gate-level simulation and mutants, and leaves
+slack (hold -25.3 ps at FF), clocks and electrical open (runs/tile_route_fourth.rst,
+runs/tile_signoff_first.rst). The top (run 9) routed on the tile's clock-tree views with 8
+violations left at the joints of the stacked SRAMs, and misses setup by 563.4 ps and hold by
+145.2 ps, since its clock tree and slice-local paths are not yet redesigned (runs/top_route_fourth.rst,
+findings D1 to D6 in the design review). Every figure below names the run that made it.
+
+Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile takes 87
+minutes from synthesis to GDS and views (route stage 66 minutes), the top 13.9 minutes of power
+grid, 34.6 of global placement, 11.3 of placement, 5.7 of clock tree, 122 of routing and about
+32 of final stage, and the tile's whole sign-off run 28 minutes; the top's whole run took over
+55 minutes without finishing. `make signoff` from an empty build has not been run in one piece,
+and by these figures it does not yet fit six hours.
 
 The RTL is frozen at commit eac4ca2, the last change to `rtl/`. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its commit.
@@ -40,25 +49,26 @@ reason from a report, a review finding or a failing test, named in its commit.
 | subfield latency | constant | 37,055 cycles for every subfield | testbench `+test=rated`, `make check-latency` |
 | gather path | at most 10 cycles | 9, 9, 9, 10 cycles (beats 0 to 3) | `make check-latency` |
 | register-file read distance | 20 um | 10.6 um worst lane | `make check-rf-distance` |
-| tile setup slack, placed, SS | no worse than -50 ps | -7.2 ps (TNS -16.3 ps) | `make place-sfa_tile` |
+| tile setup slack, placed, SS | no worse than -50 ps | -7.2 ps (TNS -16.3 ps) | `make place-sfa_tile`, run 8 |
 | tile after the clock tree | 0 ps | setup +1.8 ps at SS, hold +14.2 ps at FF; 3,148 hold buffers (9,968 with the chains stitched before the tree) | `make cts-sfa_tile`, runs/tile_route_fourth.rst (run 8) |
 | tile global route | no overflow | none (655,001 um); after repair setup -11.4 ps at SS, hold -23.5 ps at FF | `make route-sfa_tile`, run 8 |
 | tile detailed route | no violation | 0 after 8 iterations (58 min on 12 threads, peak 29.2 GB; route stage 1 h 6 min); routed and extracted setup +10.6 ps at SS, hold -25.3 ps at FF (TNS -3,438.8 ps), missed (no ECO stage) | `make route-sfa_tile`, run 8 |
 | tile GDS | streamed | from the routed database of run 8, commit f87c556 | `make final-sfa_tile` (the tile's final source is 5_route) |
-| top setup slack, placed, SS | no worse than -50 ps | -169.3 ps (TNS -1,467 ps) with the merge's relays and the feeder's east-half stages midway along the margins, missed | `make place-sfa_top THREADS=4 TILE_VIEW_SOURCE=4_cts`, runs/top_route_third.rst (run 6) |
-| top clock tree | 30 ps at port registers | group means 1,025.9 to 1,128.6 ps at SS, 3 of 80 groups off the band (+33.2, +33.1, -10.7 ps); setup -582.6 ps, hold -113.3 ps with no hold repair, missed | `make cts-sfa_top`, runs/top_route_third.rst (run 6), runs/top_cts_distribution.rst |
-| top global route | no overflow | none (6 min 44 s); setup -460.8 ps at SS, hold -129.6 ps at FF after slew repair; first attempts 662,478 and 8,521 | `make route-sfa_top THREADS=12`, runs/top_route_third.rst (run 6), runs/top_route_first.rst |
-| top detailed route | no violation | 9 after 20 iterations (1 h 51 min on 12 threads, peak 35.6 GB): 8 M4 spacing at the joint of each SRAM column, 1 M6 short at tile 1's pins; routed and extracted setup -492.5 ps at SS, hold -137.4 ps at FF, missed; no GDS (the tile has none from this build) | `make route-sfa_top THREADS=12`, runs/top_route_third.rst (run 6) |
+| top setup slack, placed, SS | no worse than -50 ps | -227.7 ps (TNS -1,039.4 ps), missed (run 6: -169.3 ps) | `make place-sfa_top`, runs/top_route_fourth.rst (run 9) |
+| top clock tree | 30 ps at port registers | group means 1,017.5 to 1,111.8 ps at SS; setup -474.4 ps, hold -111.7 ps with no hold repair, missed | `make cts-sfa_top`, run 9, runs/top_cts_distribution.rst |
+| top global route | no overflow | none (5 min 35 s, 2,651,083 um); setup -484.3 ps at SS, hold -124.0 ps at FF after slew repair; first attempts 662,478 and 8,521 | `make route-sfa_top`, run 9, runs/top_route_first.rst |
+| top detailed route | no violation | 8 after 20 iterations (route stage 2 h 2 min on 12 threads, peak 36.5 GB): M4 spacing at the joint of each SRAM column; routed and extracted setup -563.4 ps at SS, hold -145.2 ps at FF, missed | `make route-sfa_top`, runs/top_route_fourth.rst (run 9) |
+| top GDS | streamed | run 9, with the tile of run 8 merged; streamed by flow/stream_gds.py after the final stage stopped on the SRAM abstracts (fixed in commit 55b1ee9) | `make final-sfa_top`, runs/top_route_fourth.rst |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
 | top utilization, blocks as placed area | 52% | 51.4% placed; die 912.5 x 456.6 um (2.0:1), core sized with a growth of 3.5 for the top's cells | `make place-sfa_top`, `make check-floorplan-sfa_top` (run 6: utilization passes, three AHB-Lite pins on SRAM straps fail) |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
-| SLVT share | at most 35% of cells | 0% | `make check-vt` |
+| SLVT share | at most 35% of cells | 0% (routed tile of run 8: LVT 36.8%, RVT 63.2%) | `make check-vt` |
 | cells, tile and top's own | about 25,000 and 12,000 (estimates) | 72,301 and 16,789 at synthesis | `make synth-sfa_tile`, `make synth-sfa_top` |
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 93.3% and 90%, tile 90% and 80% | `signoff run --only mutants` |
-| scan chains flushed | every chain | tile 4 of 4, top 9 of 9 (9,212 to 10,674 stages through the tiles, 196 on `hclk`), placed netlists | `make check-scan SCAN_STAGE=place` |
-| tile whole sign-off run | SIGNOFF PASS | OPEN: 23 pass, among them gatesim, DRC, LVS, IR drop, power (15.4 mW), equivalence, crossings and mutants; open slack (setup -43.5 ps SS, hold -17.8 ps FF), electrical (1,249 slew pins at SS, 4 unbuffered ports), clocks (clock-pin slew 154 ps at TT) | `signoff run signoff/sfa_tile.toml --record`, runs/tile_signoff_first.rst |
-| top whole sign-off run | SIGNOFF PASS | not run: no routed top | |
+| scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages), top 9 of 9 (9,412 to 10,704 stages through the tiles, 196 on `hclk`), final netlists of tile run 8 and top run 9 | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
+| tile whole sign-off run | SIGNOFF PASS | OPEN: 24 pass, among them gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants; open slack (setup +10.6 ps at SS passes, hold -25.3 ps at FF on 201 endpoints), electrical (402 slew pins at SS, 5 unbuffered ports), clocks (port skew 52.97 ps against 50 ps, one clock pin 66.8 ps at TT) | `signoff run signoff/sfa_tile.toml --record` on run 8 (27 min 40 s), runs/tile_signoff_first.rst |
+| top whole sign-off run | SIGNOFF PASS | started on run 9 and not finished when the session ended (55 min, in grid): lock, size, design, bench, coverage and mutants pass; structure (17 unread inputs), equiv and rtl (the tiles' scan inputs), gatesim (8 of 16) and crossings (90 unlisted) fail; no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --record`, runs/top_route_fourth.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
 SRAMs, padded from the port down, whose wires keep to the corridors between and beside the rows
