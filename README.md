@@ -10,9 +10,11 @@ SystemVerilog and hardened in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as two levels
 `sfa_tile`, placed eight times, and the top `sfa_top` with 16 SRAMs and the AHB-Lite control
 registers.
 
+![routed top](runs/sfa_top_final.png)
+
 ![placed tile](runs/sfa_tile_place.png) ![routed tile](runs/sfa_tile_final.png) ![placed top](runs/sfa_top_place.png)
 
-The routed tile's GDS shows M2 to M6 (blue, orange, green, red, yellow), drawn by
+The routed top of run 9 (912.5 x 456.6 um) shows M2 to M7 from its GDS, with the M7 straps in purple over the eight tiles and their SRAM columns. The routed tile's GDS (run 8) shows M2 to M6 (blue, orange, green, red, yellow), drawn by
 `make picture-sfa_tile` (flow/gds_image.py) and reduced to 480 pixels. The placed tile (127.9 x 168 um): west strip with the loader, the register-file band with its nine
 read ports, nine lane strips, and the score unit, peak fit and gather in the east strip. The placed
 top of run 6 (912.5 x 456.6 um, runs/top_route_third.rst): two rows of four slices, each two
@@ -36,7 +38,7 @@ findings D1 to D6 in the design review). Every figure below names the run that m
 Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile takes 87
 minutes from synthesis to GDS and views (route stage 66 minutes), the top 13.9 minutes of power
 grid, 34.6 of global placement, 11.3 of placement, 5.7 of clock tree, 122 of routing and about
-32 of final stage, and the tile's whole sign-off run 28 minutes; the top's whole run took over
+35 of final stage, and the tile's whole sign-off run 28 minutes; the top's whole run took over
 55 minutes without finishing. `make signoff` from an empty build has not been run in one piece,
 and by these figures it does not yet fit six hours.
 
