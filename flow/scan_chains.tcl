@@ -85,22 +85,6 @@ proc stitch {net insts} {
   return $net
 }
 
-# Index of the entry {inst x y} nearest to x, y, the first of equals
-proc nearest_entry {entries x y} {
-  set best 0
-  set nearest ""
-  set index 0
-  foreach entry $entries {
-    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-      set best $index
-    }
-    incr index
-  }
-  return $best
-}
-
 set by_domain [dict create]
 foreach {chain domain tile} [dict get $chain_plan $level] {
   dict lappend by_domain $domain [list $chain $tile]

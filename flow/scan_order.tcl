@@ -39,8 +39,8 @@ proc scan_order_by_leaf {chains} {
         error "no clock arrival at $name/CLK"
       }
       set box [$inst getBBox]
-      lappend units [list $unit [dict get $arrival $name/CLK] \
-        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend units [list $unit [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] [dict get $arrival $name/CLK]]
     }
     if {[llength $units] < 3} continue
 
@@ -54,27 +54,17 @@ proc scan_order_by_leaf {chains} {
     dict for {leaf leaf_units} $by_leaf {
       set sum 0.0
       foreach unit $leaf_units {
-        set sum [expr {$sum + [lindex $unit 1]}]
+        set sum [expr {$sum + [lindex $unit 3]}]
       }
       lappend leaves [list $leaf [expr {$sum / [llength $leaf_units]}]]
     }
 
-    lassign [lindex $units 0] order - x y
+    lassign [lindex $units 0] order x y
     foreach entry [lsort -real -decreasing -index 1 $leaves] {
       set left [dict get $by_leaf [lindex $entry 0]]
       while {[llength $left]} {
-        set best 0
-        set nearest ""
-        set index 0
-        foreach unit $left {
-          set distance [expr {abs([lindex $unit 2] - $x) + abs([lindex $unit 3] - $y)}]
-          if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-            set best $index
-          }
-          incr index
-        }
-        lassign [lindex $left $best] insts - x y
+        set best [nearest_entry $left $x $y]
+        lassign [lindex $left $best] insts x y
         lappend order {*}$insts
         set left [lreplace $left $best $best]
       }

@@ -73,3 +73,19 @@ proc trace_chain {chain} {
     set net [[$next findITerm QN] getNet]
   }
 }
+
+# Index of the entry {inst x y} nearest to x, y, the first of equals
+proc nearest_entry {entries x y} {
+  set best 0
+  set nearest ""
+  set index 0
+  foreach entry $entries {
+    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set best $index
+    }
+    incr index
+  }
+  return $best
+}
