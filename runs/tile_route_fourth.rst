@@ -116,3 +116,13 @@ route ran beside the top's placement, the final stage beside the top's route)::
 
     1_scan 0.2 m   2_floorplan 0.2 m   2_pdn 0.9 m   3_global 4.6 m   3_place 2.7 m   4_cts 4.1 m
     5_route 66.1 m (28.5 GB)   6_final 3.6 m   views 3 x 0.7 m   total 84.4 m, and 2.5 m of synthesis
+
+Next
+----
+
+- Repair the routed tile's hold misses by a local ECO that leaves the clock tree's wires as they
+  are (finding D9), and buffer the scan-enable net in every repair after placement.
+- Give the read-data ports a minimum input budget from the top's SRAM timing, or show that the
+  1,279 buffers in front of the loader are needed, with flat timing of the top.
+- Measure the whole ``make signoff`` from an empty build once the top's route and sign-off run
+  are shorter.

@@ -77,9 +77,9 @@ Whole sign-off run
 04:40 on the GDS, database and netlist of run 9 and on the tile's GDS of run 8. (A first start a
 few minutes earlier was stopped, because a picture target had started the final stage again
 beside it.) When the session ended, it had not finished, so it wrote no row in runs/signoff.csv.
-What it printed by then::
+What it printed in its first 45 minutes::
 
-    PASS  lock, size, design, bench (12 of 12), coverage, mutants
+    PASS  lock, size, design, bench (12 of 12), coverage, mutants, grid (7 of 7), placement (4 of 4)
     FAIL  structure    fail unread_input: 17 unread inputs not listed under [[allow]] what =
                        "unread_input": htrans[0], hwdata[16], hwdata[17], hwdata[18], hwdata[19] and 12 more
     FAIL  equiv        fail macros: 8 of 6536 macro inputs differ from the synthesised netlist:
@@ -110,7 +110,9 @@ Own checks on the final netlists
       flat func slow: setup WNS -511.4 ps, TNS -38612.6 ps, 514 violating endpoints
       flat func slow: hold WNS -167.0 ps, TNS -145717.3 ps, 2747 violating endpoints
 
-  The other sessions and ``make check-clocks`` had not finished when the session ended. A first
+  At FF in func mode hold misses by 149.2 ps on 4,694 endpoints; in shift mode at SS setup
+  misses by 159.6 ps on 2 endpoints and hold by 167.0 ps. The shift session at FF and
+  ``make check-clocks`` had not finished when the session ended. A first
   start of the check rebuilt both levels' final stages through the GDS rule, beside the top's
   sign-off run, and was stopped; mk/sta.mk now keeps the final files out of the checks'
   prerequisites. The tile's rebuilt final stage wrote the same timing and a GDS of the same size

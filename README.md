@@ -39,7 +39,7 @@ Runtime on this machine (15 cores, 47 GB), from the stages' own time records: th
 minutes from synthesis to GDS and views (route stage 66 minutes), the top 13.9 minutes of power
 grid, 34.6 of global placement, 11.3 of placement, 5.7 of clock tree, 122 of routing and about
 35 of final stage, and the tile's whole sign-off run 28 minutes; the top's whole run took over
-55 minutes without finishing. `make signoff` from an empty build has not been run in one piece,
+50 minutes without finishing. `make signoff` from an empty build has not been run in one piece,
 and by these figures it does not yet fit six hours.
 
 The RTL is frozen at commit eac4ca2, the last change to `rtl/`. A later change to `rtl/` needs a
@@ -70,7 +70,7 @@ reason from a report, a review finding or a failing test, named in its commit.
 | mutants caught | 85% all, 70% control | top 93.3% and 90%, tile 90% and 80% | `signoff run --only mutants` |
 | scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages), top 9 of 9 (9,412 to 10,704 stages through the tiles, 196 on `hclk`), final netlists of tile run 8 and top run 9 | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
 | tile whole sign-off run | SIGNOFF PASS | OPEN: 24 pass, among them gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants; open slack (setup +10.6 ps at SS passes, hold -25.3 ps at FF on 201 endpoints), electrical (402 slew pins at SS, 5 unbuffered ports), clocks (port skew 52.97 ps against 50 ps, one clock pin 66.8 ps at TT) | `signoff run signoff/sfa_tile.toml --record` on run 8 (27 min 40 s), runs/tile_signoff_first.rst |
-| top whole sign-off run | SIGNOFF PASS | started on run 9 and not finished when the session ended (55 min, in grid): lock, size, design, bench, coverage and mutants pass; structure (17 unread inputs), equiv and rtl (the tiles' scan inputs), gatesim (8 of 16) and crossings (90 unlisted) fail; no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --record`, runs/top_route_fourth.rst |
+| top whole sign-off run | SIGNOFF PASS | started on run 9 and not finished when the session ended: in its first 45 min lock, size, design, bench, coverage, mutants, grid and placement pass; structure (17 unread inputs), equiv and rtl (the tiles' scan inputs), gatesim (8 of 16) and crossings (90 unlisted) fail; no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --record`, runs/top_route_fourth.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
 SRAMs, padded from the port down, whose wires keep to the corridors between and beside the rows
