@@ -1,5 +1,7 @@
 include = "signoff/sfa_top.limits.toml"
 design = "designs/sfa_top.json"
+# The top reads eight tiles and 16 SRAMs flat: its tools get three times the default time-outs.
+patience = 3
 
 [files]
 synth = "build/flow/sfa_top/1_synth.v"
@@ -64,3 +66,48 @@ output_ns = [0.0, 4.0]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
+
+# Inputs that the AHB-Lite slave never reads
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
+  "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]",
+  "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] is read; the writable registers (CTRL, SCORE_MIN) hold bits 15 to 0, and the others ignore writes (Interface, Control registers)"
+
+# CLOCK-DOMAIN CROSSINGS
+# Toggle handshakes of the configuration (hclk to clk) and status (clk to hclk) crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_status_cdc.request", "u_status_cdc.acknowledge"]
+reason = "a request and an acknowledge level each, toggled once a transfer and taken through two flops"
+
+# Held words: loaded one cycle before the request toggles, and taken only when the
+# synchronized request differs from the acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held", "u_status_cdc.held"]
+to = ["u_cfg_cdc.config_out", "u_status_cdc.status_out"]
+reason = "held stable from a cycle before the request toggles until the acknowledge returns; the receiving register is enabled by the synchronized request"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_first", "u_reset_sync.u_second"]
+modes = ["func"]
+reason = "asynchronous compute reset: asserted at once on both stages' clear pins, released through two flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.meta"]
+modes = ["func"]
+reason = "the fabric reset as the compute side sees it, through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n_core"]
+to = ["u_compute_reset_sync.meta"]
+modes = ["func"]
+reason = "the compute reset as the fabric side sees it, through a two-flop synchronizer on hclk"

@@ -862,22 +862,31 @@ module sfa_tb;
   bit hreadyout_before = 1'b1;
   bit hresp_before = 1'b0;
   int hresetn_low_edges = 0;
+  // A sample is trusted once an edge of hresetn has cleared the slave: the response
+  // flops hold their power-up state until then. The rule on two cycles in a row
+  // needs both samples trusted. A sample at the first edge of hresetn low shows the
+  // state before the clear, so it is not compared with the one after it.
+  bit response_cleared = 1'b0;
+  bit response_cleared_before = 1'b0;
 
   // The first edge of hresetn clears the slave, so hreadyout is checked from the second on
   always @(posedge hclk) begin
     hresetn_low_edges = hresetn ? 0 : hresetn_low_edges + 1;
+    if (hresetn_low_edges >= 2) begin
+      response_cleared = 1'b1;
+    end
     if (hresetn_low_edges >= 2 && !hreadyout) begin
       fail("hreadyout low during hresetn");
     end
-    // The response flops hold their power-up state until that first edge has cleared them
-    if (hresetn || hresetn_low_edges >= 2) begin
-      if (hreadyout && hresp && !(hresp_before && !hreadyout_before)) begin
+    if (response_cleared) begin
+      if (hreadyout && hresp && !(response_cleared_before && hresp_before && !hreadyout_before)) begin
         fail("ERROR response without its first cycle");
       end
-      if (!hreadyout_before && hresp_before && !(hreadyout && hresp)) begin
+      if (response_cleared_before && !hreadyout_before && hresp_before && !(hreadyout && hresp)) begin
         fail("ERROR response without its second cycle");
       end
     end
+    response_cleared_before = response_cleared && hresetn_low_edges != 1;
     hreadyout_before = hreadyout;
     hresp_before = hresp;
   end
