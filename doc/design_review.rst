@@ -261,10 +261,15 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
      - ``rst_n`` is asynchronous, but its input delay counts from the clock's mean arrival, so the
        tree's insertion lands in a one-period bound that no wire can meet (-501 ps).
      - medium
-     - Not yet fixed. Its assertion is to be constrained as asynchronous to the clear pins, with the
-       deassertion left to recovery and removal checks. An earlier try (run 7) changed the reference
+     - Fixed in the constraints, not yet in a routed top. ``rst_n`` reaches only the reset
+       synchronizer's clear pins; its input delay is now set against the clock source
+       (``-clock clk``, no reference pin), so the one-period bound
+       (``set_max_delay -ignore_clock_latency``) counts from the pin's own edge, and the
+       synchronizer's two stages take the release. An earlier try (run 7) changed the reference
        and was not kept.
-     - run 6 after the tree
+     - run 6 after the tree; OpenSTA on the clock-tree database of top run 9 with the new
+       constraints: the bound to both stages' RESETN pins from -208.5 ps to +960.4 ps (placement
+       parasitics, SS)
    * - D4
      - Scan chains are stitched before the relays and half stages move, so scan links run 300 um (-597
        ps).
@@ -293,25 +298,34 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        loader, whose minimum input delay is 0 ps at the mean clock arrival; that budget is not
        changed.
      - tile run 8 (record "Tile routing, fourth attempt"): 9,968 to 3,148 hold buffers, scan shift
-       check passes
+       check passes; tile run 10 (record "Tile routing, fifth attempt"): 2,507 at the tree and 190
+       at global route
    * - D8
      - Read-port select and storage fan-out nets are left unbuffered in the band (worst slew 0.776 ns
        at a read mux).
      - medium
-     - Not yet fixed.
-     - earlier tile sign-off run (record "Tile: whole sign-off runs"), 1,249 slew pins
+     - In part. The scan-enable nets, 275 of run 8's 402 slew pins, are now repaired at the tree
+       and on global routes (flow/adopt.tcl). The register file's read ports keep most of the rest:
+       91 of the 153 pins of run 10.
+     - earlier tile sign-off run (record "Tile: whole sign-off runs"), 1,249 slew pins; run 8, 402;
+       run 10, 153 at SS and 20 at TT and FF
    * - D9
      - The ECO stage reroutes the whole block: its incremental global route drops the clock nets' non-
        default rule (25,096 and 66,882 violations).
      - medium
-     - Not yet fixed. The ECO is to be a local change on the routed database.
-     - record "Tile routing, second attempt"
+     - Not fixed as stated. Hold is now repaired on the global routes as well (190 buffers in tile
+       run 10), whose parasitics read within 2 ps of the routed ones, and the routed tile misses
+       hold on one endpoint by 2.8 ps; the ECO stage is not used, and a local ECO is not yet
+       written.
+     - record "Tile routing, second attempt"; tile run 10 (record "Tile routing, fifth attempt")
    * - D10
      - Four tile ports (``job_valid``, ``px_ready``, ``scan_out[0]``, ``scan_out[3]``) meet logic
        without a buffer.
      - low
-     - Not yet fixed.
-     - earlier tile sign-off run, electrical
+     - Fixed. At the tree stage every port that reaches anything but buffers and inverters gets
+       a buffer at its pin (flow/adopt.tcl), after the chains' restitch, which had left
+       ``scan_out[1]`` and ``scan_out[2]`` bare in run 8 too.
+     - earlier tile sign-off run, electrical; tile run 10 sign-off: port buffers pass
    * - D11
      - The tile's detailed route takes 3 to 4 h on 12 threads and the top's about 2 h, each at 25 to
        35 GB, so ``make signoff`` from an empty build does not fit a session.
@@ -323,3 +337,12 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        The top's route is not yet faster.
      - tile run 8 (record "Tile routing, fourth attempt"): 0 violations after 8 iterations, route
        stage 1 h 6 min
+   * - D12
+     - The top's scan, floorplan and power-grid stages load the tile's three timing views, but
+       waited only for its abstract, so from an empty build ``make cts-sfa_top`` started the top's
+       scan stage before the typical and fast views existed and stopped.
+     - low
+     - Fixed in mk/flow.mk: those stages wait for the views, without running again when a view
+       changes.
+     - a build of the top from an empty folder (record "Top, clock tree with the chains stitched
+       after placement")

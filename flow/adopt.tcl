@@ -171,3 +171,101 @@ proc legalize {displacement} {
   pull_into_fences
   detailed_placement -max_displacement $displacement
 }
+
+# SCAN-ENABLE NETS IN REPAIR
+# The functional SDC holds scan_en at 0, so repair_design leaves its nets alone, and
+# after the tree and on global routes their wires grow over the slew limit (tile run 8:
+# 275 scan-enable pins at 0.458 ns against 0.32 ns at SS). Each repair of slew and
+# capacitance after placement therefore runs once more without the case analysis.
+proc repair_design_and_scan_enable {} {
+  repair_design
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT BUFFERS
+# Every port that switches meets a buffer or an inverter, not logic or a register: an
+# input drives only buffers and inverters, and an output is driven by one. The chains'
+# restitch at the tree and the repairs leave some ports bare (tile run 8: job_valid into
+# logic, and scan_out[0] to scan_out[3] straight from the last flops of the chains).
+# Each bare port gets a buffer at its pin; the caller adopts and legalizes it with the
+# repair's cells. Clock ports and constant outputs are left alone.
+proc port_cell {iterm} {
+  return [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc port_is_buffered {net is_input} {
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    if {$is_input ? ![port_cell $iterm] : [$iterm isOutputSignal] && ![port_cell $iterm]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $name in $clock_ports} continue
+    if {[llength [$net getBTerms]] != 1} {
+      error "port $name shares its net with another port"
+    }
+    set is_input [expr {[$bterm getIoType] eq "INPUT"}]
+    if {!$is_input && [$bterm getIoType] ne "OUTPUT"} {
+      error "port $name is neither an input nor an output"
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    if {!$is_input} {
+      set drivers {}
+      foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+      if {[llength $drivers] != 1} {
+        error "output $name has [llength $drivers] drivers"
+      }
+      if {[string match TIE* [[[lindex $drivers 0] getMaster] getName]]} continue
+    }
+    if {[port_is_buffered $net $is_input]} continue
+
+    set id [regsub -all {\W} $name _]
+    set buffer [odb::dbInst_create $block $master port_buffer_$id]
+    set inner [odb::dbNet_create $block port_buffer_${id}_net]
+    if {$is_input} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    # The buffer starts at the pin, inside the core; legalization finds its site.
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffered $name
+  }
+  puts "ports: [llength $buffered] bare ports buffered[expr {[llength $buffered] ? ": [join $buffered {, }]" : ""}]"
+}

@@ -209,6 +209,52 @@ if {[llength $tile_pins]} {
 estimate_parasitics -placement
 legalize $displacement
 
+# REGISTERS ON TRUNK NETS
+# The builder hung a register straight on a trunk net now and then: in tile run 8,
+# reset_n_q sat on a level-3 net beside 11 leaf buffers, and its clock pin's slew was
+# 66.8 ps at TT against sign-off's 60 ps. Each register on a trunk net (one that
+# drives four or more tree buffers or clock gates) gets a leaf buffer of its own beside
+# it. Registers beside one buffer on a leaf net (a dummy load or a sub-branch) stay.
+proc buffer_registers_on_trunks {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set moved {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set cell [[$iterm getInst] getMaster]
+      if {[string match BUF* [$cell getName]] || [string match ICG* [$cell getName]]} {
+        incr buffers
+      } elseif {![$cell isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers < 4} continue
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      set id [regsub -all {\W} [$inst getName] _]
+      set buffer [odb::dbInst_create $block $master clkbuf_own_$id]
+      set leaf [odb::dbNet_create $block clknet_own_$id]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      $iterm disconnect
+      $iterm connect $leaf
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set group [$inst getGroup]
+      if {$group ne "NULL"} {
+        $group addInst $buffer
+      }
+      lappend moved [$inst getName]
+    }
+  }
+  puts "cts: [llength $moved] registers on trunk nets get a leaf buffer[expr {[llength $moved] ? ": [join [lrange $moved 0 9] {, }]" : ""}]"
+}
+
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the mean clock arrival at the registers, which the SDC
 # takes only once the tree exists.
@@ -221,16 +267,22 @@ if {![llength [block_views lef]]} {
   source [file dirname [info script]]/scan_trace.tcl
   source [file dirname [info script]]/scan_order.tcl
   scan_order_by_leaf {0 1 2 3}
+  set before_trunks [inst_names]
+  buffer_registers_on_trunks
+  adopt_new_cells $before_trunks
   estimate_parasitics -placement
 }
 
 # TIMING REPAIR
+# Ports left bare by the chains' restitch get their buffers first (flow/adopt.tcl).
 # Placement leaves the register file's storage inputs over the slew limit, so slew and
-# capacitance are repaired first. Setup and hold are repaired at both corners. The hold
-# margin covers the few picoseconds by which hold inside the tile reads worse in flat
-# timing of the top.
+# capacitance are repaired first, on the scan-enable nets too. Setup and hold are
+# repaired at both corners. The hold margin covers the few picoseconds by which hold
+# inside the tile reads worse in flat timing of the top.
 set before_repair [inst_names]
-repair_design
+buffer_bare_ports
+estimate_parasitics -placement
+repair_design_and_scan_enable
 # At the top, setup repair keeps the margin taps (flow/place.tcl).
 repair_timing -setup -setup_margin 10 -max_passes 10 {*}[expr {[llength [block_views lef]] ? {-skip_buffer_removal} : {}}]
 # Hold repair that reaches the resizer's buffer limit (RSZ-0060) keeps the buffers it

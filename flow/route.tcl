@@ -60,16 +60,26 @@ if {$at_top} {
 # REPAIR WITH GLOBAL ROUTES
 # The register-file bits fan out over the height of the tile to every read port, and
 # their wires come out longer than placement estimated, with slews over the limit. Slew
-# and capacitance are repaired ahead of timing. Hold is left to the ECO stage on the
-# routed parasitics, because here it took 25 minutes for two buffers.
+# and capacitance are repaired ahead of timing, then setup and, in the tile, hold.
 set before_repair [inst_names]
 set sizes [full_fence_sizes]
-repair_design
+repair_design_and_scan_enable
 # At the top, setup repair on global routes worked for over 15 minutes on 767 endpoints
 # without an end in sight; the paths that it would work on miss by up to 530 ps for their
 # length, which sizing does not mend. The top repairs slew and capacitance only here.
 if {!$at_top} {
   repair_timing -setup -setup_margin 5 -max_passes 10
+  # Hold is repaired here too: the tree's estimate clocks the register file's slot-gate
+  # copies earlier than their global routes do, and tile run 8 left hold at -23.5 ps
+  # here and -25.3 ps routed (loader write data into register-file entries) after a
+  # clean repair at the tree. The margin covers the route's last 2 ps and the 4 to 6 ps
+  # by which hold inside a block reads worse in the top's flat timing.
+  if {[catch {repair_timing -hold -hold_margin 10} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "route: hold repair stopped at its buffer limit: $message"
+  }
 }
 restore_sizes $sizes
 adopt_in_place $before_repair

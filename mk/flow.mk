@@ -60,9 +60,14 @@ sfa_tile_TIMED := $(FLOW_COMMON)
 sfa_tile_BLOCK_SCRIPTS :=
 sfa_top_BLOCK_SCRIPTS := flow/cts_blocks.tcl flow/margin_taps.tcl flow/half_stages.tcl
 sfa_top_COMMON := $(FLOW_COMMON) $(FLOW_OUT)/sfa_tile/views/sfa_tile.lef
-sfa_top_TIMED := $(sfa_top_COMMON) \
-  $(foreach corner,slow typical fast,$(FLOW_OUT)/sfa_tile/views/sfa_tile_$(corner).lib \
-    $(FLOW_OUT)/sfa_tile/views/sfa_tile_$(corner).arrival)
+sfa_top_VIEWS := $(foreach corner,slow typical fast,$(FLOW_OUT)/sfa_tile/views/sfa_tile_$(corner).lib \
+  $(FLOW_OUT)/sfa_tile/views/sfa_tile_$(corner).arrival)
+sfa_top_TIMED := $(sfa_top_COMMON) $(sfa_top_VIEWS)
+# Every stage loads the timing views (flow/setup.tcl), but the first three do not use
+# them, so they wait for the views without running again when a view changes: from an
+# empty build, the top's scan stage otherwise started before the typical and fast views
+# existed.
+sfa_tile_VIEWS :=
 
 .PHONY: FORCE
 FORCE:
@@ -103,15 +108,15 @@ $(FLOW_OUT)/$(1)/1_synth.v: $(FLOW_OUT)/$(1)/synth.stamp
 	@echo "synth $(1)"
 	@$$(call flow_run,$(FLOW_OUT)/$(1)/1_synth.log,$$($(1)_ENV) yosys -c flow/synth.tcl)
 
-$(FLOW_OUT)/$(1)/1_scan.odb: $(FLOW_OUT)/$(1)/scan.stamp
+$(FLOW_OUT)/$(1)/1_scan.odb: $(FLOW_OUT)/$(1)/scan.stamp | $$($(1)_VIEWS)
 	@echo "scan $(1)"
 	@$$(call flow_run,$(FLOW_OUT)/$(1)/1_scan.log,$$($(1)_ENV) $$(call OPENROAD,scan) flow/scan.tcl)
 
-$(FLOW_OUT)/$(1)/2_floorplan.odb: $(FLOW_OUT)/$(1)/floorplan.stamp
+$(FLOW_OUT)/$(1)/2_floorplan.odb: $(FLOW_OUT)/$(1)/floorplan.stamp | $$($(1)_VIEWS)
 	@echo "floorplan $(1)"
 	@$$(call flow_run,$(FLOW_OUT)/$(1)/2_floorplan.log,$$($(1)_ENV) $$(call OPENROAD,floorplan) flow/floorplan.tcl)
 
-$(FLOW_OUT)/$(1)/2_pdn.odb: $(FLOW_OUT)/$(1)/pdn.stamp
+$(FLOW_OUT)/$(1)/2_pdn.odb: $(FLOW_OUT)/$(1)/pdn.stamp | $$($(1)_VIEWS)
 	@echo "pdn $(1)"
 	@$$(call flow_run,$(FLOW_OUT)/$(1)/2_pdn.log,$$($(1)_ENV) $$(call OPENROAD,pdn) flow/pdn.tcl)
 

@@ -308,3 +308,13 @@ the stage did not produce that figure.
      - 8
      - -
      - top_route_fourth.rst
+   * - tile run 10: run 8 with scan-enable repair after placement, port buffers, leaf buffers for registers on trunks and hold repair at global route
+     - sfa_tile
+     - GDS (detailed route 0 after 8 iterations, 61 min)
+     - +9.7 (routed); -11.9 global route, +1.8 after the tree
+     - 0
+     - -2.8 (routed, one endpoint); +10.0 global route
+     - 0
+     - 0
+     - 10,604.6 routed (77,053 cells)
+     - tile_route_fifth.rst
