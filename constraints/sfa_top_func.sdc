@@ -58,21 +58,31 @@ set_output_delay {*}$fabric -max 1600 [get_ports {hreadyout hresp hrdata[*]}]
 set_output_delay {*}$fabric -min 0 [get_ports {hreadyout hresp hrdata[*]}]
 
 # Compute reset
-# rst_n clears the reset synchronizer at once and forces the stream ready outputs low,
-# asynchronously to clk, so it is bounded to one compute period instead of timed.
-set_input_delay {*}$compute -max 0 [get_ports rst_n]
-set_input_delay {*}$compute -min 0 [get_ports rst_n]
+# rst_n reaches only the reset synchronizer's clear pins, asynchronously to clk, so its
+# assertion is bounded to one compute period from its own edge at the pin instead of
+# timed against clk, and the synchronizer's two stages take its release. Its
+# input delay is set against the clock source, not the registers' mean clock arrival:
+# counted from the mean arrival, the tree's insertion (about 1.1 ns) fell inside the
+# bound, which no wire can meet (-501 ps in run 6).
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 # Its release is synchronized, so hold is not checked from the pin.
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan
 # Chains 0 to 7 shift on clk and chain 8 on hclk. In functional mode the scan inputs
-# carry the stream budget of their clock.
+# carry the stream budget of their clock, and, like the scan outputs below, they change
+# only while scan_en is high: with scan_en held at 0 every scan flop takes D, so setup
+# from them is false here. The proof is sign-off's equivalence of each level's final
+# netlist with its RTL, which reads no scan input, at scan_en = 0 with the scan inputs
+# free. Every tile's first chain starts at its scan input, as in the RTL, so this path
+# runs across the die. Shift mode times it against the tester's budget.
 set_input_delay {*}$compute -max 450 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$compute -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$fabric -max 1600 [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # The scan outputs change only while scan_en is high, and their budget is that of
 # shift mode. Functional mode checks their hold alone, so setup to them is false.

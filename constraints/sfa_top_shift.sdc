@@ -58,10 +58,14 @@ set_output_delay {*}$fabric -max 1600 [get_ports {hreadyout hresp hrdata[*]}]
 set_output_delay {*}$fabric -min 0 [get_ports {hreadyout hresp hrdata[*]}]
 
 # Compute reset
-# rst_n clears the reset synchronizer at once and forces the stream ready outputs low,
-# asynchronously to clk, so it is bounded to one compute period instead of timed.
-set_input_delay {*}$compute -max 0 [get_ports rst_n]
-set_input_delay {*}$compute -min 0 [get_ports rst_n]
+# rst_n reaches only the reset synchronizer's clear pins, asynchronously to clk, so its
+# assertion is bounded to one compute period from its own edge at the pin instead of
+# timed against clk, and the synchronizer's two stages take its release. Its
+# input delay is set against the clock source, not the registers' mean clock arrival:
+# counted from the mean arrival, the tree's insertion (about 1.1 ns) fell inside the
+# bound, which no wire can meet (-501 ps in run 6).
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 # Its release is synchronized, so hold is not checked from the pin.
 set_false_path -hold -from [get_ports rst_n]

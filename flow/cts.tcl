@@ -271,6 +271,13 @@ if {![llength [block_views lef]]} {
   buffer_registers_on_trunks
   adopt_new_cells $before_trunks
   estimate_parasitics -placement
+} else {
+  # At the top, every chain is stitched again now that placement has moved the relays
+  # and half stages, each chain through a tile starting at the tile (flow/scan_order.tcl).
+  source [file dirname [info script]]/scan_trace.tcl
+  source [file dirname [info script]]/scan_order.tcl
+  scan_order_after_placement {0 1 2 3 4 5 6 7 8}
+  estimate_parasitics -placement
 }
 
 # TIMING REPAIR

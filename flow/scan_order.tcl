@@ -108,3 +108,124 @@ proc scan_order_by_leaf {chains} {
   }
   puts "scan: chains [join $chains {, }] stitched again leaf by leaf, $relinked scan inputs moved"
 }
+
+# Removes the buffers that drive a net left without a load, and those ahead of them.
+proc remove_orphan_buffers {nets} {
+  foreach net [lsort -unique $nets] {
+    while {$net ne "NULL"} {
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$loads || [llength [$net getBTerms]] || $driver eq ""
+          || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $input
+    }
+  }
+}
+
+# SCAN ORDER AT THE TOP, AFTER PLACEMENT
+# The top's chains were stitched at global placement, before placement moved the
+# merge's relays and the feeder's half stages: a feeder register's scan output then ran
+# 300 um to a moved relay (-597 ps in run 6, finding D4). And the RTL feeds tile k's
+# first chain from scan_in[k], while the stitching put the top's flops ahead of the
+# tile, so equivalence found the tiles' scan inputs changed. Once every cell stands
+# where placement put it, each chain through a tile starts at the tile again, as the
+# RTL has it, and the top's flops of the chain follow the tile's last scan output in
+# nearest-neighbour order up to scan_out[k]. A chain without a tile keeps its first flop
+# and follows it in nearest-neighbour order. A synchronizer's first stage keeps its
+# second stage right behind it.
+proc scan_order_after_placement {chains} {
+  set block [ord::get_db_block]
+  set relinked 0
+  foreach chain $chains {
+    lassign [trace_chain $chain] members end
+    if {![string match scan_out* $end]} {
+      error "scan chain $chain ends in $end"
+    }
+    set tiles {}
+    set units {}
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      set inst [lindex $members $index]
+      if {[[$inst getMaster] isBlock]} {
+        lappend tiles $inst
+        continue
+      }
+      set unit [list $inst]
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string match {*meta\[*} $name] || [string match {*meta$*} $name]} {
+        incr index
+        lappend unit [lindex $members $index]
+      }
+      set box [$inst getBBox]
+      lappend units [list $unit [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    # A tile's four chains follow each other, so the tile is met once for each.
+    set tiles [lsort -unique $tiles]
+    if {[llength $tiles] > 1} {
+      error "scan chain $chain passes [llength $tiles] blocks"
+    }
+    set orphans {}
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {[llength $tiles]} {
+      # The tile's first scan input takes the net that the chain's first element
+      # reads, right behind the scan input port and its buffers.
+      set tile [lindex $tiles 0]
+      set first [lindex $members 0]
+      set head_net [expr {[[$first getMaster] isBlock] ? [[$first findITerm "scan_in\[0\]"] getNet] : [[$first findITerm SI] getNet]}]
+      set tile_in [$tile findITerm "scan_in\[0\]"]
+      if {[$tile_in getNet] ne $head_net} {
+        lappend orphans [$tile_in getNet]
+        $tile_in disconnect
+        $tile_in connect $head_net
+        incr relinked
+      }
+      set tile_out [$tile findITerm "scan_out\[3\]"]
+      set net [$tile_out getNet]
+      set box [$tile_out getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set left $units
+      set order {}
+    } else {
+      lassign [lindex $units 0] order x y
+      set net [[[lindex $order 0] findITerm SI] getNet]
+      set left [lrange $units 1 end]
+    }
+    while {[llength $left]} {
+      set best [nearest_entry $left $x $y]
+      lassign [lindex $left $best] insts x y
+      lappend order {*}$insts
+      set left [lreplace $left $best $best]
+    }
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne $net} {
+        lappend orphans [$si getNet]
+        $si disconnect
+        $si connect $net
+        incr relinked
+      }
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {[$scan_out getNet] ne $net} {
+      lappend orphans [$scan_out getNet]
+      $scan_out disconnect
+      $scan_out connect $net
+      incr relinked
+    }
+    remove_orphan_buffers $orphans
+
+    lassign [trace_chain $chain] check end
+    if {[llength $check] != [llength $members] || $end ne "scan_out\[$chain\]"} {
+      error "scan chain $chain broke in reordering: [llength $check] of [llength $members] elements, ends in $end"
+    }
+  }
+  puts "scan: chains [join $chains {, }] stitched again after placement, $relinked scan inputs and outputs moved"
+}

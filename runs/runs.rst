@@ -318,3 +318,13 @@ the stage did not produce that figure.
      - 0
      - 10,604.6 routed (77,053 cells)
      - tile_route_fifth.rst
+   * - top run 10a: tile run 10's clock-tree views, rst_n against the clock source, chains stitched again after placement (tile first), port buffers
+     - sfa_top
+     - clock tree (a build of its own)
+     - -2,113.0 after the tree (scan inputs to the far tiles' first scan inputs; next -471.9, D2); -185.3 placed
+     - -36,854.7
+     - -122.8 after the tree
+     - -
+     - -
+     - -
+     - top_cts_restitch.rst
