@@ -254,9 +254,19 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        ps), the feeder's write data reach ``u_sram_ref1`` (-445 ps) and the reset copies reach the
        merge's clock-gate enables (-359 to -321 ps).
      - high
-     - Not yet fixed. Port selects move beside their slice, and flags for the feeder get register
-       stages that the allocator tolerates.
-     - run 6 after the tree
+     - In part. Each tile's three status flags (``job_free``, ``sf_free``, ``ref_free``) now take
+       a return stage in the feeder ahead of its own registers (``*_free_stage``), which the
+       placement stage puts, for the tiles of the east halves, in the box of the feeder's half
+       stages midway along the row (flow/half_stages.tcl); the west tiles' stages stay free
+       between their ends. All three flags of a tile take the same two cycles. A tile lowers
+       them together, only when ``job_valid`` reaches it after both of its SRAMs are written,
+       and the allocator takes the tile again only once it has seen ``job_free`` low, by when it
+       sees the other two low as well; a rise seen a cycle later only starts a load a cycle
+       later. The port selects, the write data and the reset copies into the merge's clock gates
+       are not changed here.
+     - run 6 after the tree; top run 10a after the tree: ``job_free`` of tiles 6 and 7 -471.9 and
+       -429.2 ps; bench, ``make check-latency`` and ``make check-reset-x`` pass with the stage
+       (tile period 37,558 cycles, 213,004 subfields/s, latency 37,055 cycles); top run 11
    * - D3
      - ``rst_n`` is asynchronous, but its input delay counts from the clock's mean arrival, so the
        tree's insertion lands in a one-period bound that no wire can meet (-501 ps).
@@ -274,9 +284,12 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
      - Scan chains are stitched before the relays and half stages move, so scan links run 300 um (-597
        ps).
      - medium
-     - Not yet fixed. Run 7 moved the stages ahead of the stitching, but its global placement diverged
-       (D5).
-     - run 6 after the tree; runs 7 and 8
+     - Fixed in the flow. The tree stage stitches every chain of the top again once placement has
+       moved the relays and half stages (flow/scan_order.tcl), each chain starting at its tile as
+       the RTL has it. Run 7 had moved the stages ahead of the stitching, but its global placement
+       diverged (D5).
+     - run 6 after the tree; runs 7 and 8; top run 10a (record "Top, clock tree with the chains
+       stitched after placement"): the scan links into moved relays no longer among the misses
    * - D5
      - The top's global placement diverges when three pins move by 1 um (runs 7 and 8), and its
        timing-driven repair adds 72% to the movable area.
@@ -287,8 +300,11 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
      - Eight M4 spacing violations where each column's two SRAMs abut, and one M6 short at tile 1's
        pins.
      - medium
-     - Not yet fixed. The stacked SRAMs need the spacing their pins need.
-     - run 6 detailed route, 9 violations
+     - Fixed in the floorplan, not yet seen routed. The subfield SRAM's first read-data pin lies
+       48 nm from its edge, and its M4 wire then stood 48 nm from the reference SRAM's M4
+       obstruction at the joint. The subfield SRAM now stands 0.384 um (two pin periods) off the
+       reference SRAM, into the margin (flow/floorplan_sfa_top.tcl).
+     - run 6 detailed route, 9 violations; run 9, 8 violations; top run 11
    * - D7
      - The tile's clock-tree stage added 9,073 hold buffers (6.4% of the area) for 9,031 flops.
      - medium

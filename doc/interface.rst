@@ -281,6 +281,11 @@ Jobs
 - The allocated bit clears when ``job_free`` falls after that job's ``job_valid``. Without it a tile
   would be allocated again while its first window is still loading, because ``job_free`` stays high
   until ``job_valid``.
+- The feeder sees each tile's ``job_free``, ``sf_free`` and ``ref_free`` two cycles late, through a
+  return stage and its own register, the same two cycles for all three. A tile lowers them together
+  when ``job_valid`` reaches it, so the feeder sees ``job_free`` low, and clears the allocated bit,
+  no earlier than it sees ``sf_free`` and ``ref_free`` low; a rise seen late only starts the next
+  load later.
 - When both streams have written the tile's data, the feeder sends a one-cycle ``job_valid`` with
   ``job_id``. It reaches the tile 5 cycles after the later last beat, after the last write it
   covers.

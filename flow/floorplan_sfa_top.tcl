@@ -121,6 +121,12 @@ make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.064
 # pin phase in the south row), so that place_macro leaves the tile and its reference
 # SRAM at the same height and their 256 read data wires cross straight.
 set pin_period 0.192
+# The subfield SRAM's first read-data pin lies 48 nm from its edge, so where the two
+# SRAMs of a slice abutted, its M4 wire stood 48 nm from the reference SRAM's M4
+# obstruction: one spacing violation per slice in every routed top (finding D6). The
+# subfield SRAM stands two pin periods off the reference SRAM, into the margin, and
+# keeps its pins on the tracks.
+set sram_gap [expr {2 * $pin_period}]
 set south_y [expr {$y0 + $bus_margin}]
 set north_y [expr {$south_y + $tile_height + $channel_rows}]
 set north_y [expr {round($north_y / $pin_period) * $pin_period}]
@@ -134,12 +140,12 @@ for {set index 0} {$index < 8} {incr index} {
   set pin_edge [expr {$x + $reference_width}]
   if {$index < 4} {
     set reference_y $north_y
-    set subfield_y [expr {$north_y + $reference_height}]
+    set subfield_y [expr {$north_y + $reference_height + $sram_gap}]
     set sram_orient MY
     set tile_orient R0
   } else {
     set reference_y [expr {$south_y + $subfield_height}]
-    set subfield_y $south_y
+    set subfield_y [expr {$south_y - $sram_gap}]
     set sram_orient R180
     set tile_orient MX
   }
@@ -270,12 +276,13 @@ foreach inst $merge_cells {
 }
 set margins [with_fanin $margins $merge_cells]
 
-# The east halves' write stage and every half's job stage, by register name: the
-# east halves are sf_write_data[128 to 255, 384 to 511] and so on.
+# The east halves' write stage, every half's job stage and every tile's return stage
+# of its status flags, by register name: the east halves are sf_write_data[128 to 255,
+# 384 to 511] and so on.
 set halves [dict create]
 foreach inst $feeder_cells {
   set name [clean_name $inst]
-  if {[regexp {^u_feeder/(g_half\[\d\]\.|job_id\[|job_valid\[)} $name]} {
+  if {[regexp {^u_feeder/(g_half\[\d\]\.|job_id\[|job_valid\[|(job|sf|ref)_free_stage\[)} $name]} {
     dict set halves $inst 1
   } elseif {[regexp {^u_feeder/(sf|ref)_(write_data|address|write)\[(\d+)\]} $name -> bus kind bit]} {
     set width [dict get {sf,write_data 128 ref,write_data 256 sf,address 8 ref,address 8 sf,write 1 ref,write 1} $bus,$kind]

@@ -1,7 +1,10 @@
 # HALF-ROW STAGES (top only)
 # The feeder registers the write data, address and write strobes of the east half of
 # each row (tiles 2 and 3, 6 and 7) and the job of every half once more, so that the
-# path from the feeder to the far slices takes two cycles. The floorplan leaves those
+# path from the feeder to the far slices takes two cycles. The tiles' status flags
+# (job_free, sf_free, ref_free) take a return stage on the way back, which stands in the
+# same box for the east halves: in run 10a they reached the feeder's registers from
+# tiles 6 and 7 in one cycle (-471.9 ps after the clock tree). The floorplan leaves those
 # stages out of the feeder's fence so that placement could put them between their ends,
 # but global placement left them against the fence (x 105 to 142 um), 550 um short of
 # the far slices: setup then missed by 385 ps into the far SRAMs' write data and by
@@ -19,6 +22,9 @@ proc half_stage_of {name} {
   } elseif {[regexp {^u_feeder/job_id\[(\d+)\]} $name -> bit]} {
     return [expr {$bit / 16}]
   } elseif {[regexp {^u_feeder/job_valid\[(\d+)\]} $name -> tile]} {
+    return [expr {$tile / 2}]
+  } elseif {[regexp {^u_feeder/(job|sf|ref)_free_stage\[(\d)\]} $name -> - tile]} {
+    # The return stage of a tile's status flags
     return [expr {$tile / 2}]
   } elseif {[regexp {^u_feeder/(sf|ref)_(write_data|address|write)\[(\d+)\]} $name -> bus kind bit]} {
     set width [dict get {sf,write_data 128 ref,write_data 256 sf,address 8 ref,address 8 sf,write 1 ref,write 1} $bus,$kind]

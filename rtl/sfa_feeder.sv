@@ -77,10 +77,34 @@ module sfa_feeder (
   end
 
   // TILE STATUS REGISTERS
+  // Each flag takes two registers on its way from the tile: a return stage, which the
+  // floorplan places midway for the east halves' tiles, and the feeder's own. All three
+  // flags of a tile take the same two cycles. A tile lowers them together, and only when
+  // job_valid reaches it, after the feeder has written both of its SRAMs; the feeder
+  // allocates the tile again only once it has seen job_free low, and by then it sees
+  // sf_free and ref_free low too. A rise seen late only starts a load later.
 
+  logic [7:0] job_free_stage;
+  logic [7:0] sf_free_stage;
+  logic [7:0] ref_free_stage;
   logic [7:0] job_free_reg;
   logic [7:0] sf_free_reg;
   logic [7:0] ref_free_reg;
+
+  // The return stages take the reset copy of their tile's slice, beside which they stand.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 8; t++) begin
+      if (!slice_rst_n[t]) begin
+        job_free_stage[t] <= 1'b0;
+        sf_free_stage[t] <= 1'b0;
+        ref_free_stage[t] <= 1'b0;
+      end else begin
+        job_free_stage[t] <= tile_job_free[t];
+        sf_free_stage[t] <= tile_sf_free[t];
+        ref_free_stage[t] <= tile_ref_free[t];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,9 +112,9 @@ module sfa_feeder (
       sf_free_reg <= 8'd0;
       ref_free_reg <= 8'd0;
     end else begin
-      job_free_reg <= tile_job_free;
-      sf_free_reg <= tile_sf_free;
-      ref_free_reg <= tile_ref_free;
+      job_free_reg <= job_free_stage;
+      sf_free_reg <= sf_free_stage;
+      ref_free_reg <= ref_free_stage;
     end
   end
 

@@ -117,3 +117,31 @@ Own checks on the final netlists
   sign-off run, and was stopped; mk/sta.mk now keeps the final files out of the checks'
   prerequisites. The tile's rebuilt final stage wrote the same timing and a GDS of the same size
   (135,583,002 bytes) as the one that its sign-off run had read.
+
+Second whole sign-off run
+-------------------------
+
+With the top's sign-off configuration of commit 02aba4e (unread AHB-Lite inputs allowed with
+their reason, the crossings listed, patience 3), ``signoff run signoff/sfa_top.toml -j 4 --record
+--out build/signoff/sfa_top`` was started again on the same GDS, database and netlist of run 9.
+After about 1 h 45 min the machine was shut down with drc at window 487 of 847 and ir, routing,
+clocks, sdc, constrained, exceptions, levels, goals and record not yet reported, so the run wrote
+no row in runs/signoff.csv and its report was lost with the build folder. What it had printed,
+each check's time in seconds::
+
+    PASS  lock, size, design, structure, bench, coverage, gatesim (16 of 16), mutants (1767),
+          lvs (2260), power (3322), placement (3827), parasitics, corners, crossings (4741),
+          grid (5236)
+    OPEN  equiv, rtl   the eight tiles' scan_in[0] pins, as in the first run
+    FAIL  electrical   557 pins over the slew limit at SS, worst margin_tap_1551/A 0.503 ns;
+                       534 ports meet logic without a buffer
+    FAIL  slack        setup at SS -563.4 ps on 457 endpoints; hold -167.0 ps at SS and -145.2 ps
+                       at FF on 2,570 endpoints; recovery from rst_n into u_reset_sync -192.8 ps
+
+structure, crossings and gatesim now pass at the top. The recovery miss is finding D3 (the reset's
+input delay counted from the registers' mean clock arrival), fixed in the constraints since. The
+bare ports are fixed in the flow since tile run 10 (flow/adopt.tcl, at both levels), and the
+equivalence items by the chains' restitch at the tree stage (record "Top, clock tree with the
+chains stitched after placement"); both are first seen routed in top run 11. drc, ir, routing,
+clocks, sdc, constrained, exceptions, levels and goals of the top have not yet reported in a
+whole run.
