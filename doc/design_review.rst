@@ -329,11 +329,13 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
      - The ECO stage reroutes the whole block: its incremental global route drops the clock nets' non-
        default rule (25,096 and 66,882 violations).
      - medium
-     - Not fixed as stated. Hold is now repaired on the global routes as well (190 buffers in tile
-       run 10), whose parasitics read within 2 ps of the routed ones, and the routed tile misses
-       hold on one endpoint by 2.8 ps; the ECO stage is not used, and a local ECO is not yet
-       written.
-     - record "Tile routing, second attempt"; tile run 10 (record "Tile routing, fifth attempt")
+     - Fixed for hold. The ECO stage no longer buffers or routes: it swaps cells on the last hold
+       paths from LVT to RVT, which share one layout, so no cell moves and no wire changes, and
+       undoes a swap that costs setup (flow/eco.tcl). Hold is still repaired on the global routes
+       too (190 buffers in tile run 10). Slew misses are not mended this way, since their drivers
+       would need a larger cell or SLVT.
+     - record "Tile routing, second attempt"; tile run 10 (record "Tile routing, fifth attempt"):
+       11 cells swapped, routed hold from -2.8 ps to +4.0 ps at FF, setup from +9.7 to +9.2 ps
    * - D10
      - Four tile ports (``job_valid``, ``px_ready``, ``scan_out[0]``, ``scan_out[3]``) meet logic
        without a buffer.
@@ -362,3 +364,23 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        changes.
      - a build of the top from an empty folder (record "Top, clock tree with the chains stitched
        after placement")
+   * - D13
+     - The top's chains, stitched again after placement in nearest-neighbour order (D4), link
+       registers of different clock groups: a feeder half-stage register's output feeds a merge
+       margin register's scan input with the capture clock 250 ps later at FF, so shift-mode hold
+       misses by up to 226.6 ps at FF on global routes, where run 9 missed by 124.0 ps.
+     - high
+     - Not yet fixed. The restitch is to order each chain by clock group first, as the tile's
+       leaf-by-leaf order does, and the top's tree (D1) to bring the groups together.
+     - top run 11 after global-route repair (``5_global_repair_timing.txt``): ``ref_write_data[243]``
+       to ``g_margin[4].px_data_hold[11]/SI`` -226.6 ps, ``slice_reset[5]`` to
+       ``g_margin[4].px_data_hold[3]/SI`` -198.8 ps
+   * - D14
+     - ``ref_ready`` and ``sf_ready`` are each gated with the synchronized reset in one AND gate at
+       the top. Placement put both gates beside the reset synchronizer in the north-west corner,
+       while the ``ref_ready`` pin is at the south-west corner, so the ready register's output runs
+       north and back (-396.4 ps placed, -349.4 ps after the tree at SS).
+     - medium
+     - Not yet fixed. The gates are to be placed beside their pins before legalization, as the
+       margin taps are.
+     - top run 11, ``3_place_timing.txt`` and ``4_cts_timing.txt``

@@ -1,13 +1,11 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/stage_report.tcl
-source [file dirname [info script]]/adopt.tcl
 
 read_db $out/5_route.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_parasitics
-set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # ROUTED TIMING
@@ -16,100 +14,168 @@ foreach corner {slow fast} {
 }
 report_stage 5_eco_before
 
-set setup_wns [sta::worst_slack_scene slow max]
-set hold_wns [sta::worst_slack_scene fast min]
-report_check_types -max_slew -max_capacitance -violators > $out/5_eco_before_drv.txt
-set drv_lines [llength [regexp -all -inline -line {VIOLATED} [exec cat $out/5_eco_before_drv.txt]]]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew or capacitance violators" \
-  [expr {1e12 * $setup_wns}] [expr {1e12 * $hold_wns}] $drv_lines]
+# THRESHOLD SWAPS
+# The last slew and hold misses are mended by swapping cells between LVT and RVT. Both
+# flavors share one layout, so no cell moves and no wire changes. An earlier ECO that
+# buffered and routed again took the non-default rule off the clock trunks in its
+# incremental global route and restarted detailed routing over the block (run record
+# "Tile routing, second attempt"). The margins cover the 4 to 6 ps by which hold inside a
+# block reads worse in the top's flat timing, and keep setup where the route left it.
+set hold_margin 6.0
+set setup_margin 5.0
+set max_passes 20
 
-# REPAIR
-# Every placed cell is locked, so that legalization moves only the cells that repair
-# adds or resizes. The nets of those cells lose their wires and are routed again; the
-# rest of the routing stays.
-set masters [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# The same cell in another threshold flavor (L, R), or nothing
+proc vt_twin {inst flavor} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $name "_ASAP7_75t_$flavor" twin] || $twin eq $name} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# Least slack at any pin of the cell, in ps: slack_max for setup, slack_min for hold
+proc cell_slack {inst property} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Cells of the worst hold path into a pin, walked back through the inputs of least hold
+# slack up to the launching register
+proc hold_path_cells {endpoint} {
+  set cells {}
+  set pin $endpoint
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver ""
+    foreach load [get_pins -quiet -of_objects $net] {
+      if {[get_property $load direction] eq "output"} { set driver $load }
+    }
+    if {$driver eq ""} break
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lappend cells $inst
+    if {[[$inst getMaster] findMTerm CLK] ne "NULL"} break
+    set pin ""
+    set worst 1e6
+    foreach input [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+      set slack [get_property $input slack_min]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+        set pin $input
+      }
+    }
+    if {$pin eq ""} break
+  }
+  return $cells
+}
+
+proc hold_slack {} {
+  return [expr {1e12 * [sta::worst_slack_scene fast min]}]
+}
+
+proc setup_wns {} {
+  return [expr {1e12 * [sta::worst_slack_scene slow max]}]
+}
+
+set swapped {}
+set rejected [dict create]
+
+# SLEW BY THRESHOLD SWAP
+# Nets over the slew limit whose driver is RVT get the LVT twin, which drives harder on the
+# same layout; a swap that leaves the driver's own hold slack under the margin, and lower
+# than before, is undone. Most of these drivers are the register file's read-port
+# inverters and placement buffers, which the band keeps at their size.
+proc slew_drivers {report} {
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set drivers [dict create]
+  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {$object eq ""} continue
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $object]] {
+      if {[get_property $load direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  return [dict values $drivers]
+}
+
+set slew_swaps 0
+foreach inst [slew_drivers $out/5_eco_slew_before.txt] {
+  if {[vt_twin $inst L] eq ""} continue
+  set old [[$inst getMaster] getName]
+  set hold_before [cell_slack $inst slack_min]
+  replace_cell [get_cells [$inst getName]] [vt_twin $inst L]
+  set hold_after [cell_slack $inst slack_min]
+  if {$hold_after < $hold_margin && $hold_after < $hold_before} {
+    replace_cell [get_cells [$inst getName]] $old
+  } else {
+    lappend swapped "[$inst getName] $old"
+    dict set rejected [$inst getName] 1
+    incr slew_swaps
   }
 }
-set before_repair [inst_names]
-
-# The clock tree stays as routed: its nets and the cells that drive them are not to be
-# touched, and registers and clock gates keep their size, since a resized register would
-# move its clock pin off the wire. In the first ECO run, repair resized cells on the gated
-# clock nets, whose wires were then routed again without their non-default rule
-# (GRT-0273), and detailed routing restarted from 25,096 violations. (Registers cannot be
-# dont_touch: repair then cannot buffer their inputs, RSZ-3006.) This is not enough: in
-# the second run the incremental global route still took the rule off 10 clock nets, and
-# detailed routing's first pass grew to 66,882 violations (run record "Tile routing,
-# second attempt"); the tile's GDS comes from the routed database.
-set clock_cells 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      [$iterm getInst] setDoNotTouch 1
-      incr clock_cells
-    }
-  }
+report_check_types -max_slew -violators > $out/5_eco_slew_after.txt
+set counts {}
+foreach report {5_eco_slew_before 5_eco_slew_after} {
+  lappend counts [llength [regexp -all -inline -line {VIOLATED} [exec cat $out/$report.txt]]]
 }
-set_dont_use [get_lib_cells {*/SDFH* */DFF* */ICG* */DHL* */DLL*}]
-puts "eco: $clock_cells clock cells and their nets kept as routed; registers and clock gates keep their size"
+puts [format "eco: %d slew drivers swapped to LVT, pins over the slew limit from %d to %d" $slew_swaps {*}$counts]
 
-if {$setup_wns < 0 || $hold_wns < 0 || $drv_lines > 0} {
-  # Repair reads the routed parasitics; the nets that it changes have none until the
-  # next extraction.
-  global_route -start_incremental
-  set sizes [full_fence_sizes]
-  repair_design
-  repair_timing -setup -setup_margin 5 -max_passes 10
-  # As at the clock tree, hold repair that reaches the buffer limit (RSZ-0060) keeps
-  # its buffers and the stage goes on, so that sign-off shows the hold left; at the top
-  # the limit is 3% of the cells.
-  set hold_bound [expr {[llength [block_views lef]] ? {-max_buffer_percent 3} : {}}]
-  if {[catch {repair_timing -hold -hold_margin 5 {*}$hold_bound} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
+# HOLD BY THRESHOLD SWAP
+set setup_floor [expr {min([setup_wns], $setup_margin)}]
+for {set pass 1} {$pass <= $max_passes && [hold_slack] < $hold_margin} {incr pass} {
+  set changed 0
+  # Path ends go stale once a cell is swapped, so the endpoints are taken first.
+  set endpoints {}
+  foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 200 -slack_max $hold_margin] {
+    lappend endpoints [get_full_name [get_property $end endpoint]]
+  }
+  foreach endpoint $endpoints {
+    set pin [get_pins [string map {[ \\[ ] \\]} $endpoint]]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= $hold_margin} continue
+    # The cell with the most setup slack goes first.
+    set best ""
+    set best_slack -1e6
+    foreach inst [hold_path_cells $pin] {
+      if {[dict exists $rejected [$inst getName]] || [vt_twin $inst R] eq ""} continue
+      set slack [cell_slack $inst slack_max]
+      if {$slack > $best_slack} {
+        set best $inst
+        set best_slack $slack
+      }
     }
-    puts "eco: hold repair stopped at its buffer limit: $message"
-  }
-  restore_sizes $sizes
-  adopt_in_place $before_repair
-  legalize {20 20}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      dict set touched [$net getName] $net
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {$best eq "" || $best_slack < 2 * $setup_margin} continue
+    set old [[$best getMaster] getName]
+    replace_cell [get_cells [$best getName]] [vt_twin $best R]
+    if {[cell_slack $best slack_max] < $setup_margin || [setup_wns] < $setup_floor} {
+      replace_cell [get_cells [$best getName]] $old
+      dict set rejected [$best getName] 1
+    } else {
+      lappend swapped "[$best getName] $old"
+      incr changed
     }
   }
-  puts "eco: [dict size $touched] nets of new or resized cells are routed again"
-  global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
-  detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1
-} else {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  puts "eco: nothing to repair"
+  puts [format "eco: pass %d, %d cells swapped to RVT, hold %.1f ps at FF, setup %.1f ps at SS" \
+    $pass $changed [hold_slack] [setup_wns]]
+  if {!$changed} break
 }
+puts "eco: [llength $swapped] cells swapped in all"
+set handle [open $out/5_eco_swaps.txt w]
+foreach line $swapped { puts $handle $line }
+close $handle
 
 check_placement -verbose
 require_supplies
@@ -117,12 +183,5 @@ if {![design_is_routed -verbose]} {
   error "the design has unrouted nets"
 }
 write_db $out/5_eco.odb
-
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_eco.spef
-}
+file copy -force $out/5_route.spef $out/5_eco.spef
 report_stage 5_eco

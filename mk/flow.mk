@@ -8,10 +8,10 @@ FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/adopt.tcl
 # The final stage fills and streams the ECO database (LEVEL_FINAL_SOURCE = 5_eco), or
 # the routed database where a level's ECO stage is not used; the run records say which.
-# The tile's ECO stage re-routed most of the block (run record "Tile routing, second
-# attempt"), and the top's hold misses need more buffers than an ECO on the routed top
-# can place, so both GDS come from the routed databases.
-sfa_tile_FINAL_SOURCE ?= 5_route
+# The tile's ECO stage swaps cells of its last hold paths to RVT and routes nothing. The
+# top's hold misses need more buffers than an ECO on the routed top can place, so its GDS
+# comes from the routed database.
+sfa_tile_FINAL_SOURCE ?= 5_eco
 sfa_top_FINAL_SOURCE ?= 5_route
 # THREADS
 # Every stage runs on a fixed number of threads, set here and not on the command line,
@@ -25,7 +25,7 @@ override FLOW_THREADS_global := 8
 override FLOW_THREADS_place := 8
 override FLOW_THREADS_cts := 8
 override FLOW_THREADS_route := 12
-override FLOW_THREADS_eco := 12
+override FLOW_THREADS_eco := 4
 override FLOW_THREADS_final := 8
 override FLOW_THREADS_views := 8
 override FLOW_THREADS_check := 4
@@ -101,7 +101,7 @@ $(eval $(call flow_stamp,$(1),global,$(FLOW_OUT)/$(1)/2_pdn.odb flow/global_plac
 $(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/3_global.odb flow/place.tcl $$($(1)_BLOCK_SCRIPTS) flow/layout_image.py constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),cts,$(FLOW_OUT)/$(1)/3_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_trace.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/adopt.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
-$(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/adopt.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
+$(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),final,$(FLOW_OUT)/$(1)/$$($(1)_FINAL_SOURCE).odb flow/final.tcl flow/stream_gds.py flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 
 $(FLOW_OUT)/$(1)/1_synth.v: $(FLOW_OUT)/$(1)/synth.stamp
@@ -138,7 +138,7 @@ $(FLOW_OUT)/$(1)/5_route.odb: $(FLOW_OUT)/$(1)/route.stamp
 
 $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/eco.stamp
 	@echo "eco $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_eco.log,$$($(1)_ENV) $(ROUTE_LOCK) $$(call OPENROAD,eco) flow/eco.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_eco.log,$$($(1)_ENV) $$(call OPENROAD,eco) flow/eco.tcl)
 
 # The GDS is written last, so it stands for the whole stage.
 $(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.stamp

@@ -328,3 +328,23 @@ the stage did not produce that figure.
      - -
      - -
      - top_cts_restitch.rst
+   * - tile run 10, rebuilt from an empty folder, with the ECO stage's threshold swaps (44 slew drivers to LVT, 11 hold cells to RVT)
+     - sfa_tile
+     - GDS from 5_eco (detailed route 0 after 8 iterations, route stage 66.0 min)
+     - +9.2 (routed, after the ECO); +9.7 routed before it
+     - 0
+     - +4.0 (routed, after the ECO); -2.8 before it
+     - 0
+     - 0
+     - 10,604.6 routed (77,053 cells)
+     - tile_route_fifth.rst
+   * - top run 11: run 10a's changes with the status flags' return stage (D2) and the SRAM gap (D6), on the views of tile run 10
+     - sfa_top
+     - detailed route (started again after the first was killed for memory)
+     - -339.4 at global route after repair; -349.4 after the tree, -396.4 placed (ref_ready, D14)
+     - -22,847.3
+     - -226.6 at global route (scan links between clock groups, D13)
+     - 0
+     - pending
+     - -
+     - top_route_fifth.rst

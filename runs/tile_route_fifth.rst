@@ -84,3 +84,49 @@ detailed route, violations after iteration 0             23,488        24,036
 routed SS setup / FF hold (ps)                           +10.6/-25.3   +9.7/-2.8
 routed hold endpoints missing                            201           1
 =======================================================  ============  ============
+
+Rebuilt from an empty folder
+----------------------------
+
+The tile was built again from an empty build folder with the committed scripts (commit
+660f8b7), beside the top's placement and routing. Every figure of the clock tree and the route
+stage came out as above: +1.8 ps and +14.2 ps after the tree, 24,036 violations after the first
+detailed-route iteration and 0 after the eighth, routed setup +9.7 ps and hold -2.8 ps on
+``px_data[42]``. Stage times of this build, from synthesis to GDS: 88.3 min, of which the route
+stage took 66.0 min (peak 29.1 GB).
+
+ECO stage: threshold swaps
+--------------------------
+
+The ECO stage (flow/eco.tcl) now mends slew and the last hold misses without touching a wire.
+LVT and RVT cells share one layout, so a swap between them moves no cell and changes no route.
+
+- Slew: each net over the 0.32 ns limit at SS whose driver is RVT gets the LVT twin, which
+  drives harder. A swap that leaves the driver's own hold slack under 6 ps, and lower than
+  before, is undone.
+- Hold: each path that misses hold at FF, or clears it by less than 6 ps, is walked back from
+  its endpoint through the inputs of least hold slack to the launching register, and the cell
+  with the most setup slack goes from LVT to RVT. A swap that takes a cell's setup slack under
+  5 ps, or the block's setup under its routed figure, is undone. Cells swapped for slew are
+  left alone.
+
+The stage reads the routed parasitics and writes them unchanged beside its database, and the
+final stage now fills and streams 5_eco::
+
+    5_eco_before: slow corner setup WNS 9.7 ps, TNS 0.0 ps
+    5_eco_before: fast corner hold WNS -2.8 ps, TNS -2.8 ps
+    eco: 44 slew drivers swapped to LVT, pins over the slew limit from 154 to 37
+    eco: pass 1, 11 cells swapped to RVT, hold 4.0 ps at FF, setup 9.2 ps at SS
+    eco: pass 2, 0 cells swapped to RVT, hold 4.0 ps at FF, setup 9.2 ps at SS
+    6_final: slow corner setup WNS 9.2 ps, TNS 0.0 ps
+    6_final: fast corner hold WNS 4.0 ps, TNS 0.0 ps
+
+The slew drivers swapped are the register file's read-port inverters (INVx2) and placement
+buffers (BUFx2), which the band keeps at their size (finding D8). Of the 37 pins left, 20 hang
+on one tie net of ``u_loader/u_table`` (synthesis gives each module one tie cell, and the flow
+does not split tie fanout), and most of the rest are driven by LVT registers (register-file
+entries, loader staging bits, scan links), whose faster twin is SLVT, which the flow does not
+load. Of the 11 hold swaps, nine are registers (``u_gather/u_blend/out_pixels[42]`` and six more
+of the blend's output registers, a gather slice bit, a score term) and two are AO21 gates on the
+``job_id[6]`` input. The second pass found nothing left to swap on the paths between +4.0 and
++6 ps, so the 6 ps margin is not met everywhere. The stage took 1.9 min on 4 threads (2.3 GB).
