@@ -321,10 +321,12 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        at a read mux).
      - medium
      - In part. The scan-enable nets, 275 of run 8's 402 slew pins, are now repaired at the tree
-       and on global routes (flow/adopt.tcl). The register file's read ports keep most of the rest:
-       91 of the 153 pins of run 10.
+       and on global routes (flow/adopt.tcl). The register file's read ports kept most of the rest,
+       91 of the 153 pins of run 10. The ECO stage gives their RVT drivers (read-port inverters
+       and placement buffers) the LVT twin on the same layout, which leaves 36 pins at SS, 20 of
+       them on one tie net of the loader (flow/eco.tcl).
      - earlier tile sign-off run (record "Tile: whole sign-off runs"), 1,249 slew pins; run 8, 402;
-       run 10, 153 at SS and 20 at TT and FF
+       run 10, 153 at SS and 20 at TT and FF; run 10 with the ECO stage, 36 at SS
    * - D9
      - The ECO stage reroutes the whole block: its incremental global route drops the clock nets' non-
        default rule (25,096 and 66,882 violations).
@@ -381,6 +383,7 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        while the ``ref_ready`` pin is at the south-west corner, so the ready register's output runs
        north and back (-396.4 ps placed, -349.4 ps after the tree at SS).
      - medium
-     - Not yet fixed. The gates are to be placed beside their pins before legalization, as the
-       margin taps are.
+     - Not yet fixed. Moving the gates to their pins would stretch the other input, the
+       synchronized reset, over the same distance, so each port needs a reset copy of its own
+       beside its pin (an RTL change), or the synchronizer a place between the two pins.
      - top run 11, ``3_place_timing.txt`` and ``4_cts_timing.txt``
