@@ -289,7 +289,8 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        the RTL has it. Run 7 had moved the stages ahead of the stitching, but its global placement
        diverged (D5).
      - run 6 after the tree; runs 7 and 8; top run 10a (record "Top, clock tree with the chains
-       stitched after placement"): the scan links into moved relays no longer among the misses
+       stitched after placement"): the scan links into moved relays no longer among the misses;
+       top run 11 sign-off: the tiles' scan inputs match the synthesized netlist and the RTL
    * - D5
      - The top's global placement diverges when three pins move by 1 um (runs 7 and 8), and its
        timing-driven repair adds 72% to the movable area.
@@ -387,3 +388,13 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        synchronized reset, over the same distance, so each port needs a reset copy of its own
        beside its pin (an RTL change), or the synchronizer a place between the two pins.
      - top run 11, ``3_place_timing.txt`` and ``4_cts_timing.txt``
+   * - D15
+     - The port buffer that the tree stage gives a bare output port moved the port onto a new net
+       and left the old net under the port's own name, which the Verilog netlist reads as the port
+       itself: the top's final netlist of run 11 has a loop through ``sf_ready`` and two drivers on
+       each scan output, so structure fails and equivalence finds ``sf_ready`` different.
+     - high
+     - Fixed in flow/adopt.tcl, not yet in a routed top: the port keeps its net and the cells move
+       to the new one, as for input ports. On the placed top of run 11 the netlist then has each
+       port buffer driving its port's net and no loop.
+     - top run 11 sign-off (``--only`` run, record "Top routing, fifth attempt")

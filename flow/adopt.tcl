@@ -242,21 +242,23 @@ proc buffer_bare_ports {} {
     }
     if {[port_is_buffered $net $is_input]} continue
 
+    # The port keeps its net, and the cells move to the new one. Moved to a new net, an
+    # output port left its old net under the port's own name, and the Verilog netlist then
+    # read that net as the port: top run 11 showed a loop through sf_ready and two drivers
+    # on each scan output.
     set id [regsub -all {\W} $name _]
     set buffer [odb::dbInst_create $block $master port_buffer_$id]
     set inner [odb::dbNet_create $block port_buffer_${id}_net]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if {$is_input} {
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $inner
-      }
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $inner
     } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
     # The buffer starts at the pin, inside the core; legalization finds its site.
     set pin [$bterm getBBox]

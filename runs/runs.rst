@@ -340,11 +340,11 @@ the stage did not produce that figure.
      - tile_route_fifth.rst
    * - top run 11: run 10a's changes with the status flags' return stage (D2) and the SRAM gap (D6), on the views of tile run 10
      - sfa_top
-     - detailed route (started again after the first was killed for memory)
-     - -339.4 at global route after repair; -349.4 after the tree, -396.4 placed (ref_ready, D14)
-     - -22,847.3
-     - -226.6 at global route (scan links between clock groups, D13)
+     - GDS (detailed route 0 after 19 iterations, route stage 1 h 37 min, started again after the first was killed for memory)
+     - -356.8 (routed); -339.4 global route, -349.4 after the tree, -396.4 placed (ref_ready, D14)
+     - -27,525.9
+     - -204.4 (routed; scan links between clock groups, D13); -226.6 global route
      - 0
-     - pending
+     - 0
      - -
      - top_route_fifth.rst

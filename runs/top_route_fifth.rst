@@ -71,3 +71,34 @@ The first detailed route was killed by the kernel's out-of-memory handler 26 min
 first iteration (35.3 GB resident), when the tile's sign-off run and a 2.3 GB trial of the tile's
 ECO stage ran beside it. It was started again alone, with every other job's memory score raised
 so that the kernel would take those first.
+
+The second start, on 12 threads beside the tile's ECO and sign-off runs for its first 40 minutes::
+
+    iteration         0      1      2    3   4 to 17   18
+    violations   14,039  1,603  1,154  103   3 to 7     0
+    elapsed (min)  32.9   34.7    4.3  2.4   under 1     0.5
+
+The route stage took 1 h 37 min (peak 35.3 GB) and left no violation: the eight M4 spacing
+violations at the SRAM joints of runs 6 and 9 are gone with the gap of D6. Routed and extracted::
+
+    5_route: slow corner setup WNS -356.8 ps, TNS -27525.9 ps
+    5_route: fast corner hold WNS -204.4 ps, TNS -103633.3 ps
+    5_route: slow corner clock clk, 6185 registers, insertion 1120.8 ps (801.1 to 1256.0), spread 454.9 ps
+
+The worst setup paths run from the feeder's job bits in the half-stage boxes into tiles 3 and 7
+(-258.7 to -356.8 ps), where run 9 missed by 563.4 ps on tile 7's ``job_free``. The worst hold
+paths at FF are scan links between clock groups (D13, -186.8 to -204.4 ps). Four functional hold
+misses are AHB-Lite inputs into the slave's registers at FF (``hwdata[4]`` -15.7 ps,
+``hwdata[3]`` -4.2 ps, ``haddr[6]`` -1.6 ps, ``haddr[5]`` -0.7 ps), which the top does not
+repair.
+
+=================================================  ==============  ==============
+figure                                             run 9           run 11
+=================================================  ==============  ==============
+placed setup at SS (ps)                            -227.7          -396.4
+after the tree, setup at SS / hold at FF (ps)      -474.4/-111.7   -349.4/-168.8
+global route after repair, setup / hold (ps)       -484.3/-124.0   -339.4/-226.6
+detailed-route violations left                     8               0
+routed setup at SS / hold at FF (ps)               -563.4/-145.2   -356.8/-204.4
+route stage                                        2 h 2 min       1 h 37 min
+=================================================  ==============  ==============

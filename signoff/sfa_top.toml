@@ -90,6 +90,15 @@ from = ["u_cfg_cdc.held", "u_status_cdc.held"]
 to = ["u_cfg_cdc.config_out", "u_status_cdc.status_out"]
 reason = "held stable from a cycle before the request toggles until the acknowledge returns; the receiving register is enabled by the synchronized request"
 
+# Scan inputs, untimed for setup in functional mode, where scan_en holds every scan flop
+# on its D input
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan data: with scan_en at 0 no scan input reaches a register's state, as the equivalence checks at scan_en = 0 show; shift mode times these paths against the tester's period"
+
 # Resets
 [[crossing]]
 scheme = "reset"
