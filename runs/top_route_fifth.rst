@@ -102,3 +102,51 @@ detailed-route violations left                     8               0
 routed setup at SS / hold at FF (ps)               -563.4/-145.2   -356.8/-204.4
 route stage                                        2 h 2 min       1 h 37 min
 =================================================  ==============  ==============
+
+Sign-off checks
+---------------
+
+``signoff run signoff/sfa_top.toml --only size,design,structure,equiv,rtl,placement,routing,parasitics,corners,slack,electrical,clocks,crossings,sdc,constrained,exceptions,levels,goals -j 8``
+on the GDS, database and netlist of run 11 (drc, lvs, grid, power, ir, gatesim, bench, coverage and
+mutants left out for time; bench, coverage and mutants passed on this RTL in their own run)::
+
+    PASS  size, design, placement
+    FAIL  structure    loop: (_505_, wire53661, wire53662); drivers: scan_out[0] to scan_out[8]
+    OPEN  equiv, rtl   outputs: 1 of 230 outputs differ: sf_ready; loops only in the final netlist
+    FAIL  crossings    8 crossings with no entry: scan_in[7] (asynchronous) to u_tile7.scan_in[0] (clk)
+
+routing, parasitics, corners, slack, electrical, clocks, sdc, constrained, exceptions, levels
+and goals had not reported 58 minutes in, after placement had at 816 s, and the run was stopped
+to land the session's work, so the top has no sign-off figure for slack, slew or clocks from
+run 11; the flow's own figures above and the flat timing below stand in.
+
+The eight tile scan inputs that failed equivalence in run 9 now match, since the chains are
+stitched again with each tile first. What is left is finding D15: the port buffer of a bare
+output port moved the port onto a new net and left the old one under the port's name, and the
+Verilog netlist reads that net as the port, so ``sf_ready`` and each scan output have two drivers
+and ``sf_ready`` a loop through its two repair buffers. flow/adopt.tcl now keeps the port on its
+net and moves the cells; on the placed top of run 11 the netlist then has each port buffer
+driving its port and no loop, but no routed top has been made with it. The crossing failure is
+the functional false path from the scan inputs, which makes them asynchronous inputs for the
+check; signoff/sfa_top.toml lists them with that reason, and ``--only crossings`` then passes
+(8 of 8, the entry printed as not verified).
+
+Flat timing
+-----------
+
+``make check-flat-timing`` on the final netlists and SPEFs of tile run 10 (with its ECO stage) and
+top run 11::
+
+    flat func slow: setup WNS -504.5 ps, TNS -33192.8 ps, 454 violating endpoints
+    flat func slow: setup path -504.5 ps from u_feeder/job_id[58] to u_tile7/job_id_q[10]
+    flat func fast: hold WNS -222.8 ps, TNS -152413.2 ps, 2963 violating endpoints
+    flat func fast: hold path -197.1 ps from u_tile3/px_data[92] to u_merge/g_margin[3].px_data_hold[92]/D
+    flat shift slow: setup WNS 561.9 ps; hold WNS -235.9 ps
+    flat shift fast: hold WNS -222.8 ps
+
+Against run 9 (-511.4 ps setup, -149.2 ps hold at FF) setup is about the same: the status flags
+of D2 are gone from the list, and the job bits into the far tiles, which read 150 ps worse flat
+than on the tile's clock-tree views, lead it. Hold is worse, mostly on scan links between clock
+groups (D13); the functional hold misses are tile 3's pixel outputs into its margin registers,
+whose clock comes about 200 ps later at FF (D1). 18 nets are partly without parasitics, the port
+buffers of D15.

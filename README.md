@@ -14,7 +14,7 @@ registers.
 
 ![placed tile](runs/sfa_tile_place.png) ![routed tile](runs/sfa_tile_final.png) ![placed top](runs/sfa_top_place.png)
 
-The routed top of run 9 (912.5 x 456.6 um) shows M2 to M7 from its GDS, with the M7 straps in purple over the eight tiles and their SRAM columns. The routed tile's GDS (run 8) shows M2 to M6 (blue, orange, green, red, yellow), drawn by
+The routed top of run 11 (912.1 x 456.8 um) shows M2 to M7 from its GDS, with the M7 straps in purple over the eight tiles and their SRAM columns. The routed tile's GDS (run 8) shows M2 to M6 (blue, orange, green, red, yellow), drawn by
 `make picture-sfa_tile` (flow/gds_image.py) and reduced to 480 pixels. The placed tile (127.9 x 168 um): west strip with the loader, the register-file band with its nine
 read ports, nine lane strips, and the score unit, peak fit and gather in the east strip. The placed
 top of run 6 (912.5 x 456.6 um, runs/top_route_third.rst): two rows of four slices, each two
@@ -24,53 +24,60 @@ feeder's east-half stages and the merge's relays.
 ## Status
 
 The design is not signed off. RTL, testbench, constraints and the flow to GDS exist for both
-levels, and both levels now have a GDS from the committed scripts. The tile (run 8, commit
-f87c556) routed with no violation in 58 minutes, once the legalizer no longer packed fenced
-groups toward their fence corners and the scan chains were stitched again leaf by leaf after the
-clock tree (hold buffers from 9,968 to 3,148). Its whole sign-off run passes 24 checks, among
-them DRC, LVS, routing, IR drop, equivalence, gate-level simulation and mutants, and leaves
-slack (hold -25.3 ps at FF), clocks and electrical open (runs/tile_route_fourth.rst,
-runs/tile_signoff_first.rst). The top (run 9) routed on the tile's clock-tree views with 8
-violations left at the joints of the stacked SRAMs, and misses setup by 563.4 ps and hold by
-145.2 ps, since its clock tree and slice-local paths are not yet redesigned (runs/top_route_fourth.rst,
-findings D1 to D6 in the design review). Every figure below names the run that made it.
+levels, and both levels have a GDS from the committed scripts. The tile (run 10, rebuilt from an
+empty folder with the same figures) routes with no violation in about an hour, and its ECO stage
+swaps 55 cells between LVT and RVT on the routed database without changing a wire. Its whole
+sign-off run passes slack (setup +9.2 ps, hold +6.3 ps) and 23 other checks, and leaves 36 slew
+pins at SS and one clock pin 0.5 ps over its slew limit at TT open (runs/tile_route_fifth.rst,
+runs/tile_signoff_first.rst). The top (run 11) now has the reset constraint of finding D3, its
+chains stitched again after placement (D4), a return stage on the tiles' status flags (D2) and
+the SRAM gap of D6. It routes with no violation, and misses setup by 356.8 ps (the feeder's job bits into tiles 3 and 7) and hold by 204.4 ps (run 9: 563.4 and 145.2 ps); its sign-off run found a naming fault of the output port buffers in its netlist (D15), fixed in the flow but not yet in a routed top. Its clock tree (D1), the scan links between clock groups (D13) and
+the ready gates (D14) are not yet fixed (runs/top_route_fifth.rst). Every figure below names the
+run that made it.
 
-Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile takes 87
-minutes from synthesis to GDS and views (route stage 66 minutes), the top 13.9 minutes of power
-grid, 34.6 of global placement, 11.3 of placement, 5.7 of clock tree, 122 of routing and about
-35 of final stage, and the tile's whole sign-off run 28 minutes; the top's whole run took over
-50 minutes without finishing. `make signoff` from an empty build has not been run in one piece,
-and by these figures it does not yet fit six hours.
+Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile takes 88
+minutes from synthesis to GDS and 2 more for its ECO stage (route stage 66 minutes, run 10
+rebuilt), the top 71 minutes from synthesis to the clock tree, 97 of routing and 33 of final stage (run
+11, 201 minutes in all), the tile's whole sign-off run 26 to 30 minutes, and a top sign-off run, which has not yet
+finished in one piece, more than 1 h 45 min. `make signoff` from an empty build has not been run
+in one piece, and by these figures it does not fit six hours. A top detailed route holds up to
+36 GB and a top sign-off run up to 40 GB, so neither can run beside the other, and the kernel
+stopped the top's first route of run 11 when a tile sign-off run and an ECO trial ran beside it.
+The flow at this commit differs from the one that built tile run 10 and top run 11 in the port
+buffers of flow/adopt.tcl (D15), which every stage reads, so a build from it runs every stage of
+both levels again and has not yet been made.
 
-The RTL is frozen at commit eac4ca2, the last change to `rtl/`. A later change to `rtl/` needs a
-reason from a report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit eac4ca2. Since then `rtl/` has changed once, in commit 660f8b7, for
+review finding D2 (the status flags' return stage); the bench, the mutants, `make check-latency`
+and `make check-reset-x` passed after it. A later change to `rtl/` needs a reason from a report, a
+review finding or a failing test, named in its commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 210,000 subfields/s | 213,010 (tile period 37,557 cycles) | testbench `+test=workload` |
+| throughput | 210,000 subfields/s | 213,004 (tile period 37,558 cycles; 213,010 before the status flags' return stage) | testbench `+test=workload`, commit 660f8b7 |
 | subfield latency | constant | 37,055 cycles for every subfield | testbench `+test=rated`, `make check-latency` |
 | gather path | at most 10 cycles | 9, 9, 9, 10 cycles (beats 0 to 3) | `make check-latency` |
 | register-file read distance | 20 um | 10.6 um worst lane | `make check-rf-distance` |
 | tile setup slack, placed, SS | no worse than -50 ps | -7.2 ps (TNS -16.3 ps) | `make place-sfa_tile`, run 8 |
-| tile after the clock tree | 0 ps | setup +1.8 ps at SS, hold +14.2 ps at FF; 3,148 hold buffers (9,968 with the chains stitched before the tree) | `make cts-sfa_tile`, runs/tile_route_fourth.rst (run 8) |
-| tile global route | no overflow | none (655,001 um); after repair setup -11.4 ps at SS, hold -23.5 ps at FF | `make route-sfa_tile`, run 8 |
-| tile detailed route | no violation | 0 after 8 iterations (58 min on 12 threads, peak 29.2 GB; route stage 1 h 6 min); routed and extracted setup +10.6 ps at SS, hold -25.3 ps at FF (TNS -3,438.8 ps), missed (no ECO stage) | `make route-sfa_tile`, run 8 |
-| tile GDS | streamed | from the routed database of run 8, commit f87c556 | `make final-sfa_tile` (the tile's final source is 5_route) |
-| top setup slack, placed, SS | no worse than -50 ps | -227.7 ps (TNS -1,039.4 ps), missed (run 6: -169.3 ps) | `make place-sfa_top`, runs/top_route_fourth.rst (run 9) |
-| top clock tree | 30 ps at port registers | group means 1,017.5 to 1,111.8 ps at SS; setup -474.4 ps, hold -111.7 ps with no hold repair, missed | `make cts-sfa_top`, run 9, runs/top_cts_distribution.rst |
-| top global route | no overflow | none (5 min 35 s, 2,651,083 um); setup -484.3 ps at SS, hold -124.0 ps at FF after slew repair; first attempts 662,478 and 8,521 | `make route-sfa_top`, run 9, runs/top_route_first.rst |
-| top detailed route | no violation | 8 after 20 iterations (route stage 2 h 2 min on 12 threads, peak 36.5 GB): M4 spacing at the joint of each SRAM column; routed and extracted setup -563.4 ps at SS, hold -145.2 ps at FF, missed | `make route-sfa_top`, runs/top_route_fourth.rst (run 9) |
-| top GDS | streamed | run 9, with the tile of run 8 merged; streamed by flow/stream_gds.py after the final stage stopped on the SRAM abstracts (fixed in commit 55b1ee9) | `make final-sfa_top`, runs/top_route_fourth.rst |
+| tile after the clock tree | 0 ps | setup +1.8 ps at SS, hold +14.2 ps at FF; 2,507 hold buffers (3,148 in run 8, 9,968 with the chains stitched before the tree) | `make cts-sfa_tile`, runs/tile_route_fifth.rst (run 10) |
+| tile global route | no overflow | none (655,392 um); after repair setup -11.9 ps at SS, hold +10.0 ps at FF (190 hold buffers there) | `make route-sfa_tile`, run 10 |
+| tile detailed route | no violation | 0 after 8 iterations (route stage 66.0 min on 12 threads, peak 29.1 GB, in the rebuild from an empty folder); routed and extracted setup +9.7 ps at SS, hold -2.8 ps at FF on one endpoint (`px_data[42]`) | `make route-sfa_tile`, run 10 |
+| tile ECO and GDS | no violation | threshold swaps on the routed database, no wire changed: 44 slew drivers to LVT (slew pins at SS 154 to 37), 11 hold cells to RVT; setup +9.2 ps at SS, hold +4.0 ps at FF; GDS from 5_eco, 77,053 cells, 10,604.6 um2 | `make eco-sfa_tile`, `make final-sfa_tile`, runs/tile_route_fifth.rst |
+| top setup slack, placed, SS | no worse than -50 ps | -396.4 ps, missed: `ref_ready` through its reset gate placed in the far corner (D14); run 9 -227.7 ps | `make place-sfa_top`, runs/top_route_fifth.rst (run 11) |
+| top clock tree | 30 ps at port registers | group means 1,036.8 to 1,131.4 ps at SS, registers 794.6 to 1,278.9 ps; setup -349.4 ps, hold -168.8 ps with no hold repair, missed | `make cts-sfa_top`, run 11, runs/top_cts_distribution.rst |
+| top global route | no overflow | none; setup -339.4 ps at SS, hold -226.6 ps at FF after slew repair (scan links between clock groups, D13) | `make route-sfa_top`, run 11 |
+| top detailed route | no violation | 0 after 19 iterations (route stage 1 h 37 min on 12 threads, peak 35.3 GB; run 9 left 8 at the SRAM joints); routed and extracted setup -356.8 ps at SS (job bits into tiles 3 and 7), hold -204.4 ps at FF, missed | `make route-sfa_top`, runs/top_route_fifth.rst (run 11) |
+| top GDS | streamed | run 11 from the routed database, with the tile of run 10 and its ECO merged (204 cells) | `make final-sfa_top`, runs/top_route_fifth.rst |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
-| top utilization, blocks as placed area | 52% | 51.4% placed; die 912.5 x 456.6 um (2.0:1), core sized with a growth of 3.5 for the top's cells | `make place-sfa_top`, `make check-floorplan-sfa_top` (run 6: utilization passes, three AHB-Lite pins on SRAM straps fail) |
+| top utilization, blocks as placed area | 52% | 51.4% placed; die 912.1 x 456.8 um (2.0:1), core sized with a growth of 3.5 for the top's cells | `make place-sfa_top`, `make check-floorplan-sfa_top` (run 11: utilization passes, six AHB-Lite pins on SRAM straps fail) |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
-| SLVT share | at most 35% of cells | 0% (routed tile of run 8: LVT 36.8%, RVT 63.2%) | `make check-vt` |
+| SLVT share | at most 35% of cells | 0% (routed tile of run 10: LVT 36.8%, RVT 63.2%) | `make check-vt` |
 | cells, tile and top's own | about 25,000 and 12,000 (estimates) | 72,301 and 16,789 at synthesis | `make synth-sfa_tile`, `make synth-sfa_top` |
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 93.3% and 90%, tile 90% and 80% | `signoff run --only mutants` |
-| scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages), top 9 of 9 (9,412 to 10,704 stages through the tiles, 196 on `hclk`), final netlists of tile run 8 and top run 9 | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
-| tile whole sign-off run | SIGNOFF PASS | OPEN: 24 pass, among them gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants; open slack (setup +10.6 ps at SS passes, hold -25.3 ps at FF on 201 endpoints), electrical (402 slew pins at SS, 5 unbuffered ports), clocks (port skew 52.97 ps against 50 ps, one clock pin 66.8 ps at TT) | `signoff run signoff/sfa_tile.toml --record` on run 8 (27 min 40 s), runs/tile_signoff_first.rst |
-| top whole sign-off run | SIGNOFF PASS | started on run 9 and not finished when the session ended: in its first 45 min lock, size, design, bench, coverage, mutants, grid and placement pass; structure (17 unread inputs), equiv and rtl (the tiles' scan inputs), gatesim (8 of 16) and crossings (90 unlisted) fail; no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --record`, runs/top_route_fourth.rst |
+| scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages), top 9 of 9 (9,412 to 10,704 stages through the tiles, 196 on `hclk`), final netlists of tile run 10 (with the ECO stage) and top run 9; not run on top run 11 | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
+| tile whole sign-off run | SIGNOFF PASS | OPEN: 24 pass, among them slack (setup +9.2 ps, hold +6.3 ps), gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants; open electrical (36 slew pins at SS, 20 at TT and FF on one tie net) and clocks (one clock pin 60.5 ps against 60 ps at TT); the run on record failed slack only on its stale pending row, and `--only slack` passes with the row removed | `signoff run signoff/sfa_tile.toml --record` on tile run 10 with the ECO stage (30 min), runs/tile_signoff_first.rst |
+| top whole sign-off run | SIGNOFF PASS | not made on run 11: a run of 18 checks (drc, lvs, grid, power, ir, gatesim, bench, coverage and mutants left out) passed size, design and placement, failed structure and left equiv and rtl open on the port-buffer naming fault (D15, fixed in the flow, not yet routed), failed crossings on the scan inputs (listed since, `--only crossings` passes); its other checks (routing, parasitics, corners, slack, electrical, clocks and the SDC checks) had not reported after 58 min and the run was stopped; the second whole run on run 9 was cut off after 1 h 45 min; no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, runs/top_route_fifth.rst, runs/top_route_fourth.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
 SRAMs, padded from the port down, whose wires keep to the corridors between and beside the rows
@@ -82,11 +89,12 @@ wires along the margins. The feeder's east-half stages, which global placement h
 the feeder, are spread over the margins midway along their rows. Together these took the top's
 global-route overflow from 662,478 to none and setup after placement from -404.5 ps to
 -228.0 ps (runs/top_route_first.rst, runs/top_route_second.rst); the merge's relays, midway
-between each tile's margin stage and the east strip, took it to -169.3 ps (run 6). After the tree
-the worst paths run from a feeder register's scan output into a moved relay (the chains are
-stitched before the relays move), from `rst_n` to the reset synchronizer (the constraint counts
-the tree's insertion into the bound), from the south tiles' free flags to the feeder and the SRAM
-selects, and from the feeder's write data to `u_sram_ref1`. The tile is about 2.9 times the
+between each tile's margin stage and the east strip, took it to -169.3 ps (run 6). In run 11
+the chains are stitched again after placement, the reset bound counts from the pin, and the
+status flags reach the feeder through a return stage midway along the row, so the worst paths
+after the tree run from the feeder's job bits in the half-stage boxes into tiles 3 and 7, from
+`ref_ready`'s register through its reset gate in the far corner (D14), and, for hold, along scan
+links between clock groups (D13). The tile is about 2.9 times the
 requirements' cell estimate; LANES = 9 is the smallest lane count that meets the throughput (8
 lanes need 11 groups, 176,000 subfields per second). The records in `runs/` give the causes and
 figures, `signoff/pending` the open items that are the project's own, and the design review in
@@ -95,9 +103,20 @@ figures, `signoff/pending` the open items that are the project's own, and the de
 Known weaknesses of the verification: the bench checks 8 or 9 peaks per tile rather than every
 offset's score, so a fault in one lane shows only through a checked peak beside that lane; the runs
 place one beside every lane of every tile in some group before the last. The one branch that no run
-reaches is the reference fill's wait for the read grant, which never occurs at nine lanes. Two top
-and seven tile mutants survive; each was argued to change no output, or only subfield SRAM reads
-that no output uses, but none was proved so by a tool. After a compute reset the first status
+reaches is the reference fill's wait for the read grant, which never occurs at nine lanes. Four top
+and seven tile mutants survive (sign-off runs on commit 660f8b7 and on tile run 10). The seven
+tile survivors were argued to change no output, or only subfield SRAM reads that no output uses.
+Each of the four top survivors was applied by hand to a copy of the RTL, and every top output,
+sampled each cycle in all eight bench runs, matched the clean design's. With bit 1 of the score
+divider's count inverted, the count still reaches 15 on the sixteenth busy cycle. A score-store
+entry written while `write` is low takes its held score one cycle late and keeps it until the
+next score, at least seven cycles away, and the fit reads the store only after all 81 scores. A
+fill position bit forced at start is reloaded in the place state before any write. The score
+term `sum_ii_q` loaded in every busy cycle copies a value that changes only with the next job.
+None was proved equivalent by a formal tool. On top run 11 the sign-off checks drc, lvs, grid,
+power, ir and gatesim were not run, nor were `make check-scan-sfa_top` and `make check-clocks`; the
+last figures of those come from run 9. The tile's ECO stage aims at 6 ps of hold margin for the
+top's flat timing and reached +4.0 ps in the flow's view (+6.3 ps at sign-off). After a compute reset the first status
 snapshot may show every tile busy, and after a fabric reset DONE_COUNT and LAST_ID read 0 until the
 first capture arrives; the bench accepts both, and the interfaces document states both (section
 Control registers); no test checks either. The
@@ -135,7 +154,7 @@ the synthesized top. Other targets:
 | `make bench` | every run of the top testbench, as sign-off runs it |
 | `make lanes` | the tile alone at LANES = 7, 9, 11 and 12 against the model |
 | `make place-sfa_tile`, `make place-sfa_top` | synthesis, scan swap, floorplan, power grid and placement of a level |
-| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, repair on the routed database, fill and GDS |
+| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, threshold swaps on the routed database (the tile's final source; the top's GDS comes from its routed database), fill and GDS |
 | `make picture-LEVEL`, `make congestion-picture-LEVEL` | the GDS's routing layers, and the global route's overflow over the placement, as small pictures |
 | `make views-sfa_tile` | the tile's abstract and its slow, typical and fast timing views, one session each |
 | `make check-floorplan-LEVEL`, `make check-rf-distance` | floorplan and scan targets, register-file read distance |
