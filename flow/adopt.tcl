@@ -177,10 +177,10 @@ proc legalize {displacement} {
 # after the tree and on global routes their wires grow over the slew limit (tile run 8:
 # 275 scan-enable pins at 0.458 ns against 0.32 ns at SS). Each repair of slew and
 # capacitance after placement therefore runs once more without the case analysis.
-proc repair_design_and_scan_enable {} {
-  repair_design
+proc repair_design_and_scan_enable {args} {
+  repair_design {*}$args
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 [get_ports scan_en]
 }
 

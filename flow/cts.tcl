@@ -206,6 +206,64 @@ if {[llength $tile_pins]} {
   build_block_tree $tile_pins $tile_clock_net
 }
 
+# LEAF BUFFERS AWAY FROM THEIR SINKS
+# Under a clock gate with registers on both sides of the tile, the builder left the
+# leaf buffers of the loader's second write-clock gate beside the gate, 44 to 47 um
+# outside the box of their registers (tile run 10), and the longest of those leaf wires
+# gave one clock pin 60.5 ps of slew at TT against sign-off's 60 ps. A leaf buffer that
+# stands more than 10 um outside its registers' box moves to their centroid, into
+# their fence if they share one; its input wire, driven by the stronger branch above,
+# takes the length instead.
+proc move_far_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set limit [expr {10 * [$block getDbUnitsPerMicron]}]
+  set moved {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+        lappend sinks $inst
+      } elseif {![string match clkload* [$inst getName]]} {
+        # A net that drives buffers or gates is a branch, not a leaf.
+        set sinks {}
+        break
+      }
+    }
+    if {$driver eq "" || ![llength $sinks] || ![string match clkbuf* [$driver getName]]} continue
+    set xs {}
+    set ys {}
+    set groups {}
+    foreach inst $sinks {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      set group [$inst getGroup]
+      lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+    }
+    lassign [$driver getLocation] dx dy
+    set outside [expr {max(0, [tcl::mathfunc::min {*}$xs] - $dx, $dx - [tcl::mathfunc::max {*}$xs]) +
+                       max(0, [tcl::mathfunc::min {*}$ys] - $dy, $dy - [tcl::mathfunc::max {*}$ys])}]
+    if {$outside <= $limit} continue
+    set n [llength $sinks]
+    $driver setLocation [expr {round([tcl::mathop::+ {*}$xs] / double($n))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double($n))}]
+    set group [[lindex $sinks 0] getGroup]
+    if {[llength [lsort -unique $groups]] == 1 && $group ne "NULL" && [$driver getGroup] eq "NULL"} {
+      $group addInst $driver
+    }
+    lappend moved "[$driver getName] ([format %.1f [expr {$outside / double([$block getDbUnitsPerMicron])}]] um)"
+  }
+  puts "cts: [llength $moved] leaf buffers moved to their registers[expr {[llength $moved] ? ": [join $moved {, }]" : ""}]"
+}
+if {![llength [block_views lef]]} {
+  move_far_leaf_buffers
+}
+
 estimate_parasitics -placement
 legalize $displacement
 

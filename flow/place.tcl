@@ -69,6 +69,17 @@ set before_timing [inst_names]
 set repair_bound [expr {$at_top ? {-max_iterations 1000 -skip_buffer_removal} : {}}]
 repair_timing -setup -setup_margin 10 -max_passes 10 {*}$repair_bound
 adopt_new_cells $before_timing
+
+# TIE CELLS
+# Synthesis gives each module one tie cell of each kind (hilomap -singleton), and the
+# loader's table drove 39 inputs from one TIELOx1, whose routed slew reached 0.369 ns
+# against 0.32 ns at every corner (tile run 10, sign-off item electrical). Each load now
+# gets a tie cell of its own beside it, legalized with the repair's cells.
+set before_ties [inst_names]
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0 $port
+}
+adopt_new_cells $before_ties
 legalize $displacement
 
 # Tie cells left without a load by the scan outputs

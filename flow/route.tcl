@@ -63,7 +63,10 @@ if {$at_top} {
 # and capacitance are repaired ahead of timing, then setup and, in the tile, hold.
 set before_repair [inst_names]
 set sizes [full_fence_sizes]
-repair_design_and_scan_enable
+# Routed wires come out slower than their global routes: tile run 10 left 154 pins over
+# the slew limit at SS once routed, after a clean repair here. The repair therefore
+# aims 15% under the limit.
+repair_design_and_scan_enable -slew_margin 15
 # At the top, setup repair on global routes worked for over 15 minutes on 767 endpoints
 # without an end in sight; the paths that it would work on miss by up to 530 ps for their
 # length, which sizing does not mend. The top repairs slew and capacitance only here.
