@@ -122,6 +122,24 @@ proc move_output_inverters {moved} {
         if {$load ne $iterm && [[$load getMTerm] getName] ne "SI"} { lappend loads $load }
       }
       set cell [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+      # Global placement's timing repair may stand a buffer between the register and its
+      # inverter (100 of the feeder's stage registers in run 11); remove_placement_buffers
+      # takes it out later, and the inverter had stayed beside the feeder: job_id[58]
+      # of half 3 then ran from the margin back to an inverter at the feeder and out
+      # again to tile 7 (-356.8 ps, routed run 11). The search goes through those buffers.
+      while {$cell ne "" && [is_placement_buffer $cell]} {
+        set out_net ""
+        foreach buffer_iterm [$cell getITerms] {
+          if {[$buffer_iterm isOutputSignal]} { set out_net [$buffer_iterm getNet] }
+        }
+        set next {}
+        if {$out_net ne "" && $out_net ne "NULL"} {
+          foreach load [$out_net getITerms] {
+            if {![$load isOutputSignal]} { lappend next $load }
+          }
+        }
+        set cell [expr {[llength $next] == 1 ? [[lindex $next 0] getInst] : ""}]
+      }
       if {$cell ne "" && [string match INV* [[$cell getMaster] getName]]} {
         # The inverter leaves its fence, which legalization would pull it back into,
         # 280 um from its wire's buffers.
@@ -209,12 +227,17 @@ proc place_relay_stages {} {
 # and the moved stages' old wires: -265 ps into the far SRAMs through a chain of BUFx3).
 # At the top they are all taken out before the margin taps, and the repair buffers the
 # tapped wires afresh.
+proc is_placement_buffer {inst} {
+  return [expr {[regexp {^(.*/)?(place|wire|rebuffer|split)\d+$} [$inst getName]] &&
+                [string match BUF* [[$inst getMaster] getName]]}]
+}
+
 proc remove_placement_buffers {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(.*/)?(place|wire|rebuffer|split)\d+$} [$inst getName]]} continue
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    lappend names [$inst getName]
+    if {[is_placement_buffer $inst]} {
+      lappend names [$inst getName]
+    }
   }
   if {[llength $names]} {
     remove_buffers {*}[get_cells $names]

@@ -136,13 +136,32 @@ proc remove_orphan_buffers {nets} {
 # first chain from scan_in[k], while the stitching put the top's flops ahead of the
 # tile, so equivalence found the tiles' scan inputs changed. Once every cell stands
 # where placement put it, each chain through a tile starts at the tile again, as the
-# RTL has it, and the top's flops of the chain follow the tile's last scan output in
-# nearest-neighbour order up to scan_out[k]. A chain without a tile keeps its first flop
-# and follows it in nearest-neighbour order. A synchronizer's first stage keeps its
-# second stage right behind it.
+# RTL has it, and the top's flops of the chain follow the tile's last scan output up to
+# scan_out[k]. A chain without a tile keeps its first flop and follows it. A
+# synchronizer's first stage keeps its second stage right behind it.
+#
+# The top's flops follow each other leaf by leaf, leaves by rising mean clock arrival at
+# the fast corner, and in nearest-neighbour order on each leaf. On the clock tree of
+# run 11 this took the scan inputs with a hold miss from 873 to 24 (worst -168.8 to
+# -79.1 ps, on placement parasitics); the 24 left miss at the slow corner, where two
+# leaves of equal arrival at FF lie up to 190 ps apart. Ordered by the slow corner's
+# arrival instead, 58 missed, and by the sum of both, 47. In nearest-neighbour
+# order alone, chains ran between clock groups whose arrivals lay up to 250 ps apart at
+# FF, and shift-mode hold missed by up to 226.6 ps on global routes with no hold repair
+# at the top (run 11, review finding D13). In rising order each link's capture clock is
+# later than its launch by no more than the step between two leaves next to each other
+# in arrival, and a step between distant groups comes with a long wire.
 proc scan_order_after_placement {chains} {
   set block [ord::get_db_block]
   set relinked 0
+  set arrival [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if {[dict exists $corners fast]} {
+        dict set arrival [string map {\\ {}} [get_full_name $pin]] [dict get $corners fast]
+      }
+    }
+  }
   foreach chain $chains {
     lassign [trace_chain $chain] members end
     if {![string match scan_out* $end]} {
@@ -198,11 +217,32 @@ proc scan_order_after_placement {chains} {
       set net [[[lindex $order 0] findITerm SI] getNet]
       set left [lrange $units 1 end]
     }
-    while {[llength $left]} {
-      set best [nearest_entry $left $x $y]
-      lassign [lindex $left $best] insts x y
-      lappend order {*}$insts
-      set left [lreplace $left $best $best]
+    # Leaves by rising mean arrival
+    set by_leaf [dict create]
+    foreach unit $left {
+      set inst [lindex $unit 0 0]
+      set name [string map {\\ {}} [$inst getName]]
+      if {![dict exists $arrival $name/CLK]} {
+        error "no clock arrival at $name/CLK"
+      }
+      dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] [concat $unit [dict get $arrival $name/CLK]]
+    }
+    set leaves {}
+    dict for {leaf leaf_units} $by_leaf {
+      set sum 0.0
+      foreach unit $leaf_units {
+        set sum [expr {$sum + [lindex $unit 3]}]
+      }
+      lappend leaves [list $leaf [expr {$sum / [llength $leaf_units]}]]
+    }
+    foreach entry [lsort -real -increasing -index 1 $leaves] {
+      set left [dict get $by_leaf [lindex $entry 0]]
+      while {[llength $left]} {
+        set best [nearest_entry $left $x $y]
+        lassign [lindex $left $best] insts x y
+        lappend order {*}$insts
+        set left [lreplace $left $best $best]
+      }
     }
     foreach inst $order {
       set si [$inst findITerm SI]
