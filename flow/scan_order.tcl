@@ -136,24 +136,56 @@ proc remove_orphan_buffers {nets} {
 # first chain from scan_in[k], while the stitching put the top's flops ahead of the
 # tile, so equivalence found the tiles' scan inputs changed. Once every cell stands
 # where placement put it, each chain through a tile starts at the tile again, as the
-# RTL has it, and the top's flops of the chain follow the tile's last scan output up to
-# scan_out[k]. A chain without a tile keeps its first flop and follows it. A
-# synchronizer's first stage keeps its second stage right behind it.
+# RTL has it, and top flops follow the tile's last scan output up to scan_out[k]. A
+# chain without a tile keeps its flops and its first flop. A synchronizer's first stage
+# keeps its second stage right behind it.
 #
-# The top's flops follow each other leaf by leaf, leaves by rising mean clock arrival at
-# the fast corner, and in nearest-neighbour order on each leaf. On the clock tree of
-# run 11 this took the scan inputs with a hold miss from 873 to 24 (worst -168.8 to
-# -79.1 ps, on placement parasitics); the 24 left miss at the slow corner, where two
-# leaves of equal arrival at FF lie up to 190 ps apart. Ordered by the slow corner's
-# arrival instead, 58 missed, and by the sum of both, 47. In nearest-neighbour
-# order alone, chains ran between clock groups whose arrivals lay up to 250 ps apart at
-# FF, and shift-mode hold missed by up to 226.6 ps on global routes with no hold repair
-# at the top (run 11, review finding D13). In rising order each link's capture clock is
-# later than its launch by no more than the step between two leaves next to each other
-# in arrival, and a step between distant groups comes with a long wire.
+# The top's flops of the chains through tiles are shared out again, each to the chain
+# of the nearest tile, and follow each other leaf by leaf, leaves by rising mean clock
+# arrival at the fast corner, in nearest-neighbour order on each leaf. In nearest-
+# neighbour order alone, chains ran between clock groups whose arrivals lay up to 250 ps
+# apart at FF, and shift-mode hold missed by up to 226.6 ps on global routes, with no
+# hold repair at the top (run 11, review finding D13). Leaf by leaf over the whole die,
+# the misses on run 11's tree fell from 873 to 24 (on placement parasitics), but the
+# chains' links grew from 31 to 103 mm, 84 of them over 300 um, which miss setup at
+# 1 GHz in the functional mode, where the scan inputs are timed too.
+proc scan_unit_arrival {arrival unit} {
+  set name [string map {\\ {}} [[lindex $unit 0 0] getName]]
+  if {![dict exists $arrival $name/CLK]} {
+    error "no clock arrival at $name/CLK"
+  }
+  return [dict get $arrival $name/CLK]
+}
+
+# Units {insts x y arrival} in leaf order from (x, y); returns the instances
+proc scan_leaf_order {units x y} {
+  set by_leaf [dict create]
+  foreach unit $units {
+    dict lappend by_leaf [[[lindex $unit 0 0] findITerm CLK] getNet] $unit
+  }
+  set leaves {}
+  dict for {leaf leaf_units} $by_leaf {
+    set sum 0.0
+    foreach unit $leaf_units {
+      set sum [expr {$sum + [lindex $unit 3]}]
+    }
+    lappend leaves [list $leaf [expr {$sum / [llength $leaf_units]}]]
+  }
+  set order {}
+  foreach entry [lsort -real -increasing -index 1 $leaves] {
+    set left [dict get $by_leaf [lindex $entry 0]]
+    while {[llength $left]} {
+      set best [nearest_entry $left $x $y]
+      lassign [lindex $left $best] insts x y
+      lappend order {*}$insts
+      set left [lreplace $left $best $best]
+    }
+  }
+  return $order
+}
+
 proc scan_order_after_placement {chains} {
   set block [ord::get_db_block]
-  set relinked 0
   set arrival [dict create]
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
@@ -162,11 +194,20 @@ proc scan_order_after_placement {chains} {
       }
     }
   }
+
+  # CHAINS AND THEIR UNITS
+  set relinked 0
+  set orphans {}
+  set members_before 0
+  set shared {}
+  set plans [dict create]
+  set assigned [dict create]
   foreach chain $chains {
     lassign [trace_chain $chain] members end
     if {![string match scan_out* $end]} {
       error "scan chain $chain ends in $end"
     }
+    incr members_before [llength $members]
     set tiles {}
     set units {}
     for {set index 0} {$index < [llength $members]} {incr index} {
@@ -182,16 +223,14 @@ proc scan_order_after_placement {chains} {
         lappend unit [lindex $members $index]
       }
       set box [$inst getBBox]
-      lappend units [list $unit [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set unit [list $unit [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend units [concat $unit [scan_unit_arrival $arrival $unit]]
     }
     # A tile's four chains follow each other, so the tile is met once for each.
     set tiles [lsort -unique $tiles]
     if {[llength $tiles] > 1} {
       error "scan chain $chain passes [llength $tiles] blocks"
     }
-    set orphans {}
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if {[llength $tiles]} {
       # The tile's first scan input takes the net that the chain's first element
       # reads, right behind the scan input port and its buffers.
@@ -206,44 +245,42 @@ proc scan_order_after_placement {chains} {
         incr relinked
       }
       set tile_out [$tile findITerm "scan_out\[3\]"]
-      set net [$tile_out getNet]
       set box [$tile_out getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set left $units
-      set order {}
+      set tile_box [$tile getBBox]
+      dict set plans $chain [list [$tile_out getNet] {} \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [expr {([$tile_box xMin] + [$tile_box xMax]) / 2}] [expr {([$tile_box yMin] + [$tile_box yMax]) / 2}]]
+      dict set assigned $chain {}
+      set shared [concat $shared $units]
     } else {
-      lassign [lindex $units 0] order x y
-      set net [[[lindex $order 0] findITerm SI] getNet]
-      set left [lrange $units 1 end]
+      lassign [lindex $units 0] first x y
+      dict set plans $chain [list [[[lindex $first 0] findITerm SI] getNet] $first $x $y {} {}]
+      dict set assigned $chain [lrange $units 1 end]
     }
-    # Leaves by rising mean arrival
-    set by_leaf [dict create]
-    foreach unit $left {
-      set inst [lindex $unit 0 0]
-      set name [string map {\\ {}} [$inst getName]]
-      if {![dict exists $arrival $name/CLK]} {
-        error "no clock arrival at $name/CLK"
-      }
-      dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] [concat $unit [dict get $arrival $name/CLK]]
-    }
-    set leaves {}
-    dict for {leaf leaf_units} $by_leaf {
-      set sum 0.0
-      foreach unit $leaf_units {
-        set sum [expr {$sum + [lindex $unit 3]}]
-      }
-      lappend leaves [list $leaf [expr {$sum / [llength $leaf_units]}]]
-    }
-    foreach entry [lsort -real -increasing -index 1 $leaves] {
-      set left [dict get $by_leaf [lindex $entry 0]]
-      while {[llength $left]} {
-        set best [nearest_entry $left $x $y]
-        lassign [lindex $left $best] insts x y
-        lappend order {*}$insts
-        set left [lreplace $left $best $best]
+  }
+
+  # UNITS TO THE NEAREST TILE'S CHAIN
+  foreach unit $shared {
+    lassign $unit - ux uy
+    set nearest ""
+    dict for {chain plan} $plans {
+      lassign $plan - - - - cx cy
+      if {$cx eq ""} continue
+      set distance [expr {abs($ux - $cx) + abs($uy - $cy)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $chain
+        set best $distance
       }
     }
+    dict lappend assigned $nearest $unit
+  }
+
+  # STITCHING
+  set counts {}
+  dict for {chain plan} $plans {
+    lassign $plan net order x y
+    set order [concat $order [scan_leaf_order [dict get $assigned $chain] $x $y]]
+    lappend counts "$chain: [llength $order]"
     foreach inst $order {
       set si [$inst findITerm SI]
       if {[$si getNet] ne $net} {
@@ -254,18 +291,26 @@ proc scan_order_after_placement {chains} {
       }
       set net [[$inst findITerm QN] getNet]
     }
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if {[$scan_out getNet] ne $net} {
       lappend orphans [$scan_out getNet]
       $scan_out disconnect
       $scan_out connect $net
       incr relinked
     }
-    remove_orphan_buffers $orphans
-
-    lassign [trace_chain $chain] check end
-    if {[llength $check] != [llength $members] || $end ne "scan_out\[$chain\]"} {
-      error "scan chain $chain broke in reordering: [llength $check] of [llength $members] elements, ends in $end"
-    }
   }
-  puts "scan: chains [join $chains {, }] stitched again after placement, $relinked scan inputs and outputs moved"
+  remove_orphan_buffers [lsort -unique $orphans]
+
+  set members_after 0
+  foreach chain $chains {
+    lassign [trace_chain $chain] check end
+    if {$end ne "scan_out\[$chain\]"} {
+      error "scan chain $chain broke in reordering: it ends in $end"
+    }
+    incr members_after [llength $check]
+  }
+  if {$members_after != $members_before} {
+    error "scan chains broke in reordering: $members_after of $members_before elements"
+  }
+  puts "scan: chains [join $chains {, }] stitched again after placement, $relinked scan inputs and outputs moved; top flops per chain [join $counts {, }]"
 }
