@@ -84,6 +84,7 @@
       "+test=reset_both +seed=7",
       "+test=reset_crossing +seed=2",
       "+test=ahb",
+      "+test=reset_ahb +seed=11",
       "+test=streams +seed=5",
       "+test=mask"
     ]

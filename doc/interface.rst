@@ -516,6 +516,14 @@ Where requests meet
      - While STATUS[9] is set, DONE_COUNT and LAST_ID get ERROR and set ERROR[2]. CTRL, SCORE_MIN,
        STATUS and ERROR work as usual, and a CTRL or SCORE_MIN write completes without the
        crossing hold. Its value reaches the compute side with the resend at the end of the reset.
+   * - ``hresetn`` during an AHB-Lite transfer
+     - The transfer is abandoned, whether the reset starts in its address phase, in a wait state
+       (a held write or the first cycle of an ERROR response among them) or in its last data-phase
+       cycle. A write has no effect on either side, even in its last cycle, because the reset
+       clears CTRL, SCORE_MIN and ERROR at the edge where the write would land, and the resend
+       gives the compute side the reset values. A transfer whose address phase is in the first
+       cycle after the reset is taken as usual. A CTRL or SCORE_MIN write there is held until the
+       resend is acknowledged.
    * - write to CTRL or SCORE_MIN while a previous update is crossing
      - The write is held with ``hreadyout`` low until the crossing acknowledges, then completes and
        starts its own crossing. At most one update is in flight, and updates apply in write order.
@@ -543,8 +551,9 @@ Where requests meet
        stale settings and ``sf_ready`` and ``ref_ready`` stay low until then.
 
 No port accepts a transfer while the logic behind it is in reset. The streams are held off by
-``sf_ready`` and ``ref_ready``. The fabric master issues no transfer during ``hresetn``, and
-``hreadyout`` is 1 then.
+``sf_ready`` and ``ref_ready``. The fabric master issues no transfer during ``hresetn``. From
+the first ``hclk`` edge at which ``hresetn`` is low until the first transfer after it, ``hreadyout``
+is 1 and ``hresp`` is OKAY.
 
 As an integration rule, the readout and the renderer share ``rst_n`` with Ratchaburi-SFA and
 restart on a subfield boundary after it, so the first beats after the reset are beat 0 of a subfield

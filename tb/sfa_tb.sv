@@ -735,8 +735,17 @@ module sfa_tb;
   logic [31:0] ahb_rdata [AHB_MAX];
   bit          ahb_error [AHB_MAX];
   int          ahb_waits [AHB_MAX];
+  bit          ahb_done [AHB_MAX];
   int          ahb_count = 0;
   bit          ahb_release_reset = 1'b0;
+
+  // Where the last fabric reset met a run: the transfers in the address and
+  // data phases at its first hclk edge, and the response in that cycle
+  bit          reset_met = 1'b0;
+  int          reset_met_address = -1;
+  int          reset_met_data = -1;
+  bit          reset_met_wait = 1'b0;
+  bit          reset_met_error = 1'b0;
 
   function automatic void ahb_queue(bit write, logic [7:0] address, logic [31:0] data,
                                     logic [2:0] size = 3'b010, logic [1:0] trans = 2'b10);
@@ -746,6 +755,7 @@ module sfa_tb;
     ahb_size[ahb_count] = size;
     ahb_trans[ahb_count] = trans;
     ahb_waits[ahb_count] = 0;
+    ahb_done[ahb_count] = 1'b0;
     ahb_count++;
   endfunction
 
@@ -772,6 +782,7 @@ module sfa_tb;
     int in_address = -1;
     int in_data = -1;
     bit ready;
+    reset_met = 1'b0;
     @(posedge hclk);
     #(DRIVE_DELAY_NS);
     if (ahb_release_reset) begin
@@ -792,12 +803,27 @@ module sfa_tb;
       end
       @(posedge hclk);
       ready = hreadyout;
+
+      // A fabric reset abandons both transfers on the bus and the rest of the
+      // queue, and the master drives IDLE while it lasts
+      if (!hresetn) begin
+        reset_met = 1'b1;
+        reset_met_address = in_address;
+        reset_met_data = in_data;
+        reset_met_wait = !ready;
+        reset_met_error = hresp;
+        #(DRIVE_DELAY_NS);
+        ahb_idle();
+        break;
+      end
+
       if (in_data >= 0 && !ready) begin
         ahb_waits[in_data]++;
       end
       if (ready && in_data >= 0) begin
         ahb_rdata[in_data] = hrdata;
         ahb_error[in_data] = hresp;
+        ahb_done[in_data] = 1'b1;
       end
       #(DRIVE_DELAY_NS);
       if (ready) begin
@@ -812,7 +838,7 @@ module sfa_tb;
       end
     end
     for (int n = 0; n < ahb_count; n++) begin
-      if (ahb_write_flag[n] && !ahb_error[n] && ahb_trans[n][1] && ahb_size[n] == 3'b010
+      if (ahb_done[n] && ahb_write_flag[n] && !ahb_error[n] && ahb_trans[n][1] && ahb_size[n] == 3'b010
           && ahb_address[n] == ADDR_SCORE_MIN) begin
         score_min_changed(ahb_wdata[n][15:0]);
       end
@@ -869,14 +895,20 @@ module sfa_tb;
   bit response_cleared = 1'b0;
   bit response_cleared_before = 1'b0;
 
-  // The first edge of hresetn clears the slave, so hreadyout is checked from the second on
+  // The first edge of hresetn clears the slave, so the response is checked from the second on
   always @(posedge hclk) begin
+    if (hresetn && hresetn_low_edges >= 1 && (!hreadyout || hresp)) begin
+      fail("response not OKAY in the first cycle after hresetn");
+    end
     hresetn_low_edges = hresetn ? 0 : hresetn_low_edges + 1;
     if (hresetn_low_edges >= 2) begin
       response_cleared = 1'b1;
     end
     if (hresetn_low_edges >= 2 && !hreadyout) begin
       fail("hreadyout low during hresetn");
+    end
+    if (hresetn_low_edges >= 2 && hresp) begin
+      fail("hresp high during hresetn");
     end
     if (response_cleared) begin
       if (hreadyout && hresp && !(response_cleared_before && hresp_before && !hreadyout_before)) begin
@@ -1848,6 +1880,278 @@ module sfa_tb;
     ahb_expect(ADDR_ERROR, 32'h0000_0004);
   endtask
 
+  // FABRIC RESET IN A TRANSFER
+  // Three transfers run back to back, and the middle one is under test. A
+  // fabric reset of the minimum length starts in each hclk cycle of the
+  // burst in turn, until two resets in a row find the bus idle.
+
+  typedef enum int {
+    BURST_WRITE,        // CTRL write, one wait state
+    BURST_HELD_WRITE,   // CTRL write held behind a SCORE_MIN update
+    BURST_READ,         // SCORE_MIN read
+    BURST_ERROR         // write to STATUS, answered with ERROR
+  } burst_kind_t;
+
+  typedef enum int {
+    MET_BEFORE,         // reset in the first transfer
+    MET_ADDRESS,
+    MET_WAIT,
+    MET_LAST,           // last data-phase cycle, hreadyout high
+    MET_AFTER
+  } burst_phase_t;
+
+  localparam int BURST_START_LIMIT = 24;
+  localparam int BURST_KINDS = 4;
+  localparam int BURST_PHASES = 5;
+
+  logic [31:0] model_ctrl;
+  logic [31:0] model_score_min;
+  logic [31:0] model_error;
+  int          burst_reset_start = 0;
+  int          burst_hits [BURST_KINDS][BURST_PHASES];
+  int          burst_error_cycles [BURST_KINDS];
+
+  task automatic burst_reset();
+    repeat (burst_reset_start) @(posedge hclk);
+    fabric_reset_hold(FABRIC_RESET_CYCLES);
+  endtask
+
+  function automatic logic [31:0] model_read(logic [7:0] address);
+    case (address)
+      ADDR_CTRL: return model_ctrl;
+      ADDR_SCORE_MIN: return model_score_min;
+      default: return model_error;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] random_register();
+    case (timing_random(3))
+      0: return ADDR_CTRL;
+      1: return ADDR_SCORE_MIN;
+      default: return ADDR_ERROR;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] random_ctrl();
+    logic [31:0] value = {16'd0, 8'(timing_random(256)), 7'd0, 1'(timing_random(2))};
+    return value == CTRL_RESET ? CTRL_DISABLED : value;
+  endfunction
+
+  // CTRL values under which no tile is allocated, enable clear or an empty mask
+  function automatic logic [31:0] random_idle_ctrl();
+    if (timing_random(2) == 0) begin
+      return {16'd0, 8'(timing_random(256)), 8'd0};
+    end
+    return 32'h0000_0001;
+  endfunction
+
+  function automatic logic [31:0] random_score_min();
+    logic [15:0] value = 16'(timing_random(65536));
+    return {16'd0, value == SCORE_MIN_RESET[15:0] ? 16'h7fff : value};
+  endfunction
+
+  // Random CTRL, SCORE_MIN and ERROR, with the crossing idle. Before a CTRL
+  // write a compute reset empties the stream queues under a CTRL that lets
+  // no tile be taken, so an allocation after the fabric reset shows that the
+  // compute copy holds the reset value.
+  task automatic burst_start_state(burst_kind_t kind, string label);
+    logic [31:0] data;
+    bit write_kind = kind == BURST_WRITE || kind == BURST_HELD_WRITE;
+    model_ctrl = write_kind ? random_idle_ctrl() : random_ctrl();
+    model_score_min = random_score_min();
+    model_error = 32'd0;
+    ahb_write(ADDR_CTRL, model_ctrl);
+    ahb_write(ADDR_SCORE_MIN, model_score_min);
+    if (write_kind) begin
+      wait_update_taken();
+      compute_reset(COMPUTE_RESET_NS);
+    end
+
+    if (timing_random(2) == 1) begin
+      ahb_read(8'h40 + 8'(4 * timing_random(16)), data, 1'b1);
+      model_error[0] = 1'b1;
+    end
+    if (timing_random(2) == 1) begin
+      ahb_queue(1'b0, random_register(), '0, 3'b001);
+      ahb_run();
+      if (!ahb_error[0]) begin
+        fail($sformatf("%s: halfword read got no error", label));
+      end
+      model_error[1] = 1'b1;
+    end
+    wait_update_taken();
+    if (write_kind && (ref_ready || sf_ready)) begin
+      fail($sformatf("%s: a tile allocated under CTRL %h before the reset", label, model_ctrl));
+    end
+    repeat (timing_random(3)) @(posedge hclk);
+  endtask
+
+  task automatic burst_queue(burst_kind_t kind);
+    logic [31:0] ctrl;
+    if (kind == BURST_HELD_WRITE) begin
+      ahb_queue(1'b1, ADDR_SCORE_MIN, random_score_min());
+    end else begin
+      ahb_queue(1'b0, random_register(), '0);
+    end
+    case (kind)
+      BURST_READ: ahb_queue(1'b0, ADDR_SCORE_MIN, '0);
+      BURST_ERROR: ahb_queue(1'b1, ADDR_STATUS, 32'(timing_random(65536)));
+      default: begin
+        do begin
+          ctrl = random_idle_ctrl();
+        end while (ctrl == model_ctrl);
+        ahb_queue(1'b1, ADDR_CTRL, ctrl);
+      end
+    endcase
+    ahb_queue(1'b0, random_register(), '0);
+  endtask
+
+  // The transfers that completed before the reset, in order, against the
+  // register model
+  function automatic void burst_check_done(burst_kind_t kind, string label);
+    for (int n = 0; n < 3 && ahb_done[n]; n++) begin
+      bit error = kind == BURST_ERROR && n == 1;
+      if (ahb_error[n] != error) begin
+        fail($sformatf("%s: transfer %0d before the reset got response %0d", label, n, ahb_error[n]));
+      end
+      if (error) begin
+        model_error[1] = 1'b1;
+      end else if (!ahb_write_flag[n] && ahb_rdata[n] !== model_read(ahb_address[n])) begin
+        fail($sformatf("%s: read of %h before the reset returned %h, expected %h", label,
+                       ahb_address[n], ahb_rdata[n], model_read(ahb_address[n])));
+      end else if (ahb_write_flag[n] && ahb_address[n] == ADDR_CTRL) begin
+        model_ctrl = ahb_wdata[n] & 32'h0000_ff01;
+      end else if (ahb_write_flag[n]) begin
+        model_score_min = ahb_wdata[n] & 32'h0000_ffff;
+      end
+    end
+  endfunction
+
+  function automatic burst_phase_t burst_phase();
+    if (reset_met && reset_met_address == 1) begin
+      return MET_ADDRESS;
+    end
+    if (reset_met && reset_met_data == 1) begin
+      return reset_met_wait ? MET_WAIT : MET_LAST;
+    end
+    return ahb_done[1] ? MET_AFTER : MET_BEFORE;
+  endfunction
+
+  // Accesses from the first cycle after the reset
+  task automatic burst_after_reset(burst_kind_t kind, string label);
+    logic [31:0] value;
+    case (kind)
+      BURST_READ: begin
+        value = random_score_min();
+        ahb_queue(1'b1, ADDR_SCORE_MIN, value);
+        ahb_queue(1'b0, ADDR_SCORE_MIN, '0);
+        ahb_queue(1'b0, ADDR_CTRL, '0);
+        ahb_queue(1'b0, ADDR_ERROR, '0);
+        ahb_run();
+        if (ahb_error[0] || ahb_error[1] || ahb_error[2] || ahb_error[3] || ahb_rdata[1] !== value
+            || ahb_rdata[2] !== CTRL_RESET || ahb_rdata[3] !== 32'd0) begin
+          fail($sformatf("%s: after the reset a write of SCORE_MIN %h reads %h, CTRL %h ERROR %h, responses %0d%0d%0d%0d",
+                         label, value, ahb_rdata[1], ahb_rdata[2], ahb_rdata[3],
+                         ahb_error[0], ahb_error[1], ahb_error[2], ahb_error[3]));
+        end
+        if (ahb_waits[0] < 2) begin
+          fail($sformatf("%s: SCORE_MIN write after the reset held for %0d wait states, not behind the resend",
+                         label, ahb_waits[0]));
+        end
+      end
+      BURST_ERROR: begin
+        ahb_queue(1'b0, ADDR_ERROR, '0);
+        ahb_queue(1'b1, ADDR_STATUS, 32'h0);
+        ahb_queue(1'b0, ADDR_ERROR, '0);
+        ahb_queue(1'b1, ADDR_ERROR, 32'h7);
+        ahb_queue(1'b0, ADDR_ERROR, '0);
+        ahb_run();
+        if (ahb_error[0] || ahb_rdata[0] !== 32'd0 || ahb_waits[0] != 1 || !ahb_error[1] || ahb_waits[1] != 2
+            || ahb_error[2] || ahb_rdata[2] !== 32'h2 || ahb_error[4] || ahb_rdata[4] !== 32'd0) begin
+          fail($sformatf("%s: after the reset ERROR %h (%0d waits), STATUS write response %0d (%0d waits), ERROR %h then %h",
+                         label, ahb_rdata[0], ahb_waits[0], ahb_error[1], ahb_waits[1], ahb_rdata[2], ahb_rdata[4]));
+        end
+      end
+      default: begin
+        ahb_queue(1'b0, ADDR_STATUS, '0);
+        ahb_queue(1'b0, ADDR_CTRL, '0);
+        ahb_queue(1'b0, ADDR_SCORE_MIN, '0);
+        ahb_queue(1'b0, ADDR_ERROR, '0);
+        ahb_run();
+        for (int n = 0; n < 4; n++) begin
+          if (ahb_error[n] || ahb_waits[n] != 1) begin
+            fail($sformatf("%s: read %0d after the reset got response %0d after %0d wait states",
+                           label, n, ahb_error[n], ahb_waits[n]));
+          end
+        end
+        value = ahb_rdata[0];
+        if (!value[10] || value[9] || (value[8:0] !== 9'd0 && value[8:0] !== 9'h100)) begin
+          fail($sformatf("%s: first STATUS after the reset %h, expected the resend pending", label, value));
+        end
+        if (ahb_rdata[1] !== CTRL_RESET || ahb_rdata[2] !== SCORE_MIN_RESET || ahb_rdata[3] !== 32'd0) begin
+          fail($sformatf("%s: after the reset CTRL %h SCORE_MIN %h ERROR %h",
+                         label, ahb_rdata[1], ahb_rdata[2], ahb_rdata[3]));
+        end
+        wait_update_taken();
+        expect_allocation(label, 1'b1);
+      end
+    endcase
+  endtask
+
+  task automatic test_reset_ahb();
+    string names [BURST_KINDS] = '{"a write", "a held write", "a read", "an erroneous write"};
+    string phase_names [BURST_PHASES] = '{"the transfer before it", "its address phase", "a wait state",
+                                          "its last data-phase cycle", "the transfer after it"};
+    cycle_limit = 20000;
+    start_up();
+    for (int kind = 0; kind < BURST_KINDS; kind++) begin
+      int idle_resets = 0;
+      int starts = 0;
+      for (int phase = 0; phase < BURST_PHASES; phase++) begin
+        burst_hits[kind][phase] = 0;
+      end
+      burst_error_cycles[kind] = 0;
+
+      for (int start = 0; start < BURST_START_LIMIT && idle_resets < 2; start++) begin
+        string label = $sformatf("fabric reset from cycle %0d of a burst around %s", start, names[kind]);
+        burst_phase_t phase;
+        burst_start_state(burst_kind_t'(kind), label);
+        burst_queue(burst_kind_t'(kind));
+        burst_reset_start = start;
+        fork
+          ahb_run();
+          burst_reset();
+        join
+
+        burst_check_done(burst_kind_t'(kind), label);
+        phase = burst_phase();
+        burst_hits[kind][phase]++;
+        if (phase == MET_WAIT && reset_met_error) begin
+          burst_error_cycles[kind]++;
+        end
+        idle_resets = reset_met ? 0 : idle_resets + 1;
+        starts++;
+        burst_after_reset(burst_kind_t'(kind), label);
+      end
+
+      $display("fabric reset in a burst around %s: %0d starts, before %0d, address phase %0d, wait state %0d (ERROR %0d), last data cycle %0d, after %0d",
+               names[kind], starts, burst_hits[kind][MET_BEFORE], burst_hits[kind][MET_ADDRESS],
+               burst_hits[kind][MET_WAIT], burst_error_cycles[kind], burst_hits[kind][MET_LAST],
+               burst_hits[kind][MET_AFTER]);
+      for (int phase = 0; phase < BURST_PHASES; phase++) begin
+        if (burst_hits[kind][phase] == 0) begin
+          fail($sformatf("no fabric reset met %s in %s", names[kind], phase_names[phase]));
+        end
+      end
+      if (kind == BURST_HELD_WRITE && burst_hits[kind][MET_WAIT] < 3) begin
+        fail($sformatf("only %0d resets met the held write in a wait state", burst_hits[kind][MET_WAIT]));
+      end
+      if (kind == BURST_ERROR && burst_error_cycles[kind] == 0) begin
+        fail("no fabric reset met the first cycle of an ERROR response");
+      end
+    end
+  endtask
+
   // Gaps on both streams with windows ahead of subfields, then windows held
   // until the last subfield is in, so the last four jobs finish 162 cycles
   // apart and wait for each other at the merge. Fabric resets come while
@@ -2004,6 +2308,7 @@ module sfa_tb;
       "reset_both": test_reset_both();
       "reset_crossing": test_reset_crossing();
       "ahb": test_ahb();
+      "reset_ahb": test_reset_ahb();
       "streams": test_streams();
       "mask": test_mask();
       default: fail($sformatf("unknown test %s", test_name));
