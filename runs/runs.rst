@@ -348,3 +348,13 @@ the stage did not produce that figure.
      - 0
      - -
      - top_route_fifth.rst
+   * - tile run 11: run 10 with one tie cell per load, a 15% slew margin in the repair on global routes and leaf clock buffers moved to their registers
+     - sfa_tile
+     - GDS from 5_eco (detailed route 0 after 9 iterations, route stage 80.8 min); SIGNOFF PASS
+     - +6.7 (routed and after the ECO); -11.5 global route, +2.1 after the tree
+     - 0
+     - +3.1 (after the ECO); +0.1 routed; +9.7 global route
+     - 0
+     - 0
+     - 10,640.6 at sign-off (77,343 cells)
+     - tile_route_sixth.rst

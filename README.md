@@ -23,13 +23,13 @@ feeder's east-half stages and the merge's relays.
 
 ## Status
 
-The design is not signed off. RTL, testbench, constraints and the flow to GDS exist for both
-levels, and both levels have a GDS from the committed scripts. The tile (run 10, rebuilt from an
-empty folder with the same figures) routes with no violation in about an hour, and its ECO stage
-swaps 55 cells between LVT and RVT on the routed database without changing a wire. Its whole
-sign-off run passes slack (setup +9.2 ps, hold +6.3 ps) and 23 other checks, and leaves 36 slew
-pins at SS and one clock pin 0.5 ps over its slew limit at TT open (runs/tile_route_fifth.rst,
-runs/tile_signoff_first.rst). The top (run 11) now has the reset constraint of finding D3, its
+The tile is signed off and the top is not. RTL, testbench, constraints and the flow to GDS exist
+for both levels, and both levels have a GDS from the committed scripts. The tile (run 11) routes
+with no violation in 81 minutes, and its ECO stage swaps 23 cells between LVT and RVT on the
+routed database without changing a wire. Its whole sign-off run gives SIGNOFF PASS with 27
+checks passed (setup +6.7 ps, hold +6.2 ps, no slew pin over its limit, worst clock-pin slew
+48.1 ps at TT), after one tie cell per load, a slew margin in the repair on global routes and
+leaf clock buffers moved to their registers (runs/tile_route_sixth.rst). The top (run 11) now has the reset constraint of finding D3, its
 chains stitched again after placement (D4), a return stage on the tiles' status flags (D2) and
 the SRAM gap of D6. It routes with no violation, and misses setup by 356.8 ps (the feeder's job bits into tiles 3 and 7) and hold by 204.4 ps (run 9: 563.4 and 145.2 ps); its sign-off run found a naming fault of the output port buffers in its netlist (D15), fixed in the flow but not yet in a routed top. Its clock tree (D1), the scan links between clock groups (D13) and
 the ready gates (D14) are not yet fixed (runs/top_route_fifth.rst). Every figure below names the
@@ -59,10 +59,10 @@ review finding or a failing test, named in its commit.
 | gather path | at most 10 cycles | 9, 9, 9, 10 cycles (beats 0 to 3) | `make check-latency` |
 | register-file read distance | 20 um | 10.6 um worst lane | `make check-rf-distance` |
 | tile setup slack, placed, SS | no worse than -50 ps | -7.2 ps (TNS -16.3 ps) | `make place-sfa_tile`, run 8 |
-| tile after the clock tree | 0 ps | setup +1.8 ps at SS, hold +14.2 ps at FF; 2,507 hold buffers (3,148 in run 8, 9,968 with the chains stitched before the tree) | `make cts-sfa_tile`, runs/tile_route_fifth.rst (run 10) |
-| tile global route | no overflow | none (655,392 um); after repair setup -11.9 ps at SS, hold +10.0 ps at FF (190 hold buffers there) | `make route-sfa_tile`, run 10 |
-| tile detailed route | no violation | 0 after 8 iterations (route stage 66.0 min on 12 threads, peak 29.1 GB, in the rebuild from an empty folder); routed and extracted setup +9.7 ps at SS, hold -2.8 ps at FF on one endpoint (`px_data[42]`) | `make route-sfa_tile`, run 10 |
-| tile ECO and GDS | no violation | threshold swaps on the routed database, no wire changed: 44 slew drivers to LVT (slew pins at SS 154 to 37), 11 hold cells to RVT; setup +9.2 ps at SS, hold +4.0 ps at FF; GDS from 5_eco, 77,053 cells, 10,604.6 um2 | `make eco-sfa_tile`, `make final-sfa_tile`, runs/tile_route_fifth.rst |
+| tile after the clock tree | 0 ps | setup +2.1 ps at SS, hold +14.9 ps at FF; 2,498 hold buffers (3,148 in run 8, 9,968 with the chains stitched before the tree) | `make cts-sfa_tile`, runs/tile_route_sixth.rst (run 11) |
+| tile global route | no overflow | none; after repair setup -11.5 ps at SS, hold +9.7 ps at FF (240 hold buffers there) | `make route-sfa_tile`, run 11 |
+| tile detailed route | no violation | 0 after 9 iterations (route stage 80.8 min on 12 threads beside the top's stages, peak 28.4 GB); routed and extracted setup +6.7 ps at SS, hold +0.1 ps at FF | `make route-sfa_tile`, run 11 |
+| tile ECO and GDS | no violation | threshold swaps on the routed database, no wire changed: 3 slew drivers to LVT (slew pins at SS 6 to 0; 154 in run 10), 20 hold cells to RVT; setup +6.7 ps at SS, hold +3.1 ps at FF; GDS from 5_eco, 77,343 cells | `make eco-sfa_tile`, `make final-sfa_tile`, runs/tile_route_sixth.rst |
 | top setup slack, placed, SS | no worse than -50 ps | -396.4 ps, missed: `ref_ready` through its reset gate placed in the far corner (D14); run 9 -227.7 ps | `make place-sfa_top`, runs/top_route_fifth.rst (run 11) |
 | top clock tree | 30 ps at port registers | group means 1,036.8 to 1,131.4 ps at SS, registers 794.6 to 1,278.9 ps; setup -349.4 ps, hold -168.8 ps with no hold repair, missed | `make cts-sfa_top`, run 11, runs/top_cts_distribution.rst |
 | top global route | no overflow | none; setup -339.4 ps at SS, hold -226.6 ps at FF after slew repair (scan links between clock groups, D13) | `make route-sfa_top`, run 11 |
@@ -71,12 +71,12 @@ review finding or a failing test, named in its commit.
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
 | top utilization, blocks as placed area | 52% | 51.4% placed; die 912.1 x 456.8 um (2.0:1), core sized with a growth of 3.5 for the top's cells | `make place-sfa_top`, `make check-floorplan-sfa_top` (run 11: utilization passes, six AHB-Lite pins on SRAM straps fail) |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
-| SLVT share | at most 35% of cells | 0% (routed tile of run 10: LVT 36.8%, RVT 63.2%) | `make check-vt` |
+| SLVT share | at most 35% of cells | 0% (routed tile of run 11: LVT 36.7%, RVT 63.3%) | `make check-vt` |
 | cells, tile and top's own | about 25,000 and 12,000 (estimates) | 72,301 and 16,789 at synthesis | `make synth-sfa_tile`, `make synth-sfa_top` |
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 93.3% and 90%, tile 90% and 80% | `signoff run --only mutants` |
-| scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages), top 9 of 9 (9,412 to 10,704 stages through the tiles, 196 on `hclk`), final netlists of tile run 10 (with the ECO stage) and top run 9; not run on top run 11 | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
-| tile whole sign-off run | SIGNOFF PASS | OPEN: 24 pass, among them slack (setup +9.2 ps, hold +6.3 ps), gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants; open electrical (36 slew pins at SS, 20 at TT and FF on one tie net) and clocks (one clock pin 60.5 ps against 60 ps at TT); the run on record failed slack only on its stale pending row, and `--only slack` passes with the row removed | `signoff run signoff/sfa_tile.toml --record` on tile run 10 with the ECO stage (30 min), runs/tile_signoff_first.rst |
+| scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages), top 9 of 9 (9,412 to 10,704 stages through the tiles, 196 on `hclk`), final netlists of tile run 11 (with the ECO stage) and top run 9; not run on top run 11 | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
+| tile whole sign-off run | SIGNOFF PASS | PASS: 27 checks, among them slack (setup +6.7 ps at SS, hold +6.2 ps at FF), electrical (no pin over a limit, worst slew 0.3175 ns at SS), clocks (clock-pin slew 48.1 ps at TT, port skew 43.6 ps), gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants | `signoff run signoff/sfa_tile.toml --record` on tile run 11 with the ECO stage (58 min beside the top's route), runs/tile_route_sixth.rst |
 | top whole sign-off run | SIGNOFF PASS | not made on run 11: a run of 18 checks (drc, lvs, grid, power, ir, gatesim, bench, coverage and mutants left out) passed size, design and placement, failed structure and left equiv and rtl open on the port-buffer naming fault (D15, fixed in the flow, not yet routed), failed crossings on the scan inputs (listed since, `--only crossings` passes); its other checks (routing, parasitics, corners, slack, electrical, clocks and the SDC checks) had not reported after 58 min and the run was stopped; the second whole run on run 9 was cut off after 1 h 45 min; no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, runs/top_route_fifth.rst, runs/top_route_fourth.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
@@ -123,10 +123,14 @@ Control registers); no test checks either. The
 top's scan check runs two-state in Verilator, so an unknown value there shows only as a mismatch.
 The reset tests run each reset at its minimum length alone and with the other, read the registers
 in the first cycle after each release and sweep both resets over every cycle of the configuration
-crossing, but the compute copy of SCORE_MIN is checked after only one crossing phase (it shows only
-through the low-score flag of a record), a fabric reset during an AHB-Lite data phase or wait
-state is not tested (the interfaces document does not say what happens to that transfer), and each
-sign-off run draws one random start state per test.
+crossing, and start a fabric reset in every cycle of an AHB-Lite write, a write held behind a
+crossing, a read and an erroneous write (`+test=reset_ahb`; the interfaces document, section Where
+requests meet, states that the transfer is abandoned). The compute copy of SCORE_MIN is checked
+after only one crossing phase (it shows only through the low-score flag of a record), and not at
+all after an abandoned write. `hreadyout` and `hresp` take the fabric reset at the first `hclk`
+edge, as a synchronous reset, so a reset asserted in a wait state shows for up to one cycle on
+the bus, and `hrdata` is not reset. The two clocks keep one phase in every test, and each sign-off
+run draws one random start state per test.
 
 ## Tools
 
