@@ -14,8 +14,8 @@ registers.
 
 ![placed tile](runs/sfa_tile_place.png) ![routed tile](runs/sfa_tile_final.png) ![placed top](runs/sfa_top_place.png)
 
-The routed top of run 11 (912.1 x 456.8 um) shows M2 to M7 from its GDS, with the M7 straps in purple over the eight tiles and their SRAM columns. The routed tile's GDS (run 8) shows M2 to M6 (blue, orange, green, red, yellow), drawn by
-`make picture-sfa_tile` (flow/gds_image.py) and reduced to 480 pixels. The placed tile (127.9 x 168 um): west strip with the loader, the register-file band with its nine
+The routed top of run 11 (912.1 x 456.8 um) shows M2 to M7 from its GDS, with the M7 straps in purple over the eight tiles and their SRAM columns. The routed tile's GDS (run 11) shows M2 to M6 (blue, orange, green, red, yellow), drawn by
+`make picture-sfa_tile` (flow/gds_image.py, 480 pixels wide). The placed tile (127.9 x 168 um): west strip with the loader, the register-file band with its nine
 read ports, nine lane strips, and the score unit, peak fit and gather in the east strip. The placed
 top of run 6 (912.5 x 456.6 um, runs/top_route_third.rst): two rows of four slices, each two
 stacked SRAMs beside a tile, the feeder (west) and merge (east) fences, and in the margins the
