@@ -321,13 +321,14 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
      - Read-port select and storage fan-out nets are left unbuffered in the band (worst slew 0.776 ns
        at a read mux).
      - medium
-     - In part. The scan-enable nets, 275 of run 8's 402 slew pins, are now repaired at the tree
-       and on global routes (flow/adopt.tcl). The register file's read ports kept most of the rest,
-       91 of the 153 pins of run 10. The ECO stage gives their RVT drivers (read-port inverters
-       and placement buffers) the LVT twin on the same layout, which leaves 36 pins at SS, 20 of
-       them on one tie net of the loader (flow/eco.tcl).
+     - Fixed. The scan-enable nets, 275 of run 8's 402 slew pins, are repaired at the tree and on
+       global routes (flow/adopt.tcl). The repair on global routes aims 15% under the limit,
+       because the routed slews came out higher than the global routes' (flow/route.tcl). Each
+       tie load has a tie cell of its own (flow/place.tcl), and the ECO stage gives the RVT
+       drivers left over the limit their LVT twin on the same layout (flow/eco.tcl).
      - earlier tile sign-off run (record "Tile: whole sign-off runs"), 1,249 slew pins; run 8, 402;
-       run 10, 153 at SS and 20 at TT and FF; run 10 with the ECO stage, 36 at SS
+       run 10 with the ECO stage, 36 at SS; run 11 (record "Tile routing, sixth attempt"), 6 in the
+       flow before the ECO and 0 at sign-off at every corner
    * - D9
      - The ECO stage reroutes the whole block: its incremental global route drops the clock nets' non-
        default rule (25,096 and 66,882 violations).
@@ -373,11 +374,15 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        margin register's scan input with the capture clock 250 ps later at FF, so shift-mode hold
        misses by up to 226.6 ps at FF on global routes, where run 9 missed by 124.0 ps.
      - high
-     - Not yet fixed. The restitch is to order each chain by clock group first, as the tile's
-       leaf-by-leaf order does, and the top's tree (D1) to bring the groups together.
+     - In part (flow/scan_order.tcl). The top's flops of the chains through tiles are shared out
+       to the chain of the nearest tile and follow each other leaf by leaf, by rising clock
+       arrival at FF. On run 11's tree the scan inputs missing hold fell from 873 to 29 (worst
+       -168.8 to -95.6 ps) and the longest link from 1,030 to 385 um. The 29 left miss at SS,
+       where leaves of equal arrival at FF lie up to 190 ps apart, so the top's tree (D1) is
+       still needed.
      - top run 11 after global-route repair (``5_global_repair_timing.txt``): ``ref_write_data[243]``
-       to ``g_margin[4].px_data_hold[11]/SI`` -226.6 ps, ``slice_reset[5]`` to
-       ``g_margin[4].px_data_hold[3]/SI`` -198.8 ps
+       to ``g_margin[4].px_data_hold[11]/SI`` -226.6 ps; top run 12 (record "Top routing, sixth
+       attempt")
    * - D14
      - ``ref_ready`` and ``sf_ready`` are each gated with the synchronized reset in one AND gate at
        the top. Placement put both gates beside the reset synchronizer in the north-west corner,
@@ -398,3 +403,25 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        to the new one, as for input ports. On the placed top of run 11 the netlist then has each
        port buffer driving its port's net and no loop.
      - top run 11 sign-off (``--only`` run, record "Top routing, fifth attempt")
+   * - D16
+     - The feeder's half-stage registers move to the margins after global placement and take their
+       output inverter along, but where global placement's repair had put a buffer between the two,
+       the inverter was not found and stayed beside the feeder (100 stage registers in run 11).
+       ``job_id`` of half 3 then ran from the south margin back to an inverter at the feeder and out
+       again to tile 7 (-356.8 ps routed, the top's worst path).
+     - high
+     - Fixed in flow/half_stages.tcl: the search for a register's output inverter goes through
+       global placement's buffers, which are taken out afterwards. 841 inverters moved in run 12
+       (823 in run 11), and the job bits left the list of the top's worst paths.
+     - top run 12 placement and clock tree (record "Top routing, sixth attempt")
+   * - D17
+     - In the tile, one TIELOx1 of the loader's table drove 39 inputs (one tie cell per module from
+       synthesis), with 0.369 ns of slew at every corner, and the leaf buffers under the loader's
+       second write-clock gate stood 44 to 47 um outside their registers' box, which gave one clock
+       pin 60.5 ps of slew at TT against 60 ps.
+     - medium
+     - Fixed. Each tie load gets a tie cell of its own after placement (flow/place.tcl), and a leaf
+       buffer more than 10 um outside its registers' box moves to their centroid before the tree's
+       legalization (flow/cts.tcl).
+     - tile run 11 sign-off (record "Tile routing, sixth attempt"): electrical and clocks pass, worst
+       clock-pin slew 48.1 ps at TT
