@@ -292,11 +292,18 @@ proc scan_order_after_placement {chains} {
       set net [[$inst findITerm QN] getNet]
     }
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {[$scan_out getNet] ne $net} {
-      lappend orphans [$scan_out getNet]
+    set old [$scan_out getNet]
+    if {$old ne $net} {
+      lappend orphans $old
       $scan_out disconnect
       $scan_out connect $net
       incr relinked
+      # The net left behind keeps the port's name, which the Verilog netlist reads as the
+      # port: run 12's final netlist drove each of scan_out[0] to [7] from its tile's
+      # last scan output and from the chain's end (structure: drivers that can fight).
+      if {[$old getName] eq [$scan_out getName]} {
+        $old rename "scan_link_$chain"
+      }
     }
   }
   remove_orphan_buffers [lsort -unique $orphans]

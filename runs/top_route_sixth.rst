@@ -1,0 +1,80 @@
+Top routing, sixth attempt (run 12)
+===================================
+
+Run 12 rebuilds the top on the views of tile run 11 (record "Tile routing, sixth attempt") with
+the port-buffer fix of review finding D15 and two new changes. Its stages ran from the scan stage
+on, in one ``make -j3 final-sfa_tile views-sfa_tile final-sfa_top`` with the tile's.
+
+Changes
+-------
+
+- Scan order (flow/scan_order.tcl, finding D13). After the tree, the top's flops of the chains
+  through tiles are shared out again, each to the chain of the nearest tile, and follow the
+  tile's last scan output leaf by leaf, leaves by rising mean clock arrival at FF, in
+  nearest-neighbour order on each leaf. The hclk chain keeps its flops. A probe on run 11's
+  clock-tree database (placement parasitics) compared three orders::
+
+      order                                  SI hold misses  worst (ps)  links (mm)  over 300 um  longest (um)
+      nearest neighbour (run 11)                        873      -168.8        30.9           13         1,030
+      leaf by leaf over the whole die                    24       -79.1       103.0           84           996
+      leaf by leaf, nearest tile's chain                 29       -95.6        64.9           16           385
+
+  Leaf order over the whole die left the fewest hold misses but 84 links over 300 um, which
+  the functional mode times at 1 GHz (the scan flops' SI arcs have no condition on SE), so the
+  flow takes the third. Windows of 10 to 50 ps instead of a strict order, and a nearest-neighbour
+  walk bounded by the arrival step at both corners, left 94 to 568 misses.
+- Half-stage output inverters (flow/half_stages.tcl, finding D16). The search for a moved stage
+  register's output inverter goes through global placement's buffers: 841 inverters moved (823
+  in run 11). In run 11, ``job_id[58]`` of half 3 ran from its register in the south margin
+  256 um west to a margin tap, 140 um north to its inverter beside the feeder and back, and
+  560 um east to tile 7 (-356.8 ps routed).
+- From the tile's changes, placement gives every tie load a tie cell of its own, and the repair
+  on global routes aims 15% under the slew limit.
+
+Results
+-------
+
+Placement: 71,489 cells, 51.4% of the core; setup -340.8 ps at SS (TNS -894.8 ps), on
+``ref_ready`` through its reset gate in the far corner (D14), then a scan link that the tree
+stage stitches again; run 11 had -396.4 ps. Clock tree: the distribution is unchanged (group
+means 1,036.8 to 1,131.4 ps at SS, registers 794.6 to 1,278.9 ps with the tile pins), and the
+restitch moved 5,419 scan inputs and outputs::
+
+    scan: ... top flops per chain 0: 1033, 1: 639, 2: 586, 3: 973, 4: 853, 5: 636, 6: 570, 7: 869, 8: 196
+    4_cts_before_repair: fast corner hold WNS -171.7 ps, TNS -75281.2 ps
+    4_cts: slow corner setup WNS -351.1 ps, TNS -10769.2 ps
+    4_cts: fast corner hold WNS -92.8 ps, TNS -46448.2 ps
+
+Global route without overflow; after the slew repair setup -297.5 ps and hold -93.4 ps (run 11:
+-339.4 and -226.6 ps). Detailed routing on 12 threads::
+
+    iteration          0      1      2     3     4     5     6     7
+    violations    13,767  1,579  1,127    72     6     5     2     0
+    elapsed (min)   47.7   46.5    6.8   3.4   1.3   0.2   0.1   0.2
+
+0 violations after 8 iterations (run 11: 19), but the first two iterations took 47 minutes each
+and the route stage 155.7 min (run 11: 97.4), at a peak of 35.9 GB. Iteration 0 ran beside the
+tile's sign-off run and iteration 1 beside a run of the top's functional checks on 3 jobs. Which
+part of the slowdown is the load and which the design (the chains' links are twice as long, and
+the repair on global routes aims 15% under the slew limit) was not measured. Routed and
+extracted::
+
+    6_final: slow corner setup WNS -198.7 ps, TNS -18363.5 ps
+    6_final: fast corner hold WNS -132.9 ps, TNS -31285.9 ps
+    6_final: slow corner clock clk, 6185 registers, insertion 1107.1 ps (804.2 to 1276.6), spread 472.4 ps
+
+The worst setup paths are the feeder's reference write data into the far SRAMs
+(``u_sram_ref7``, ``u_sram_ref3``, -198.7 ps), a margin stage into its relay (-191.6 ps), and
+tile outputs into the merge's margin registers and tile 5's SRAM (-166.7 to -188.3 ps). The job
+bits into tiles 3 and 7 (-356.8 ps in run 11) are off the list. Hold misses at FF with no hold
+repair at the top: merge relays fed by a neighbouring margin's registers (-132.9 ps), the feeder's
+reference address stage (-95.9 ps) and ``hwdata[4]`` (-5.8 ps).
+
+Stage times (``python3 flow/stage_times.py build/flow/sfa_top``, synthesis from the run
+before)::
+
+    1_scan 0.3 m   2_floorplan 1.5 m   2_pdn 19.1 m   3_global 35.3 m   3_place 22.1 m
+    4_cts 6.8 m   5_route 155.7 m (35.9 GB)   6_final 37.3 m (27.0 GB)   total 278.4 m
+
+``make check-floorplan-sfa_top`` (run by hand on 3_place.odb with the same environment) fails
+one item as in run 11: six AHB-Lite pins on SRAM-grid strap tracks.

@@ -29,23 +29,27 @@ with no violation in 81 minutes, and its ECO stage swaps 23 cells between LVT an
 routed database without changing a wire. Its whole sign-off run gives SIGNOFF PASS with 27
 checks passed (setup +6.7 ps, hold +6.2 ps, no slew pin over its limit, worst clock-pin slew
 48.1 ps at TT), after one tie cell per load, a slew margin in the repair on global routes and
-leaf clock buffers moved to their registers (runs/tile_route_sixth.rst). The top (run 11) now has the reset constraint of finding D3, its
-chains stitched again after placement (D4), a return stage on the tiles' status flags (D2) and
-the SRAM gap of D6. It routes with no violation, and misses setup by 356.8 ps (the feeder's job bits into tiles 3 and 7) and hold by 204.4 ps (run 9: 563.4 and 145.2 ps); its sign-off run found a naming fault of the output port buffers in its netlist (D15), fixed in the flow but not yet in a routed top. Its clock tree (D1), the scan links between clock groups (D13) and
-the ready gates (D14) are not yet fixed (runs/top_route_fifth.rst). Every figure below names the
+leaf clock buffers moved to their registers (runs/tile_route_sixth.rst). The top (run 12) has the reset constraint of finding D3, a return stage on the tiles' status
+flags (D2), the SRAM gap of D6, the port buffers of D15, its chains shared out to the nearest
+tile's chain in leaf order after the tree (D13, in part) and the feeder's half-stage inverters
+beside their registers (D16). It routes with no violation and misses setup by 198.7 ps (the
+feeder's reference write data into the far SRAMs) and hold by 132.9 ps at FF, with no hold repair
+at the top (run 11: 356.8 and 204.4 ps). Its equivalence and RTL checks pass; structure finds the
+eight scan outputs driven twice, because the restitch left each tile's last scan output on a net
+named like the port (D18, fixed in the flow, not yet built). Its clock tree (D1), the ready gate
+of `ref_ready` (D14) and the hold misses remain (runs/top_route_sixth.rst). Every figure below names the
 run that made it.
 
-Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile takes 88
-minutes from synthesis to GDS and 2 more for its ECO stage (route stage 66 minutes, run 10
-rebuilt), the top 71 minutes from synthesis to the clock tree, 97 of routing and 33 of final stage (run
-11, 201 minutes in all), the tile's whole sign-off run 26 to 30 minutes, and a top sign-off run, which has not yet
-finished in one piece, more than 1 h 45 min. `make signoff` from an empty build has not been run
-in one piece, and by these figures it does not fit six hours. A top detailed route holds up to
-36 GB and a top sign-off run up to 40 GB, so neither can run beside the other, and the kernel
-stopped the top's first route of run 11 when a tile sign-off run and an ECO trial ran beside it.
-The flow at this commit differs from the one that built tile run 10 and top run 11 in the port
-buffers of flow/adopt.tcl (D15), which every stage reads, so a build from it runs every stage of
-both levels again and has not yet been made.
+Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile takes
+about 90 minutes from synthesis to GDS (run 10 from an empty folder, 66 minutes of routing; run
+11 routed in 81 minutes beside the top's stages), the top 85 minutes from the scan stage to the
+clock tree, 156 of routing and 37 of final stage in run 12 (278 minutes in all; run 11 routed in 97),
+the tile's whole sign-off run 26 to 58 minutes, and a top sign-off run, which has not yet finished
+in one piece, more than 1 h 45 min. `make signoff` from an empty build has not been run in one
+piece, and by these figures it does not fit six hours. A top detailed route holds up to 36 GB and
+a top sign-off run up to 40 GB, so neither can run beside the other. The flow at this commit
+differs from the one that built top run 12 in the restitch's net names (D18), so the top's stages
+from the clock tree on run again.
 
 The RTL was frozen at commit eac4ca2. Since then `rtl/` has changed once, in commit 660f8b7, for
 review finding D2 (the status flags' return stage); the bench, the mutants, `make check-latency`
