@@ -399,10 +399,10 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        itself: the top's final netlist of run 11 has a loop through ``sf_ready`` and two drivers on
        each scan output, so structure fails and equivalence finds ``sf_ready`` different.
      - high
-     - Fixed in flow/adopt.tcl, not yet in a routed top: the port keeps its net and the cells move
-       to the new one, as for input ports. On the placed top of run 11 the netlist then has each
-       port buffer driving its port's net and no loop.
-     - top run 11 sign-off (``--only`` run, record "Top routing, fifth attempt")
+     - Fixed in flow/adopt.tcl: the port keeps its net and the cells move to the new one, as for
+       input ports. Top run 12 has no loop, and its equivalence and RTL checks pass.
+     - top run 11 sign-off (``--only`` run, record "Top routing, fifth attempt"); top run 12
+       sign-off, equiv and rtl (record "Top routing, sixth attempt")
    * - D16
      - The feeder's half-stage registers move to the margins after global placement and take their
        output inverter along, but where global placement's repair had put a buffer between the two,
@@ -425,3 +425,13 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        legalization (flow/cts.tcl).
      - tile run 11 sign-off (record "Tile routing, sixth attempt"): electrical and clocks pass, worst
        clock-pin slew 48.1 ps at TT
+   * - D18
+     - The top's restitch after the tree continues each chain through a tile from the net of the
+       tile's last scan output, which the RTL had named after the top's scan output port, and
+       moves the port to the chain's last flop. The net left behind keeps the port's name, so the
+       final netlist drives each of ``scan_out[0]`` to ``scan_out[7]`` twice (structure fails on
+       drivers that can fight, and flat timing finds those nets partly without parasitics).
+     - high
+     - Fixed in flow/scan_order.tcl, not yet in a built top: the net left behind is renamed. On
+       run 12's final database with the eight nets renamed by hand, structure passes.
+     - top run 12 sign-off, structure (record "Top routing, sixth attempt")

@@ -358,3 +358,13 @@ the stage did not produce that figure.
      - 0
      - 10,640.6 at sign-off (77,343 cells)
      - tile_route_sixth.rst
+   * - top run 12: run 11 with the port buffers of D15, chains shared out to the nearest tile's chain in leaf order (D13) and the half-stage inverters beside their registers (D16), on the views of tile run 11
+     - sfa_top
+     - GDS (detailed route 0 after 8 iterations, route stage 2 h 36 min)
+     - -198.7 (routed); -297.5 global route, -351.1 after the tree, -340.8 placed (ref_ready, D14)
+     - -18,363.5
+     - -132.9 (routed; merge relays fed from a neighbouring margin); -93.4 global route
+     - 0
+     - 0
+     - -
+     - top_route_sixth.rst
