@@ -78,3 +78,68 @@ before)::
 
 ``make check-floorplan-sfa_top`` (run by hand on 3_place.odb with the same environment) fails
 one item as in run 11: six AHB-Lite pins on SRAM-grid strap tracks.
+
+Sign-off and flat timing
+------------------------
+
+``signoff run signoff/sfa_top.toml --only structure,equiv,rtl,crossings -j 8`` on the final
+database, with the pending rows of equiv, rtl and structure removed first::
+
+    FAIL  structure    6 of 7 items passed
+            fail drivers: 8 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  crossings    8 of 8 items passed
+
+The loop through ``sf_ready`` and the other outputs of D15 are gone, and ``sf_ready`` matches.
+The eight scan outputs are a new fault (D18): the restitch continues each chain from the net of
+its tile's last scan output, which carried the port's name, and moves the port to the chain's end,
+so the netlist writes the old net as ``scan_out[k]`` beside an ``assign`` from the new one. With
+the eight nets renamed on a copy of the final database (a probe, not part of the flow), the same
+structure check passed 7 of 7 items. flow/scan_order.tcl now renames the net; the top has not
+been built with it.
+
+``make check-flat-timing`` (tile run 11 with its ECO stage, top run 12)::
+
+    flat func slow: setup WNS -301.8 ps, TNS -21451.6 ps, 385 violating endpoints
+    flat func slow: hold WNS -184.4 ps, TNS -86988.4 ps, 1203 violating endpoints
+    flat func fast: hold WNS -151.7 ps, TNS -80352.3 ps, 1799 violating endpoints
+    flat shift slow: setup WNS 612.1 ps, TNS 0.0 ps, 0 violating endpoints
+    flat shift fast: hold WNS -151.7 ps, TNS -80352.3 ps, 1799 violating endpoints
+    flat func slow: 16 loaded nets without parasitics (... 16 partly annotated)
+
+The worst setup paths in flat timing are scan links between neighbouring margins' registers
+(``g_margin[2].px_data_hold[38]`` to ``g_margin[1].rec_data_hold[35]/SI``, -301.8 ps), which the
+functional mode times at 1 GHz, then the feeder's job bits into tile 5 (-211.4 ps) and the
+reference write data into the far SRAMs (-198.7 ps). The worst hold paths are tile 7's pixel
+outputs into its margin registers (-151.7 ps at FF). Against run 11 (func SS setup -504.5 ps, FF
+hold -222.8 ps on 2,963 endpoints) both improved, and both still fail.
+
+=========================================================  =============  =============
+figure                                                     run 11         run 12
+=========================================================  =============  =============
+placed setup at SS                                         -396.4 ps      -340.8 ps
+setup after the tree                                       -349.4 ps      -351.1 ps
+hold after the tree, FF                                    -168.8 ps      -92.8 ps
+routed setup at SS (flow)                                  -356.8 ps      -198.7 ps
+routed hold at FF (flow)                                   -204.4 ps      -132.9 ps
+flat func setup at SS                                      -504.5 ps      -301.8 ps
+flat func hold at FF (endpoints)                           -222.8 (2,963)  -151.7 (1,799)
+detailed-route iterations, route stage                     19, 97.4 min   8, 155.7 min
+equiv, rtl                                                 open           pass
+structure                                                  fail (D15)     fail (D18)
+=========================================================  =============  =============
+
+``make check-scan-sfa_top`` on run 12's final netlist fails for the same fault: each chain through
+a tile stops at the net ``scan_out[k]`` with two drivers, and 6,159 scan flops are on no chain::
+
+    sfa_top chain 0 on clk: 9031 stages, inverting, 0 own flops then u_tile0 0 1 2 3, BROKEN: net scan_out[0] after 9031 stages has more than one driver
+    sfa_top FAULT: 6159 scan flops on no chain, first east_reset_stage$_DFF_P_ ...
+
+On the netlist written from the probe database with the eight nets renamed
+(``SCAN_NETLIST_sfa_top``), every chain traces through its tile and its share of the top's flops
+(9,601 to 10,064 stages, and 196 on ``hclk``).
+
+Not run on run 12: drc, lvs, grid, power, ir, gatesim, routing, size, placement and the whole
+sign-off run, ``make check-clocks``, and ``make check-floorplan-sfa_top`` through make (it was
+run by hand, see above).

@@ -67,21 +67,21 @@ review finding or a failing test, named in its commit.
 | tile global route | no overflow | none; after repair setup -11.5 ps at SS, hold +9.7 ps at FF (240 hold buffers there) | `make route-sfa_tile`, run 11 |
 | tile detailed route | no violation | 0 after 9 iterations (route stage 80.8 min on 12 threads beside the top's stages, peak 28.4 GB); routed and extracted setup +6.7 ps at SS, hold +0.1 ps at FF | `make route-sfa_tile`, run 11 |
 | tile ECO and GDS | no violation | threshold swaps on the routed database, no wire changed: 3 slew drivers to LVT (slew pins at SS 6 to 0; 154 in run 10), 20 hold cells to RVT; setup +6.7 ps at SS, hold +3.1 ps at FF; GDS from 5_eco, 77,343 cells | `make eco-sfa_tile`, `make final-sfa_tile`, runs/tile_route_sixth.rst |
-| top setup slack, placed, SS | no worse than -50 ps | -396.4 ps, missed: `ref_ready` through its reset gate placed in the far corner (D14); run 9 -227.7 ps | `make place-sfa_top`, runs/top_route_fifth.rst (run 11) |
-| top clock tree | 30 ps at port registers | group means 1,036.8 to 1,131.4 ps at SS, registers 794.6 to 1,278.9 ps; setup -349.4 ps, hold -168.8 ps with no hold repair, missed | `make cts-sfa_top`, run 11, runs/top_cts_distribution.rst |
-| top global route | no overflow | none; setup -339.4 ps at SS, hold -226.6 ps at FF after slew repair (scan links between clock groups, D13) | `make route-sfa_top`, run 11 |
-| top detailed route | no violation | 0 after 19 iterations (route stage 1 h 37 min on 12 threads, peak 35.3 GB; run 9 left 8 at the SRAM joints); routed and extracted setup -356.8 ps at SS (job bits into tiles 3 and 7), hold -204.4 ps at FF, missed | `make route-sfa_top`, runs/top_route_fifth.rst (run 11) |
-| top GDS | streamed | run 11 from the routed database, with the tile of run 10 and its ECO merged (204 cells) | `make final-sfa_top`, runs/top_route_fifth.rst |
+| top setup slack, placed, SS | no worse than -50 ps | -340.8 ps (TNS -894.8 ps), missed: `ref_ready` through its reset gate placed in the far corner (D14); run 11 -396.4 ps | `make place-sfa_top`, runs/top_route_sixth.rst (run 12) |
+| top clock tree | 30 ps at port registers | group means 1,036.8 to 1,131.4 ps at SS, registers 794.6 to 1,278.9 ps; setup -351.1 ps, hold -92.8 ps with no hold repair (run 11: -168.8 ps), missed | `make cts-sfa_top`, run 12, runs/top_cts_distribution.rst |
+| top global route | no overflow | none; setup -297.5 ps at SS, hold -93.4 ps at FF after slew repair (run 11: -339.4 and -226.6 ps) | `make route-sfa_top`, run 12 |
+| top detailed route | no violation | 0 after 8 iterations (route stage 2 h 36 min on 12 threads, peak 35.9 GB; run 11: 19 iterations, 1 h 37 min); routed and extracted setup -198.7 ps at SS (the feeder's reference write data into the far SRAMs), hold -132.9 ps at FF, missed | `make route-sfa_top`, runs/top_route_sixth.rst (run 12) |
+| top GDS | streamed | run 12 from the routed database, with the tile of run 11 and its ECO merged | `make final-sfa_top`, runs/top_route_sixth.rst |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
 | top utilization, blocks as placed area | 52% | 51.4% placed; die 912.1 x 456.8 um (2.0:1), core sized with a growth of 3.5 for the top's cells | `make place-sfa_top`, `make check-floorplan-sfa_top` (run 11: utilization passes, six AHB-Lite pins on SRAM straps fail) |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
 | SLVT share | at most 35% of cells | 0% (routed tile of run 11: LVT 36.7%, RVT 63.3%) | `make check-vt` |
 | cells, tile and top's own | about 25,000 and 12,000 (estimates) | 72,301 and 16,789 at synthesis | `make synth-sfa_tile`, `make synth-sfa_top` |
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` |
-| mutants caught | 85% all, 70% control | top 93.3% and 90%, tile 90% and 80% | `signoff run --only mutants` |
+| mutants caught | 85% all, 70% control | top 93.3% and 90% (commit 3c295a2, with the fabric-reset test of the AHB-Lite transfers), tile 90% and 80% (tile run 11) | `signoff run --only mutants` |
 | scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages), top 9 of 9 (9,412 to 10,704 stages through the tiles, 196 on `hclk`), final netlists of tile run 11 (with the ECO stage) and top run 9; not run on top run 11 | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
 | tile whole sign-off run | SIGNOFF PASS | PASS: 27 checks, among them slack (setup +6.7 ps at SS, hold +6.2 ps at FF), electrical (no pin over a limit, worst slew 0.3175 ns at SS), clocks (clock-pin slew 48.1 ps at TT, port skew 43.6 ps), gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants | `signoff run signoff/sfa_tile.toml --record` on tile run 11 with the ECO stage (58 min beside the top's route), runs/tile_route_sixth.rst |
-| top whole sign-off run | SIGNOFF PASS | not made on run 11: a run of 18 checks (drc, lvs, grid, power, ir, gatesim, bench, coverage and mutants left out) passed size, design and placement, failed structure and left equiv and rtl open on the port-buffer naming fault (D15, fixed in the flow, not yet routed), failed crossings on the scan inputs (listed since, `--only crossings` passes); its other checks (routing, parasitics, corners, slack, electrical, clocks and the SDC checks) had not reported after 58 min and the run was stopped; the second whole run on run 9 was cut off after 1 h 45 min; no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, runs/top_route_fifth.rst, runs/top_route_fourth.rst |
+| top whole sign-off run | SIGNOFF PASS | not made on run 12: `--only` runs passed equiv, rtl and crossings and failed structure on the eight scan outputs driven twice (D18, fixed in the flow, structure passes on run 12's database with the nets renamed); a run of slack, electrical and clocks is recorded in runs/top_route_sixth.rst; flat timing fails (func SS setup -301.8 ps, FF hold -151.7 ps); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_sixth.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
 SRAMs, padded from the port down, whose wires keep to the corridors between and beside the rows
@@ -108,7 +108,9 @@ Known weaknesses of the verification: the bench checks 8 or 9 peaks per tile rat
 offset's score, so a fault in one lane shows only through a checked peak beside that lane; the runs
 place one beside every lane of every tile in some group before the last. The one branch that no run
 reaches is the reference fill's wait for the read grant, which never occurs at nine lanes. Four top
-and seven tile mutants survive (sign-off runs on commit 660f8b7 and on tile run 10). The seven
+and seven tile mutants survive, the same ones as before the fabric-reset test of the AHB-Lite
+transfers (a functional sign-off run of the top with the bench of commit 3c295a2, and tile run
+11's sign-off run). The seven
 tile survivors were argued to change no output, or only subfield SRAM reads that no output uses.
 Each of the four top survivors was applied by hand to a copy of the RTL, and every top output,
 sampled each cycle in all eight bench runs, matched the clean design's. With bit 1 of the score
@@ -117,10 +119,10 @@ entry written while `write` is low takes its held score one cycle late and keeps
 next score, at least seven cycles away, and the fit reads the store only after all 81 scores. A
 fill position bit forced at start is reloaded in the place state before any write. The score
 term `sum_ii_q` loaded in every busy cycle copies a value that changes only with the next job.
-None was proved equivalent by a formal tool. On top run 11 the sign-off checks drc, lvs, grid,
-power, ir and gatesim were not run, nor were `make check-scan-sfa_top` and `make check-clocks`; the
-last figures of those come from run 9. The tile's ECO stage aims at 6 ps of hold margin for the
-top's flat timing and reached +4.0 ps in the flow's view (+6.3 ps at sign-off). After a compute reset the first status
+None was proved equivalent by a formal tool. On top run 12 the sign-off checks drc, lvs, grid,
+power, ir, gatesim, routing and size were not run, nor was `make check-clocks`; the last figures
+of those come from run 9. The tile's ECO stage aims at 6 ps of hold margin for the top's flat
+timing and reached +3.1 ps in the flow's view of run 11 (+6.2 ps at sign-off). After a compute reset the first status
 snapshot may show every tile busy, and after a fabric reset DONE_COUNT and LAST_ID read 0 until the
 first capture arrives; the bench accepts both, and the interfaces document states both (section
 Control registers); no test checks either. The
