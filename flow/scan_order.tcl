@@ -44,31 +44,8 @@ proc scan_order_by_leaf {chains} {
     }
     if {[llength $units] < 3} continue
 
-    # Leaves by falling mean arrival
-    set by_leaf [dict create]
-    foreach unit [lrange $units 1 end-1] {
-      set leaf [[[lindex $unit 0 0] findITerm CLK] getNet]
-      dict lappend by_leaf [$leaf getName] $unit
-    }
-    set leaves {}
-    dict for {leaf leaf_units} $by_leaf {
-      set sum 0.0
-      foreach unit $leaf_units {
-        set sum [expr {$sum + [lindex $unit 3]}]
-      }
-      lappend leaves [list $leaf [expr {$sum / [llength $leaf_units]}]]
-    }
-
     lassign [lindex $units 0] order x y
-    foreach entry [lsort -real -decreasing -index 1 $leaves] {
-      set left [dict get $by_leaf [lindex $entry 0]]
-      while {[llength $left]} {
-        set best [nearest_entry $left $x $y]
-        lassign [lindex $left $best] insts x y
-        lappend order {*}$insts
-        set left [lreplace $left $best $best]
-      }
-    }
+    lappend order {*}[scan_leaf_order [lrange $units 1 end-1] $x $y decreasing]
     lappend order {*}[lindex $units end 0]
 
     # Each scan input moves to the output net of the flop before it. A buffer left
@@ -107,6 +84,34 @@ proc scan_order_by_leaf {chains} {
     }
   }
   puts "scan: chains [join $chains {, }] stitched again leaf by leaf, $relinked scan inputs moved"
+}
+
+# Units {insts x y arrival} leaf by leaf from (x, y), leaves by mean arrival in the given
+# direction and nearest neighbour on each leaf; returns the instances
+proc scan_leaf_order {units x y direction} {
+  set by_leaf [dict create]
+  foreach unit $units {
+    dict lappend by_leaf [[[lindex $unit 0 0] findITerm CLK] getNet] $unit
+  }
+  set leaves {}
+  dict for {leaf leaf_units} $by_leaf {
+    set sum 0.0
+    foreach unit $leaf_units {
+      set sum [expr {$sum + [lindex $unit 3]}]
+    }
+    lappend leaves [list $leaf [expr {$sum / [llength $leaf_units]}]]
+  }
+  set order {}
+  foreach entry [lsort -real -$direction -index 1 $leaves] {
+    set left [dict get $by_leaf [lindex $entry 0]]
+    while {[llength $left]} {
+      set best [nearest_entry $left $x $y]
+      lassign [lindex $left $best] insts x y
+      lappend order {*}$insts
+      set left [lreplace $left $best $best]
+    }
+  }
+  return $order
 }
 
 # Removes the buffers that drive a net left without a load, and those ahead of them.
@@ -155,33 +160,6 @@ proc scan_unit_arrival {arrival unit} {
     error "no clock arrival at $name/CLK"
   }
   return [dict get $arrival $name/CLK]
-}
-
-# Units {insts x y arrival} in leaf order from (x, y); returns the instances
-proc scan_leaf_order {units x y} {
-  set by_leaf [dict create]
-  foreach unit $units {
-    dict lappend by_leaf [[[lindex $unit 0 0] findITerm CLK] getNet] $unit
-  }
-  set leaves {}
-  dict for {leaf leaf_units} $by_leaf {
-    set sum 0.0
-    foreach unit $leaf_units {
-      set sum [expr {$sum + [lindex $unit 3]}]
-    }
-    lappend leaves [list $leaf [expr {$sum / [llength $leaf_units]}]]
-  }
-  set order {}
-  foreach entry [lsort -real -increasing -index 1 $leaves] {
-    set left [dict get $by_leaf [lindex $entry 0]]
-    while {[llength $left]} {
-      set best [nearest_entry $left $x $y]
-      lassign [lindex $left $best] insts x y
-      lappend order {*}$insts
-      set left [lreplace $left $best $best]
-    }
-  }
-  return $order
 }
 
 proc scan_order_after_placement {chains} {
@@ -279,7 +257,7 @@ proc scan_order_after_placement {chains} {
   set counts {}
   dict for {chain plan} $plans {
     lassign $plan net order x y
-    set order [concat $order [scan_leaf_order [dict get $assigned $chain] $x $y]]
+    set order [concat $order [scan_leaf_order [dict get $assigned $chain] $x $y increasing]]
     lappend counts "$chain: [llength $order]"
     foreach inst $order {
       set si [$inst findITerm SI]
