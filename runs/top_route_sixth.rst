@@ -137,8 +137,14 @@ a tile stops at the net ``scan_out[k]`` with two drivers, and 6,159 scan flops a
     sfa_top FAULT: 6159 scan flops on no chain, first east_reset_stage$_DFF_P_ ...
 
 On the netlist written from the probe database with the eight nets renamed
-(``SCAN_NETLIST_sfa_top``), every chain traces through its tile and its share of the top's flops
-(9,601 to 10,064 stages, and 196 on ``hclk``).
+(``SCAN_NETLIST_sfa_top``), every chain traces through its tile and its share of the top's flops,
+and the shift simulation passes::
+
+    chain 0 on clk: traced 10064 non-inverting, measured 10064 non-inverting, PASS
+    chain 6 on clk: traced 9601 inverting, measured 9601 inverting, PASS
+    chain 8 on hclk: traced 196 non-inverting, measured 196 non-inverting, PASS
+    shifted 10320 cycles, 256 pattern bits past the longest chain
+    check-scan-sfa_top PASS
 
 Not run on run 12: drc, lvs, grid, power, ir, gatesim, routing, size, placement and the whole
 sign-off run, ``make check-clocks``, and ``make check-floorplan-sfa_top`` through make (it was

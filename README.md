@@ -49,7 +49,9 @@ in one piece, more than 1 h 45 min. `make signoff` from an empty build has not b
 piece, and by these figures it does not fit six hours. A top detailed route holds up to 36 GB and
 a top sign-off run up to 40 GB, so neither can run beside the other. The flow at this commit
 differs from the one that built top run 12 in the restitch's net names (D18), so the top's stages
-from the clock tree on run again.
+from the clock tree on run again. The tile's clock-tree stage reads the same scan-order file and
+runs again too; run from run 11's placement with this commit's scripts, it wrote a database equal
+byte for byte to run 11's, so the tile's later stages do not run again.
 
 The RTL was frozen at commit eac4ca2. Since then `rtl/` has changed once, in commit 660f8b7, for
 review finding D2 (the status flags' return stage); the bench, the mutants, `make check-latency`
@@ -79,7 +81,7 @@ review finding or a failing test, named in its commit.
 | cells, tile and top's own | about 25,000 and 12,000 (estimates) | 72,301 and 16,789 at synthesis | `make synth-sfa_tile`, `make synth-sfa_top` |
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 93.3% and 90% (commit 3c295a2, with the fabric-reset test of the AHB-Lite transfers), tile 90% and 80% (tile run 11) | `signoff run --only mutants` |
-| scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages), top 9 of 9 (9,412 to 10,704 stages through the tiles, 196 on `hclk`), final netlists of tile run 11 (with the ECO stage) and top run 9; not run on top run 11 | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
+| scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 11 with the ECO stage); top run 12 fails on its final netlist (each chain through a tile stops at a scan output driven twice, D18), and passes 9 of 9 (9,601 to 10,064 stages through the tiles, 196 on `hclk`) on the netlist of its database with those eight nets renamed | `make check-scan-sfa_tile`, `make check-scan-sfa_top` (and `SCAN_NETLIST_sfa_top=` for the renamed netlist) |
 | tile whole sign-off run | SIGNOFF PASS | PASS: 27 checks, among them slack (setup +6.7 ps at SS, hold +6.2 ps at FF), electrical (no pin over a limit, worst slew 0.3175 ns at SS), clocks (clock-pin slew 48.1 ps at TT, port skew 43.6 ps), gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants | `signoff run signoff/sfa_tile.toml --record` on tile run 11 with the ECO stage (58 min beside the top's route), runs/tile_route_sixth.rst |
 | top whole sign-off run | SIGNOFF PASS | not made on run 12: `--only` runs passed equiv, rtl and crossings and failed structure on the eight scan outputs driven twice (D18, fixed in the flow, structure passes on run 12's database with the nets renamed); a run of slack, electrical and clocks is recorded in runs/top_route_sixth.rst; flat timing fails (func SS setup -301.8 ps, FF hold -151.7 ps); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_sixth.rst |
 
