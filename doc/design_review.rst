@@ -435,3 +435,11 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
      - Fixed in flow/scan_order.tcl, not yet in a built top: the net left behind is renamed. On
        run 12's final database with the eight nets renamed by hand, structure passes.
      - top run 12 sign-off, structure (record "Top routing, sixth attempt")
+   * - D19
+     - Top run 12 has 188 clock pins over the 60 ps slew limit at TT, the worst 367.9 ps at
+       ``u_merge/g_margin[5].px_data_hold[25]``, whose clock net is driven by a repair buffer
+       (``wire53571``) over 132 by 88 um, and 310 signal pins over the 0.32 ns limit at SS, mostly
+       margin taps and merge inputs on long wires. Port skew is 55.3 ps against 50 ps at SS.
+     - high
+     - Not yet fixed. Why that gated branch got no tree of its own was not read.
+     - top run 12 sign-off, clocks and electrical (record "Top routing, sixth attempt")

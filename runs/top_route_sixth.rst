@@ -146,6 +146,25 @@ and the shift simulation passes::
     shifted 10320 cycles, 256 pattern bits past the longest chain
     check-scan-sfa_top PASS
 
+``signoff run signoff/sfa_top.toml --only slack,electrical,clocks -j 4`` (57 min)::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 310 pins over; worst margin_tap_1414/A 0.4855 ns (at most 0.32), margin_tap_228/A 0.4682 ns (at most 0.32)
+            fail slew/func/FF: 97 pins over; worst margin_tap_1414/A 0.3989 ns (at most 0.32), u_merge/_08908_/C 0.3867 ns (at most 0.32)
+    FAIL  slack        34 of 42 items passed
+            fail setup/func/SS: -0.19872 ns (at least 0), u_feeder/ref_write_data[958]$_DFF_P_/QN to u_sram_ref7/u_mem/wd_in[190]; 381 of 19235 endpoints miss
+            fail hold/func/SS: -0.18436 ns (at least 0), u_merge/g_margin[5].px_data_hold[31]$_DFF_P_/QN to u_merge/g_margin[4].px_relay_data[20]$_DFF_P_/SI; 1028 of 19238 endpoints miss
+            fail setup/func/TT: -0.023579 ns (at least 0), ...; 3 of 19235 endpoints miss
+            fail hold/func/FF: -0.13288 ns (at least 0), ...; 1581 of 19238 endpoints miss
+    FAIL  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk: 0.055266 ns (at most 0.05), u_merge/px_valid$_SDFF_PN0_/CLK at 1.163, mean 1.108; 10 of 727 port registers over
+            fail slew/func/TT: 367.87 ps (at most 60), u_merge/g_margin[5].px_data_hold[25]$_DFF_P_/CLK; 188 of 6357 pins over
+
+Shift-mode setup passes. The worst clock pin sits on a net that a repair buffer
+(``wire53571``, BUFx24) drives over a box of 132 by 88 um to five registers of merge margin 5, so
+that branch has no tree of its own; why the repair and not the tree builder drove it was not read
+(review finding D19). The slew pins at SS are mostly margin taps and merge inputs on long wires.
+
 Not run on run 12: drc, lvs, grid, power, ir, gatesim, routing, size, placement and the whole
 sign-off run, ``make check-clocks``, and ``make check-floorplan-sfa_top`` through make (it was
 run by hand, see above).

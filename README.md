@@ -83,7 +83,7 @@ review finding or a failing test, named in its commit.
 | mutants caught | 85% all, 70% control | top 93.3% and 90% (commit 3c295a2, with the fabric-reset test of the AHB-Lite transfers), tile 90% and 80% (tile run 11) | `signoff run --only mutants` |
 | scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 11 with the ECO stage); top run 12 fails on its final netlist (each chain through a tile stops at a scan output driven twice, D18), and passes 9 of 9 (9,601 to 10,064 stages through the tiles, 196 on `hclk`) on the netlist of its database with those eight nets renamed | `make check-scan-sfa_tile`, `make check-scan-sfa_top` (and `SCAN_NETLIST_sfa_top=` for the renamed netlist) |
 | tile whole sign-off run | SIGNOFF PASS | PASS: 27 checks, among them slack (setup +6.7 ps at SS, hold +6.2 ps at FF), electrical (no pin over a limit, worst slew 0.3175 ns at SS), clocks (clock-pin slew 48.1 ps at TT, port skew 43.6 ps), gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants | `signoff run signoff/sfa_tile.toml --record` on tile run 11 with the ECO stage (58 min beside the top's route), runs/tile_route_sixth.rst |
-| top whole sign-off run | SIGNOFF PASS | not made on run 12: `--only` runs passed equiv, rtl and crossings and failed structure on the eight scan outputs driven twice (D18, fixed in the flow, structure passes on run 12's database with the nets renamed); a run of slack, electrical and clocks is recorded in runs/top_route_sixth.rst; flat timing fails (func SS setup -301.8 ps, FF hold -151.7 ps); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_sixth.rst |
+| top whole sign-off run | SIGNOFF PASS | not made on run 12: `--only` runs passed equiv, rtl and crossings, failed structure on the eight scan outputs driven twice (D18, fixed in the flow; structure passes on run 12's database with the nets renamed), and failed slack (setup -198.7 ps at SS on 381 endpoints, hold -184.4 ps at SS and -132.9 ps at FF), electrical (310 slew pins at SS) and clocks (188 clock pins over 60 ps at TT, worst 367.9 ps, D19; port skew 55.3 ps); flat timing fails (func SS setup -301.8 ps, FF hold -151.7 ps); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_sixth.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
 SRAMs, padded from the port down, whose wires keep to the corridors between and beside the rows
