@@ -12,9 +12,10 @@ FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/adopt.tcl
 # last hold paths to RVT, and routes nothing. At the top it mends only part of either:
 # on top run 12 it took the slew pins at SS from 310 to 260 and hold at FF from -132.9
 # to -123.0 ps in two minutes; the rest needs buffers (record "Top routing, seventh
-# attempt").
+# attempt"). The repair stage buffers the rest on the ECO database and routes only the
+# nets that it changes (flow/repair.tcl); the top streams its database.
 sfa_tile_FINAL_SOURCE ?= 5_eco
-sfa_top_FINAL_SOURCE ?= 5_eco
+sfa_top_FINAL_SOURCE ?= 5_repair
 # THREADS
 # Every stage runs on a fixed number of threads, set here and not on the command line,
 # so that a build from an empty folder repeats the recorded runs (the run records name
@@ -28,6 +29,7 @@ override FLOW_THREADS_place := 8
 override FLOW_THREADS_cts := 8
 override FLOW_THREADS_route := 12
 override FLOW_THREADS_eco := 4
+override FLOW_THREADS_repair := 8
 override FLOW_THREADS_final := 8
 override FLOW_THREADS_views := 8
 override FLOW_THREADS_check := 4
@@ -104,6 +106,7 @@ $(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/3_global.odb flow/place.tcl
 $(eval $(call flow_stamp,$(1),cts,$(FLOW_OUT)/$(1)/3_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_trace.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/adopt.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
+$(eval $(call flow_stamp,$(1),repair,$(FLOW_OUT)/$(1)/5_eco.odb flow/repair.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),final,$(FLOW_OUT)/$(1)/$$($(1)_FINAL_SOURCE).odb flow/final.tcl flow/stream_gds.py flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 
 $(FLOW_OUT)/$(1)/1_synth.v: $(FLOW_OUT)/$(1)/synth.stamp
@@ -142,6 +145,10 @@ $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/eco.stamp
 	@echo "eco $(1)"
 	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_eco.log,$$($(1)_ENV) $$(call OPENROAD,eco) flow/eco.tcl)
 
+$(FLOW_OUT)/$(1)/5_repair.odb: $(FLOW_OUT)/$(1)/repair.stamp
+	@echo "repair $(1)"
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_repair.log,$$($(1)_ENV) $(ROUTE_LOCK) $$(call OPENROAD,repair) flow/repair.tcl)
+
 # The GDS is written last, so it stands for the whole stage.
 $(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.stamp
 	@echo "final $(1)"
@@ -159,7 +166,7 @@ $(FLOW_OUT)/$(1)/5_route_congestion.png: $(FLOW_OUT)/$(1)/5_route_congestion.rpt
 	python3 flow/congestion_image.py $$< $(FLOW_OUT)/$(1)/3_place.png \
 	  $$$$(sed -n 's/^floorplan: die \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p' $(FLOW_OUT)/$(1)/2_floorplan.log) $$@
 
-.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) picture-$(1) congestion-picture-$(1) check-floorplan-$(1)
+.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) repair-$(1) final-$(1) picture-$(1) congestion-picture-$(1) check-floorplan-$(1)
 synth-$(1): $(FLOW_OUT)/$(1)/1_synth.v
 scan-$(1): $(FLOW_OUT)/$(1)/1_scan.odb
 floorplan-$(1): $(FLOW_OUT)/$(1)/2_floorplan.odb
@@ -168,6 +175,7 @@ place-$(1): $(FLOW_OUT)/$(1)/3_place.odb
 cts-$(1): $(FLOW_OUT)/$(1)/4_cts.odb
 route-$(1): $(FLOW_OUT)/$(1)/5_route.odb
 eco-$(1): $(FLOW_OUT)/$(1)/5_eco.odb
+repair-$(1): $(FLOW_OUT)/$(1)/5_repair.odb
 final-$(1): $(FLOW_OUT)/$(1)/final.gds
 picture-$(1): $(FLOW_OUT)/$(1)/final.png
 congestion-picture-$(1): $(FLOW_OUT)/$(1)/5_route_congestion.png
