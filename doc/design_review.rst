@@ -338,8 +338,16 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        undoes a swap that costs setup (flow/eco.tcl). Hold is still repaired on the global routes
        too (190 buffers in tile run 10). Slew misses are not mended this way, since their drivers
        would need a larger cell or SLVT.
+       At the top, whose hold the swaps mend only in part, a repair stage after the ECO stage
+       (flow/repair.tcl) buffers slew and hold with every old cell held, and routes again only
+       the nets it changes: the incremental global route took no rule off a clock net (no GRT-0273), but the
+       detailed router worked over the whole die (159 min), and its hold buffers, estimated with
+       no wire, stood up to 175 um from the nets that they split, so setup fell to -1,399.6 ps.
+       No level streams that stage yet.
      - record "Tile routing, second attempt"; tile run 10 (record "Tile routing, fifth attempt"):
-       11 cells swapped, routed hold from -2.8 ps to +4.0 ps at FF, setup from +9.7 to +9.2 ps
+       11 cells swapped, routed hold from -2.8 ps to +4.0 ps at FF, setup from +9.7 to +9.2 ps;
+       top run 15 (record "Top repair on the routed database, first attempt"): hold -107.4 to
+       -19.6 ps at FF, setup -214.6 to -1,399.6 ps at SS
    * - D10
      - Four tile ports (``job_valid``, ``px_ready``, ``scan_out[0]``, ``scan_out[3]``) meet logic
        without a buffer.

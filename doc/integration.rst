@@ -249,15 +249,17 @@ clock     ``func``           ``shift``          ports
 Not checked
 -----------
 
-- The top is not signed off, and no whole sign-off run of it has finished. Top run 12 routes with
-  no violation and has a GDS. Its single-check runs passed equivalence, RTL and crossings, and
-  failed structure (Ratchaburi-SFA design review, item D18), slack (setup -198.7 ps at SS, hold
-  -184.4 ps at SS and -132.9 ps at FF), electrical and clocks (run record "Top routing, sixth
-  attempt").
-- DRC, LVS, the power grid, IR drop, power, gate-level simulation, the routing check and
-  ``make check-clocks`` were not run on top run 12. Flat timing across both levels
-  (``make check-flat-timing``, tile run 11 with top run 12) fails, with setup -301.8 ps at SS and
-  hold -151.7 ps at FF. The top's scan shift is two-state.
+- The top is not signed off, and no whole sign-off run of it has finished. Top run 14 routes with
+  no violation and has a GDS. Its single-check runs passed structure, equivalence, RTL and
+  crossings, and failed slack (setup -214.6 ps at SS, hold -136.0 ps at SS and -107.4 ps at FF)
+  and electrical (254 slew pins at SS) (run record "Top routing, seventh attempt"). A later
+  single-check run on it passed the power grid, placement, power and macro checks, and was cut
+  off by the kernel's out-of-memory killer before the routing, IR-drop and clock checks had
+  finished (run record "Top repair on the routed database, first attempt").
+- DRC, LVS, IR drop, gate-level simulation, the routing check, sign-off's clock check and
+  ``make check-clocks`` were not run to the end on top run 14. Flat timing across both levels
+  (``make check-flat-timing``, tile run 11 with top run 14) fails, with setup -212.5 ps at SS and
+  hold -134.8 ps at FF. The top's scan shift is two-state.
 - ``make handoff`` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from their
   final databases into ``build/handoff`` (Ratchaburi-SFA README, section Use). The top's Liberty
   models are estimates, since the SRAMs have a typical model only. The views of tile run 11 and

@@ -388,3 +388,13 @@ the stage did not produce that figure.
      - 0
      - -
      - top_route_seventh.rst
+   * - top run 15: run 14's ECO database with the repair stage (slew and hold buffers, the changed nets routed again), not streamed
+     - sfa_top
+     - routed database (detailed route 0 after 8 iterations, stage 2 h 49 min, 41.3 GB)
+     - -1,399.6 (routed and extracted; -214.6 on the repair's estimate, whose new nets counted no wire)
+     - -346,151.7
+     - -19.6 (routed and extracted; -9.2 at SS); +6.0 on the repair's estimate
+     - 0
+     - 0
+     - -
+     - top_repair_first.rst

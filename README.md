@@ -38,14 +38,18 @@ registers) and hold by 107.4 ps at FF, with no hold repair at the top (run 12: 1
 Its structure, equivalence and RTL checks pass, and the scan check traces every chain on its final
 netlist. Its clock tree (D1), the merge margins' clock-pin slew (D19, three attempts), the ready
 gate of `ref_ready` (D14), the tile views' insertion offset (D20) and the hold misses remain
-(runs/top_route_seventh.rst). Every figure below names the
+(runs/top_route_seventh.rst). A repair stage on the routed top (run 15, `make repair-sfa_top`)
+buffered slew and hold and routed the changed nets again with no violation, and took hold to
+-19.6 ps at FF, but its hold buffers were estimated with no wire and stood up to 175 um from the
+nets that they split, so setup fell to -1,399.6 ps; no level streams it
+(runs/top_repair_first.rst). Every figure below names the
 run that made it.
 
 Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile takes
 about 90 minutes from synthesis to GDS (run 10 from an empty folder, 66 minutes of routing; run
 11 routed in 81 minutes beside the top's stages), the top 85 minutes from the scan stage to the
 clock tree, 166 of routing, 2 of ECO and 48 of final stage in run 14 (302 minutes in all; run 12
-routed in 156, run 11 in 97),
+routed in 156, run 11 in 97; the repair stage of run 15, which no level streams, 169),
 the tile's whole sign-off run 26 to 58 minutes, and a top sign-off run, which has not yet finished
 in one piece, more than 1 h 45 min. `make signoff` from an empty build has not been run in one
 piece, and by these figures it does not fit six hours. A top detailed route holds up to 36 GB and
@@ -74,6 +78,7 @@ review finding or a failing test, named in its commit.
 | top global route | no overflow | none; setup -294.6 ps at SS, hold -91.1 ps at FF before the slew repair | `make route-sfa_top`, run 14 |
 | top detailed route | no violation | 0 after 15 iterations (route stage 2 h 46 min on 12 threads, peak 36.9 GB; run 12: 8 iterations, 2 h 36 min); routed and extracted setup -214.6 ps at SS (tile outputs into the top's registers), hold -117.5 ps at FF, missed | `make route-sfa_top`, runs/top_route_seventh.rst (run 14) |
 | top ECO and GDS | streamed | threshold swaps on the routed database: 163 slew drivers to LVT (slew pins at SS 302 to 254), 109 hold cells to RVT; setup -214.6 ps at SS, hold -107.4 ps at FF; GDS from 5_eco with the tile of run 11 merged | `make eco-sfa_top`, `make final-sfa_top`, runs/top_route_seventh.rst (run 14) |
+| top repair on the routed database | hold met, setup kept | hold -19.6 ps at FF and -9.2 ps at SS (from -107.4 and -136.0), detailed route 0 after 8 iterations over the whole die (159 min, 41.3 GB), but setup -1,399.6 ps at SS and 3,036 slew pins: 6,992 buffers estimated with no wire, some 175 um from the nets that they split; not streamed | `make repair-sfa_top`, runs/top_repair_first.rst (run 15) |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
 | top utilization, blocks as placed area | 52% | 51.4% placed; die 912.1 x 456.8 um (2.0:1), core sized with a growth of 3.5 for the top's cells | `make place-sfa_top`, `make check-floorplan-sfa_top` (run 11: utilization passes, six AHB-Lite pins on SRAM straps fail) |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
@@ -83,7 +88,7 @@ review finding or a failing test, named in its commit.
 | mutants caught | 85% all, 70% control | top 93.3% and 90% (commit 3c295a2, with the fabric-reset test of the AHB-Lite transfers), tile 90% and 80% (tile run 11) | `signoff run --only mutants` |
 | scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 11 with the ECO stage); top 9 of 9 on the final netlist of run 14 (9,601 to 10,064 stages through the tiles, 196 on `hclk`; run 12's failed on the scan outputs driven twice, D18) | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
 | tile whole sign-off run | SIGNOFF PASS | PASS: 27 checks, among them slack (setup +6.7 ps at SS, hold +6.2 ps at FF), electrical (no pin over a limit, worst slew 0.3175 ns at SS), clocks (clock-pin slew 48.1 ps at TT, port skew 43.6 ps), gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants | `signoff run signoff/sfa_tile.toml --record` on tile run 11 with the ECO stage (58 min beside the top's route), runs/tile_route_sixth.rst |
-| top whole sign-off run | SIGNOFF PASS | not made on run 14: `--only` runs passed structure (7 of 7, D18 fixed), equiv, rtl and crossings, and failed slack (setup -214.6 ps at SS on 390 endpoints, hold -136.0 ps at SS and -107.4 ps at FF, one pulse-width miss of 1.2 ps on D19's clock pin) and electrical (254 slew pins at SS; 310 in run 12); clocks had not finished; flat timing fails (func SS setup -212.5 ps, FF hold -134.8 ps; run 12: -301.8 and -151.7); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_seventh.rst |
+| top whole sign-off run | SIGNOFF PASS | not made on run 14: `--only` runs passed structure (7 of 7, D18 fixed), equiv, rtl, crossings, grid (7 of 7), placement (4 of 4), power (4 of 4) and macros (15 of 15), and failed slack (setup -214.6 ps at SS on 390 endpoints, hold -136.0 ps at SS and -107.4 ps at FF, one pulse-width miss of 1.2 ps on D19's clock pin) and electrical (254 slew pins at SS; 310 in run 12); clocks had not finished, and a later run of routing, ir and clocks was stopped by the kernel's out-of-memory killer beside a detailed route (runs/top_repair_first.rst); flat timing fails (func SS setup -212.5 ps, FF hold -134.8 ps; run 12: -301.8 and -151.7); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_seventh.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
 SRAMs, padded from the port down, whose wires keep to the corridors between and beside the rows
@@ -121,8 +126,8 @@ entry written while `write` is low takes its held score one cycle late and keeps
 next score, at least seven cycles away, and the fit reads the store only after all 81 scores. A
 fill position bit forced at start is reloaded in the place state before any write. The score
 term `sum_ii_q` loaded in every busy cycle copies a value that changes only with the next job.
-None was proved equivalent by a formal tool. On top runs 12 and 14 the sign-off checks drc, lvs, grid,
-power, ir, gatesim, routing and size were not run, nor was `make check-clocks`; the last figures
+None was proved equivalent by a formal tool. On top run 14 the sign-off checks drc, lvs, ir,
+gatesim, routing and size did not run to the end, nor did `make check-clocks`; the last figures
 of those come from run 9. The tile's ECO stage aims at 6 ps of hold margin for the top's flat
 timing and reached +3.1 ps in the flow's view of run 11 (+6.2 ps at sign-off). After a compute reset the first status
 snapshot may show every tile busy, and after a fabric reset DONE_COUNT and LAST_ID read 0 until the
@@ -167,6 +172,7 @@ the synthesized top. Other targets:
 | `make lanes` | the tile alone at LANES = 7, 9, 11 and 12 against the model |
 | `make place-sfa_tile`, `make place-sfa_top` | synthesis, scan swap, floorplan, power grid and placement of a level |
 | `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, threshold swaps on the routed database (both levels' final source), fill and GDS |
+| `make repair-LEVEL` | slew and hold buffers on the ECO database, the changed nets routed again (no level's final source; runs/top_repair_first.rst) |
 | `make picture-LEVEL`, `make congestion-picture-LEVEL` | the GDS's routing layers, and the global route's overflow over the placement, as small pictures |
 | `make views-sfa_tile` | the tile's abstract and its slow, typical and fast timing views, one session each |
 | `make check-floorplan-LEVEL`, `make check-rf-distance` | floorplan and scan targets, register-file read distance |
