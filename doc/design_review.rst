@@ -343,7 +343,8 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        the nets it changes: the incremental global route took no rule off a clock net (no GRT-0273), but the
        detailed router worked over the whole die (159 min), and its hold buffers, estimated with
        no wire, stood up to 175 um from the nets that they split, so setup fell to -1,399.6 ps.
-       No level streams that stage yet.
+       The stage now estimates its new nets on placement under the SPEF (setup -214.6 ps, hold
+       -51.6 ps at FF on a placed probe, not routed). No level streams that stage yet.
      - record "Tile routing, second attempt"; tile run 10 (record "Tile routing, fifth attempt"):
        11 cells swapped, routed hold from -2.8 ps to +4.0 ps at FF, setup from +9.7 to +9.2 ps;
        top run 15 (record "Top repair on the routed database, first attempt"): hold -107.4 to

@@ -16,6 +16,12 @@ set_propagated_clock [all_clocks]
 set_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+# Placement estimates come first and the extracted parasitics over them, so that the
+# nets that the repairs create or split are estimated from their pins while every other
+# net keeps its extracted parasitics. With the SPEF alone the repairs counted no wire on
+# their new nets (EST-0027), and top run 15 lost setup by 1,399.6 ps once routed (record
+# "Top repair on the routed database, first attempt").
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/5_eco.spef
 }

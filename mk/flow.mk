@@ -16,7 +16,8 @@ FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/adopt.tcl
 # the ECO database and routes the nets that it changes. No level streams it yet: on top
 # run 15 it took hold at FF to -19.6 ps, but its hold buffers, estimated without wires,
 # stood up to 175 um from the nets that they split, and setup fell to -1,399.6 ps at SS
-# (record "Top repair on the routed database, first attempt").
+# (record "Top repair on the routed database, first attempt"). The stage now estimates
+# its new nets on placement; that has been judged at placement only.
 sfa_tile_FINAL_SOURCE ?= 5_eco
 sfa_top_FINAL_SOURCE ?= 5_eco
 # THREADS

@@ -132,12 +132,31 @@ Legalization moved no cell more than 40 um in its first pass and 85.5 um in its 
 buffers above stood far south already when the repair left them; why the repair chose those
 places was not found.
 
-A further attempt would set up placement estimates ahead of the SPEF (``estimate_parasitics
+Placement estimates under the SPEF
+----------------------------------
+
+flow/repair.tcl now sets up placement estimates ahead of the SPEF (``estimate_parasitics
 -placement``, then ``read_spef`` for each corner), so that the nets that the repairs create or
-split are estimated from their pins while every other net keeps its extracted parasitics. It
-would judge the result at the stage's placement before the detailed router runs, and bound the
-distance between a hold buffer and the net that it splits. The detailed router's time stays: it
-worked over the whole die (159 minutes, 41.3 GB) for 11,139 changed nets.
+split are estimated from their pins while every other net keeps its extracted parasitics. A probe
+ran the stage so, from a copy of the script, up to legalization and without routing, and timed
+the placed result with placement estimates under run 14's SPEF (the nets that a buffer split
+keep their whole SPEF there, so the figures are estimates)::
+
+    repair: after the hold repair, new nets estimated (1.0 min): hold 6.0 ps at FF, 6.1 ps at SS, setup -214.6 ps at SS (TNS -17086.6 ps), 79678 instances
+    repair: 5294 new cells, 4 resized (BUFx2_ASAP7_75t_R 4799, BUFx12f 301, BUFx16f 130, others 64)
+    placed: hold -51.6 ps at FF, -15.0 ps at SS, setup -214.6 ps at SS (TNS -18035.1 ps)
+    pins over the slew limit at SS: 38
+
+    hold buffers: 4,799 (run 15: 6,502); output nets over 50 um 1,241, worst 254.1 um, mean 45.8 um
+                  (run 15: 1,300, 254.0 um, 36.6 um)
+
+On that estimate setup stays where run 14 left it, the slew pins fall from 254 to 38, and hold at
+FF from -107.4 to -51.6 ps; the slew repair now inserts larger buffers (301 BUFx12f and 130
+BUFx16f) where run 15's were BUFx2. The hold buffers' nets
+are no shorter, so how far the routed result follows the estimate is not known: that needs the
+stage's 2 h 49 min again, which did not fit this session. No level streams the stage until then.
+The detailed router's time stays: it worked over the whole die (159 minutes, 41.3 GB) for 11,139
+changed nets.
 
 Outcome
 -------
@@ -146,5 +165,5 @@ Outcome
   database, but with setup lost; not taken. Best figure that the flow streams: run 14, -107.4 ps.
 - Top slew: 254 pins to 21 on the repair's estimate, and 3,036 once routed, from the hold buffers'
   long nets; not taken.
-- The stage stays in the flow (``make repair-sfa_top``) and no level's final stage reads it
-  (mk/flow.mk).
+- The stage stays in the flow (``make repair-sfa_top``), with placement estimates under the SPEF
+  since run 15, and no level's final stage reads it (mk/flow.mk).

@@ -41,8 +41,9 @@ gate of `ref_ready` (D14), the tile views' insertion offset (D20) and the hold m
 (runs/top_route_seventh.rst). A repair stage on the routed top (run 15, `make repair-sfa_top`)
 buffered slew and hold and routed the changed nets again with no violation, and took hold to
 -19.6 ps at FF, but its hold buffers were estimated with no wire and stood up to 175 um from the
-nets that they split, so setup fell to -1,399.6 ps; no level streams it
-(runs/top_repair_first.rst). Every figure below names the
+nets that they split, so setup fell to -1,399.6 ps; no level streams it. With placement
+estimates under the SPEF, now in the stage, a probe up to legalization kept setup at -214.6 ps
+and gave hold -51.6 ps at FF on the estimate; it has not been routed (runs/top_repair_first.rst). Every figure below names the
 run that made it.
 
 Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile takes
