@@ -64,7 +64,9 @@ placement, power, macros, routing, IR drop and clocks; a sign-off process of 17.
 5.6 GB timing session) and two other probes. The kernel's out-of-memory killer stopped the sign-off
 process and then the router, at 28.8 GB of its own. The sign-off run had passed the grid (7 of 7
 items), placement (4 of 4), power (4 of 4) and macros (15 of 15); routing, IR drop and clocks did
-not finish. The stage therefore runs alone, under the flow's route lock.
+not finish. A second ``--only`` run of routing, IR drop and clocks on run 14, alone on the
+machine, had not finished after 62 minutes and was stopped at the end of the session. The stage
+therefore runs alone, under the flow's route lock.
 
 Run 15
 ------

@@ -89,7 +89,7 @@ review finding or a failing test, named in its commit.
 | mutants caught | 85% all, 70% control | top 93.3% and 90% (commit 3c295a2, with the fabric-reset test of the AHB-Lite transfers), tile 90% and 80% (tile run 11) | `signoff run --only mutants` |
 | scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 11 with the ECO stage); top 9 of 9 on the final netlist of run 14 (9,601 to 10,064 stages through the tiles, 196 on `hclk`; run 12's failed on the scan outputs driven twice, D18) | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
 | tile whole sign-off run | SIGNOFF PASS | PASS: 27 checks, among them slack (setup +6.7 ps at SS, hold +6.2 ps at FF), electrical (no pin over a limit, worst slew 0.3175 ns at SS), clocks (clock-pin slew 48.1 ps at TT, port skew 43.6 ps), gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants | `signoff run signoff/sfa_tile.toml --record` on tile run 11 with the ECO stage (58 min beside the top's route), runs/tile_route_sixth.rst |
-| top whole sign-off run | SIGNOFF PASS | not made on run 14: `--only` runs passed structure (7 of 7, D18 fixed), equiv, rtl, crossings, grid (7 of 7), placement (4 of 4), power (4 of 4) and macros (15 of 15), and failed slack (setup -214.6 ps at SS on 390 endpoints, hold -136.0 ps at SS and -107.4 ps at FF, one pulse-width miss of 1.2 ps on D19's clock pin) and electrical (254 slew pins at SS; 310 in run 12); clocks had not finished, and a later run of routing, ir and clocks was stopped by the kernel's out-of-memory killer beside a detailed route (runs/top_repair_first.rst); flat timing fails (func SS setup -212.5 ps, FF hold -134.8 ps; run 12: -301.8 and -151.7); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_seventh.rst |
+| top whole sign-off run | SIGNOFF PASS | not made on run 14: `--only` runs passed structure (7 of 7, D18 fixed), equiv, rtl, crossings, grid (7 of 7), placement (4 of 4), power (4 of 4) and macros (15 of 15), and failed slack (setup -214.6 ps at SS on 390 endpoints, hold -136.0 ps at SS and -107.4 ps at FF, one pulse-width miss of 1.2 ps on D19's clock pin) and electrical (254 slew pins at SS; 310 in run 12); clocks had not finished, and a later run of routing, ir and clocks was stopped by the kernel's out-of-memory killer beside a detailed route, and a second one, alone, was stopped unfinished after 62 minutes at the end of a session (runs/top_repair_first.rst); flat timing fails (func SS setup -212.5 ps, FF hold -134.8 ps; run 12: -301.8 and -151.7); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_seventh.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
 SRAMs, padded from the port down, whose wires keep to the corridors between and beside the rows
