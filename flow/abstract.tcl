@@ -2,7 +2,8 @@ source [file dirname [info script]]/platform.tcl
 
 set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_DIR)
-set views $out/views
+# The views go to FLOW_VIEW_DIR, by default the level's views folder.
+set views [expr {[info exists ::env(FLOW_VIEW_DIR)] ? $::env(FLOW_VIEW_DIR) : "$out/views"}]
 set corner $::env(FLOW_VIEW_CORNER)
 set source $::env(FLOW_VIEW_SOURCE)
 file mkdir $views

@@ -24,7 +24,7 @@ SIGNOFF_LEVELS := sfa_tile sfa_top
 OWN_CHECKS := check-floorplan-sfa_tile check-floorplan-sfa_top check-rf-distance check-reset-x \
   check-latency check-scan check-flat-timing check-clocks
 
-signoff: final-sfa_tile views-sfa_tile final-sfa_top
+signoff: final-sfa_tile views-sfa_tile signoff-views-sfa_tile final-sfa_top
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || failed=1; \

@@ -77,12 +77,12 @@ sfa_top_CLOCKS := TOP
 # $(1) level, $(2) corner
 define clocks_session
 clocks-$(1)_$(2): $(call sta_inputs,$(CLOCKS_$($(1)_CLOCKS)_DB) $(CLOCKS_$($(1)_CLOCKS)_SPEF) \
-    $(if $($(1)_BLOCKS),$(TILE_VIEWS)/sfa_tile_$(2).lib) flow/check_clocks.tcl flow/platform.tcl constraints/$(1)_func.sdc)
+    $(if $($(1)_BLOCKS),$(TILE_SIGNOFF_VIEWS)/sfa_tile_$(2).lib) flow/check_clocks.tcl flow/platform.tcl constraints/$(1)_func.sdc)
 	@mkdir -p $(STA_OUT)
 	@echo "clocks $(1) $(2)"
 	@CLOCKS_LEVEL=$(1) CLOCKS_CORNER=$(2) CLOCKS_OUT=$(STA_OUT) CLOCKS_SDC=constraints/$(1)_func.sdc \
 	  CLOCKS_DB=$(CLOCKS_$($(1)_CLOCKS)_DB) CLOCKS_SPEF=$(CLOCKS_$($(1)_CLOCKS)_SPEF) \
-	  CLOCKS_TILE_VIEW=$(if $($(1)_BLOCKS),$(TILE_VIEWS)/sfa_tile_$(2).lib) \
+	  CLOCKS_TILE_VIEW=$(if $($(1)_BLOCKS),$(TILE_SIGNOFF_VIEWS)/sfa_tile_$(2).lib) \
 	  CLOCKS_TILE_LIMIT=$(CLOCKS_TILE_LIMIT) \
 	  FLOW_MACROS="$($(1)_MACROS)" \
 	  /usr/bin/time -f 'clocks $(1) $(2): %e s, %M kB' \

@@ -24,12 +24,14 @@ model = ["tb/cells/fakeram_256x128.sv"]
 name = "fakeram7_256x256"
 model = ["tb/cells/fakeram7_256x256.sv"]
 
-# The tile is hardened on its own and placed here eight times
+# The tile is hardened on its own and placed here eight times. Its timing models come
+# from the routed tile (make signoff-views-sfa_tile); the top's stages used the models
+# of the tile's clock-tree database, whose tree latency is about 40 ps longer.
 [[macro]]
 name = "sfa_tile"
 lef = "build/flow/sfa_tile/views/sfa_tile.lef"
 gds = "build/flow/sfa_tile/final.gds"
-lib = { slow = "build/flow/sfa_tile/views/sfa_tile_slow.lib", typical = "build/flow/sfa_tile/views/sfa_tile_typical.lib", fast = "build/flow/sfa_tile/views/sfa_tile_fast.lib" }
+lib = { slow = "build/flow/sfa_tile/views_final/sfa_tile_slow.lib", typical = "build/flow/sfa_tile/views_final/sfa_tile_typical.lib", fast = "build/flow/sfa_tile/views_final/sfa_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
