@@ -263,7 +263,25 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        and the allocator takes the tile again only once it has seen ``job_free`` low, by when it
        sees the other two low as well; a rise seen a cycle later only starts a load a cycle
        later. The port selects, the write data and the reset copies into the merge's clock gates
-       are not changed here.
+       are not changed here. On routed run 14 the four worst setup paths are all tile outputs:
+       tile 5's ``sf_free`` into its subfield SRAM's enable (-214.6 ps at SS), whose AND gate
+       with the feeder's ``sf_write[5]`` placement put beside the feeder's fence (x = 111.8 um,
+       the SRAM's pins at x = 319.2 um), so the flag ran 200 um west along the margin and back;
+       tile 4's ``sf_free`` into its return stage (-212.2 ps); tile 0's ``px_valid`` into its
+       merge margin's pixel clock gate (-181.1 ps); and tile 4's ``rec_valid`` into the merge's
+       ``rec_request[4]`` in the east strip, 600 um away (-180.6 ps). The tiles' clock-to-output
+       at their pins is 0.49 to 0.61 ns. A probe at placement (run 12's global placement, the
+       placement stage from a copy of its script) set each subfield SRAM's port select (19 cells
+       and the buffers feeding them) into a box of 18 by 3.8 um in the margin at the SRAM's
+       control pins before legalization: the worst slack at a subfield SRAM's ports on
+       placement estimates rose in all eight slices (slice 4 from 8.7 to 249.0 ps, slice 5 from
+       21.5 to 73.3 ps), and the slice's worst path then runs from the feeder's ``sf_write[5]``
+       in the west fence, 700 ps of wire to the SRAM. The reference SRAMs of slices 4 and 5
+       stay at 17.9 and 6.1 ps on the same kind of path (``ref_address[21]``): the write stages
+       of the even halves stay in the feeder's fence, while those of the odd halves stand
+       midway along their rows. Global placement with the boxes as fences diverged at its first
+       iteration (GPL-0302 set the boxes' target density to 0, then GPL-0304). Not routed, not in
+       the flow.
      - run 6 after the tree; top run 10a after the tree: ``job_free`` of tiles 6 and 7 -471.9 and
        -429.2 ps; bench, ``make check-latency`` and ``make check-reset-x`` pass with the stage
        (tile period 37,558 cycles, 213,004 subfields/s, latency 37,055 cycles); top run 11
@@ -467,7 +485,16 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        the routed tiles' registers are clocked that much ahead of the top's, and tile outputs
        into the top's registers lose that much hold in flat timing.
      - medium
-     - Open. Views from the routed tile (``TILE_VIEW_SOURCE=final``) remove the offset, but the
-       top's stages from global placement then wait for the tile's route, which takes a whole
-       make signoff past six hours.
-     - tile hand-off models against the tile's views (record "Top routing, seventh attempt")
+     - In part. The top's stages up to the ECO stage still read the clock-tree views, so that
+       they run while the tile routes. The top's sign-off, ``make check-clocks`` and the repair
+       stage on the routed top read models of the routed tile instead
+       (``make signoff-views-sfa_tile``, written from the tile's final database and SPEF the
+       same way, mean clock arrival 285.1 ps at SS against 327.5 ps). On top run 14 the tiles'
+       clock pins then sit 12.0 to 22.0 ps from the registers' mean at SS and 16.4 to 25.0 ps
+       at FF, within the check's 30 ps, where the clock-tree views put them 53.6 to
+       68.3 ps away; the repair stage's starting point on run 14's ECO database reads setup
+       -184.5 ps at SS (from -214.6 ps) and hold TNS -44.8 ns at FF (from -27.1 ns), the hold
+       that the clock-tree views hid.
+     - tile hand-off models against the tile's views (record "Top routing, seventh attempt");
+       ``make check-clocks`` on top run 14 with either model; the repair stage's log of run 16
+       (record "Top repair on the routed database, first attempt")

@@ -1,3 +1,26 @@
+# TIMING VIEWS OF THE ROUTED BLOCKS
+# The stages up to the ECO stage time the tiles on views of the tile's clock-tree
+# database, so that they can run while the tile routes; those carry a tree latency 42 ps
+# longer at SS than the routed tile's (review finding D20), which hid that much hold on
+# every tile output into the top's registers. This stage closes hold and slew on the
+# routed database, and reads the routed tile's models instead (FLOW_ROUTED_VIEWS, from
+# make signoff-views-sfa_tile, the models that the top's sign-off reads). The abstract
+# stays the one that the layout was built on.
+if {[info exists ::env(FLOW_ROUTED_VIEWS)]} {
+  rename read_liberty read_liberty_of_view
+  proc read_liberty {args} {
+    set file [lindex $args end]
+    set folder [file dirname $file]
+    if {[file tail $folder] eq "views" && [file tail [file dirname $folder]] in $::env(FLOW_BLOCKS)} {
+      set file $::env(FLOW_ROUTED_VIEWS)/[file tail $file]
+      if {![file exists $file]} {
+        error "repair: $file is missing; make signoff-views-sfa_tile writes it"
+      }
+      puts "repair: timing model $file"
+    }
+    read_liberty_of_view {*}[lreplace $args end end $file]
+  }
+}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/stage_report.tcl
 source [file dirname [info script]]/adopt.tcl

@@ -76,6 +76,10 @@ sfa_top_TIMED := $(sfa_top_COMMON) $(sfa_top_VIEWS)
 # empty build, the top's scan stage otherwise started before the typical and fast views
 # existed.
 sfa_tile_VIEWS :=
+# The repair stage times the tiles on the routed tile's models (mk/views.mk, TILE
+# SIGNOFF VIEWS), which the top's sign-off reads too.
+sfa_tile_ROUTED_VIEWS :=
+sfa_top_ROUTED_VIEWS := $(foreach corner,slow typical fast,$(FLOW_OUT)/sfa_tile/views_final/sfa_tile_$(corner).lib)
 
 .PHONY: FORCE
 FORCE:
@@ -110,7 +114,7 @@ $(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/3_global.odb flow/place.tcl
 $(eval $(call flow_stamp,$(1),cts,$(FLOW_OUT)/$(1)/3_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_trace.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/adopt.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
-$(eval $(call flow_stamp,$(1),repair,$(FLOW_OUT)/$(1)/5_eco.odb flow/repair.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
+$(eval $(call flow_stamp,$(1),repair,$(FLOW_OUT)/$(1)/5_eco.odb flow/repair.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED) $$($(1)_ROUTED_VIEWS)))
 $(eval $(call flow_stamp,$(1),final,$(FLOW_OUT)/$(1)/$$($(1)_FINAL_SOURCE).odb flow/final.tcl flow/stream_gds.py flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 
 $(FLOW_OUT)/$(1)/1_synth.v: $(FLOW_OUT)/$(1)/synth.stamp
@@ -151,7 +155,7 @@ $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/eco.stamp
 
 $(FLOW_OUT)/$(1)/5_repair.odb: $(FLOW_OUT)/$(1)/repair.stamp
 	@echo "repair $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_repair.log,$$($(1)_ENV) $(ROUTE_LOCK) $$(call OPENROAD,repair) flow/repair.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_repair.log,$$($(1)_ENV) $$(if $$($(1)_ROUTED_VIEWS),FLOW_ROUTED_VIEWS=$(FLOW_OUT)/sfa_tile/views_final) $(ROUTE_LOCK) $$(call OPENROAD,repair) flow/repair.tcl)
 
 # The GDS is written last, so it stands for the whole stage.
 $(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.stamp
