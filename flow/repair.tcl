@@ -162,9 +162,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-if {[catch {detailed_placement -max_displacement {40 40}} message]} {
+if {[catch {legalize {40 40}} message]} {
   puts "repair: legalization within 40 um failed: $message"
-  detailed_placement -max_displacement {150 150}
+  legalize {150 150}
 }
 foreach inst [$block getInsts] {
   if {[dict exists $status [$inst getName]]} {

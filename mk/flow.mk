@@ -23,7 +23,7 @@ sfa_top_FINAL_SOURCE ?= 5_eco
 # THREADS
 # Every stage runs on a fixed number of threads, set here and not on the command line,
 # so that a build from an empty folder repeats the recorded runs (the run records name
-# these counts). The routers take 12: one runs at a time (ROUTE_LOCK below), and the
+# these counts). The routers and the repair stage, which routes, take 12: one runs at a time (ROUTE_LOCK below), and the
 # other stages leave room for a second build's placement beside it.
 override FLOW_THREADS_scan := 8
 override FLOW_THREADS_floorplan := 8
@@ -33,7 +33,7 @@ override FLOW_THREADS_place := 8
 override FLOW_THREADS_cts := 8
 override FLOW_THREADS_route := 12
 override FLOW_THREADS_eco := 4
-override FLOW_THREADS_repair := 8
+override FLOW_THREADS_repair := 12
 override FLOW_THREADS_final := 8
 override FLOW_THREADS_views := 8
 override FLOW_THREADS_check := 4
