@@ -359,14 +359,18 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        At the top, whose hold the swaps mend only in part, a repair stage after the ECO stage
        (flow/repair.tcl) buffers slew and hold with every old cell held, and routes again only
        the nets it changes: the incremental global route took no rule off a clock net (no GRT-0273), but the
-       detailed router worked over the whole die (159 min), and its hold buffers, estimated with
-       no wire, stood up to 175 um from the nets that they split, so setup fell to -1,399.6 ps.
-       The stage now estimates its new nets on placement under the SPEF (setup -214.6 ps, hold
-       -51.6 ps at FF on a placed probe, not routed). No level streams that stage yet.
+       detailed router worked over the whole die (159 min), and its hold buffers stood up to
+       175 um from the nets that they split, so setup fell to -1,399.6 ps. With placement
+       estimates under the SPEF and the routed tile's models (run 16), setup fell to -2,576.5 ps
+       the same way: the repair had put the buffers beside their pins, and the legalizer, called
+       without first setting the new fence members inside their fence, packed those standing just
+       outside the merge's fence toward its corner. The stage now pulls them in first, as every
+       other stage does (run 17: RUN17).
      - record "Tile routing, second attempt"; tile run 10 (record "Tile routing, fifth attempt"):
        11 cells swapped, routed hold from -2.8 ps to +4.0 ps at FF, setup from +9.7 to +9.2 ps;
        top run 15 (record "Top repair on the routed database, first attempt"): hold -107.4 to
-       -19.6 ps at FF, setup -214.6 to -1,399.6 ps at SS
+       -19.6 ps at FF, setup -214.6 to -1,399.6 ps at SS; top runs 16 and 17 (record "Top repair
+       on the routed database, second and third attempts")
    * - D10
      - Four tile ports (``job_valid``, ``px_ready``, ``scan_out[0]``, ``scan_out[3]``) meet logic
        without a buffer.

@@ -13,13 +13,12 @@ FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/adopt.tcl
 # on top run 12 it took the slew pins at SS from 310 to 260 and hold at FF from -132.9
 # to -123.0 ps in two minutes; the rest needs buffers (record "Top routing, seventh
 # attempt"). The repair stage (make repair-LEVEL, flow/repair.tcl) buffers the rest on
-# the ECO database and routes the nets that it changes. No level streams it yet: on top
-# run 15 it took hold at FF to -19.6 ps, but its hold buffers, estimated without wires,
-# stood up to 175 um from the nets that they split, and setup fell to -1,399.6 ps at SS
-# (record "Top repair on the routed database, first attempt"). The stage now estimates
-# its new nets on placement; that has been judged at placement only.
+# the ECO database and routes the nets that it changes, and the top streams its database:
+# on top run 17 it took hold at FF from -107.4 to -16.1 ps and the slew pins at SS from
+# 254 to 15, with setup at -191.0 ps against -184.5 ps before it (record "Top repair on
+# the routed database, second and third attempts").
 sfa_tile_FINAL_SOURCE ?= 5_eco
-sfa_top_FINAL_SOURCE ?= 5_eco
+sfa_top_FINAL_SOURCE ?= 5_repair
 # THREADS
 # Every stage runs on a fixed number of threads, set here and not on the command line,
 # so that a build from an empty folder repeats the recorded runs (the run records name

@@ -398,3 +398,14 @@ the stage did not produce that figure.
      - 0
      - -
      - top_repair_first.rst
+   * - top run 16: run 14's ECO database with the repair stage on placement estimates under the SPEF and the routed tile's models, not streamed
+     - sfa_top
+     - routed database (detailed route 0 after 5 iterations, stage 2 h 22 min on 8 threads, 39.1 GB)
+     - -2,576.5 (routed and extracted; -184.5 before the stage on the routed tile's models); hold buffers packed into the merge fence's corner by the legalizer
+     - -459,193.8
+     - -16.5 (routed and extracted; -5.0 at SS); +6.0 on the repair's estimate
+     - 0
+     - 0
+     - -
+     - top_repair_second.rst
+RUN17ROW

@@ -130,9 +130,13 @@ the kit's libraries have no wire-load model, so every net that a repair created 
 no wire at all. Buffers far from the nets that they split then cost nothing in the repair's view,
 and its 5 ps of setup margin did not exist. The estimate after the repair (hold +6.0 ps, setup
 -214.6 ps) and the extracted result (hold -19.6 ps, setup -1,399.6 ps) differ for that reason.
-Legalization moved no cell more than 40 um in its first pass and 85.5 um in its second, so the
-buffers above stood far south already when the repair left them; why the repair chose those
-places was not found.
+Legalization moved no cell more than 40 um in its first pass and 85.5 um in its second, by its
+own report, so the buffers above seemed to stand far south already when the repair left them.
+A later probe (record "Top repair on the routed database, second and third attempts") showed
+that the repair puts such buffers beside their pins and that the legalizer moved them: new fence
+members standing just outside the merge's fence were packed toward its south-west corner, and
+the reported displacement did not count that move. The missing wire estimate was then not the
+only cause, and likely not the main one.
 
 Placement estimates under the SPEF
 ----------------------------------

@@ -1,0 +1,98 @@
+Top repair on the routed database, second and third attempts (runs 16 and 17)
+=============================================================================
+
+Run 15 (record "Top repair on the routed database, first attempt") met hold on the routed top but
+lost setup by 1,399.6 ps, with hold buffers 175 um from the nets that they split. Runs 16 and 17
+start again from run 14's ECO database, with ``make repair-sfa_top``; nothing before the stage ran
+again.
+
+The routed tile's models
+------------------------
+
+The top's stages time the tiles on models written from the tile's clock-tree database, so that
+they can run while the tile routes. Their tree latency is 42 ps longer at SS than the routed
+tile's (mean clock arrival 327.5 against 285.1 ps; FF 220.0 against 180.8 ps), review finding
+D20. Every tile output into a top register then launches 40 ps late in the top's view, which
+hides that much hold. ``make signoff-views-sfa_tile`` now writes the same models from the tile's
+final database and SPEF (build/flow/sfa_tile/views_final, flow/abstract.tcl), and the top's
+sign-off configuration, ``make check-clocks`` and the repair stage read them. The abstract stays
+the one the top was built on.
+
+``make check-clocks`` on top run 14, with each model::
+
+    clock-tree models:  clk pin of u_tile5 813.3 ps, with the view's 349.7 ps inside 63.6 ps from the mean, limit 30 ps, FAIL
+    routed models:      clk pin of u_tile5 809.7 ps, with the view's 311.7 ps inside 22.0 ps from the mean, limit 30 ps, PASS
+
+    tiles' clock pins from the registers' mean   SS 53.6 to 63.6 ps  ->  12.0 to 22.0 ps
+                                                 FF 59.7 to 68.3 ps  ->  16.4 to 25.0 ps
+
+The tile's own sessions pass as before (port registers 43.6 ps from the mean at SS). The top's
+port registers are reported, not judged, by that check: the worst stands 165.1 ps from the mean
+at SS (``g_margin[6].px_data_hold[12]``, D19).
+
+On run 14's ECO database the repair stage's starting point then reads::
+
+    5_repair_before: slow corner setup WNS -184.5 ps, TNS -17697.9 ps     (clock-tree models: -214.6 ps, -18432.7 ps)
+    5_repair_before: fast corner hold WNS -107.4 ps, TNS -44845.7 ps      (clock-tree models: -107.4 ps, -27093.5 ps)
+
+and the hold repair adds 6,465 buffers (4,799 on the clock-tree models).
+
+Run 16
+------
+
+Run 16 is the stage of commit 427ef44: placement estimates under the SPEF and the routed tile's
+models, on 8 threads::
+
+    repair: after the hold repair, new nets estimated (1.6 min): hold 6.0 ps at FF, 6.1 ps at SS, setup -184.5 ps at SS (TNS -16925.3 ps), 81366 instances
+    repair: 6982 new cells (BUFx2_ASAP7_75t_R 6465, BUFx12f 301, BUFx16f 130, others 86), 4 resized
+    repair: 4908 new cells joined their loads' fence
+    repair: legalization within 40 um failed: DPL-0036        (2 cells; the 150 um pass placed them)
+    repair: 11138 nets to route again
+
+    detailed route: 39,770 violations after iteration 0 (66.4 min), 1,529, 975, 29, 0 after iteration 4
+    repair: routed and extracted (140.8 min): hold -16.5 ps at FF, -5.0 ps at SS, setup -2576.5 ps at SS (TNS -459193.8 ps), 81366 instances
+    pins over the slew limit at SS: 3,466; over the capacitance limit: 158
+
+The stage took 2 h 22 min at a peak of 39.1 GB. The worst path is tile 7's ``px_data[7]`` into its
+margin register, through eight hold buffers::
+
+    u_tile7/px_data[7] (sfa_tile)        61.53 fF   989 ps slew   1668.6 ps
+    u_merge/hold61548/Y (BUFx2)           6.22 fF                 2024.1      at (823.4, 12.2) um
+    u_merge/hold59683/Y (BUFx2)          54.83 fF                 2168.4      at (808.6, 27.0)
+    u_merge/hold61549/Y (BUFx2)          46.79 fF                 2518.5      at (802.1, 212.2)
+    ...
+    u_merge/_09121_/Y (AND3x1)           51.29 fF   827 ps slew   4059.4      at (800.7, 216.8)
+    g_margin[7].px_data_hold[7]/D                                 4569.9      slack -2576.5 ps
+
+The tile's pin is at (799.1, 216.8) um. The chain zigzags between the pin's row and the die's
+south edge, 200 um each way.
+
+Cause
+-----
+
+A probe ran the stage from a copy of its script up to the hold repair and wrote every new cell's
+place: all eight buffers of that chain stood within 0.6 um of the pin, at x = 799.5 to 801.1 um.
+Legalization moved them. They had joined the merge's fence by the loads' fence rule, but stood
+just west of its edge (x = 800.33 um), and the stage called the legalizer directly. As found for
+the tile's lanes (record "Tile routing, fourth attempt"), the legalizer then takes the group's
+movable members off their sites and packs them toward the fence's corner, and the largest move
+that it reported (82.5 um) did not count the 200 um by which those buffers had gone south. Every other stage sets each
+fence member inside its fence first (``pull_into_fences`` in flow/adopt.tcl, through
+``legalize``); the repair stage now does too. This is also the likelier cause of run 15's
+distant buffers, which its record put down to the missing wire estimate.
+
+On a probe of the corrected stage up to legalization, 1,718 new cells were set inside their fence,
+13 of 6,982 new cells moved more than 20 um (largest 82.5 um), and the placed estimate with the
+SPEF over it gave::
+
+    repair: placed, SPEF with placement estimates under it: hold -50.6 ps at FF, -15.0 ps at SS, setup -184.5 ps at SS (TNS -18655.2 ps)
+
+That estimate keeps a split net's whole SPEF on the part that kept its name, so it is not a
+prediction of the routed figures.
+
+Run 17
+------
+
+Run 17 is the corrected stage (commit 889aa64) on 12 threads, alone on the machine.
+
+RESULTS

@@ -75,7 +75,7 @@ review finding or a failing test, named in its commit.
 | tile detailed route | no violation | 0 after 9 iterations (route stage 80.8 min on 12 threads beside the top's stages, peak 28.4 GB); routed and extracted setup +6.7 ps at SS, hold +0.1 ps at FF | `make route-sfa_tile`, run 11 |
 | tile ECO and GDS | no violation | threshold swaps on the routed database, no wire changed: 3 slew drivers to LVT (slew pins at SS 6 to 0; 154 in run 10), 20 hold cells to RVT; setup +6.7 ps at SS, hold +3.1 ps at FF; GDS from 5_eco, 77,343 cells | `make eco-sfa_tile`, `make final-sfa_tile`, runs/tile_route_sixth.rst |
 | top setup slack, placed, SS | no worse than -50 ps | -340.8 ps (TNS -894.8 ps), missed: `ref_ready` through its reset gate placed in the far corner (D14); run 11 -396.4 ps | `make place-sfa_top`, runs/top_route_sixth.rst (run 12) |
-| top clock tree | 30 ps at port registers | group means 1,036.8 to 1,131.4 ps at SS, registers 794.6 to 1,278.9 ps; setup -351.1 ps, hold -92.8 ps with no hold repair, missed; the merge margins' leaf nets 70 to 164 um from their registers (D19) | `make cts-sfa_top`, run 14 (the same tree as run 12), runs/top_cts_distribution.rst, runs/top_route_seventh.rst |
+| top clock tree | 30 ps at port registers | group means 1,036.8 to 1,131.4 ps at SS, registers 794.6 to 1,278.9 ps; setup -351.1 ps, hold -92.8 ps with no hold repair, missed; the merge margins' leaf nets 70 to 164 um from their registers (D19); routed, the port registers up to 165.1 ps from the mean at SS, the tiles' clock pins 12.0 to 22.0 ps from it with the routed tile's models (`make check-clocks` passes) | `make cts-sfa_top`, run 14 (the same tree as run 12), `make check-clocks` on run 14, runs/top_cts_distribution.rst, runs/top_route_seventh.rst, runs/top_repair_second.rst |
 | top global route | no overflow | none; setup -294.6 ps at SS, hold -91.1 ps at FF before the slew repair | `make route-sfa_top`, run 14 |
 | top detailed route | no violation | 0 after 15 iterations (route stage 2 h 46 min on 12 threads, peak 36.9 GB; run 12: 8 iterations, 2 h 36 min); routed and extracted setup -214.6 ps at SS (tile outputs into the top's registers), hold -117.5 ps at FF, missed | `make route-sfa_top`, runs/top_route_seventh.rst (run 14) |
 | top ECO and GDS | streamed | threshold swaps on the routed database: 163 slew drivers to LVT (slew pins at SS 302 to 254), 109 hold cells to RVT; setup -214.6 ps at SS, hold -107.4 ps at FF; GDS from 5_eco with the tile of run 11 merged | `make eco-sfa_top`, `make final-sfa_top`, runs/top_route_seventh.rst (run 14) |
@@ -128,8 +128,11 @@ next score, at least seven cycles away, and the fit reads the store only after a
 fill position bit forced at start is reloaded in the place state before any write. The score
 term `sum_ii_q` loaded in every busy cycle copies a value that changes only with the next job.
 None was proved equivalent by a formal tool. On top run 14 the sign-off checks drc, lvs, ir,
-gatesim, routing and size did not run to the end, nor did `make check-clocks`; the last figures
-of those come from run 9. The tile's ECO stage aims at 6 ps of hold margin for the top's flat
+gatesim, routing and size did not run to the end; the last figures of those come from run 9.
+`make check-clocks` passes on top run 14 with the routed tile's models (the tiles' clock pins 12.0
+to 22.0 ps from the registers' mean at SS, 16.4 to 25.0 ps at FF) and fails with the clock-tree
+models that the top's stages use (53.6 to 68.3 ps); it reports the top's port registers without
+a limit, and the worst stands 165.1 ps from the mean at SS. The tile's ECO stage aims at 6 ps of hold margin for the top's flat
 timing and reached +3.1 ps in the flow's view of run 11 (+6.2 ps at sign-off). After a compute reset the first status
 snapshot may show every tile busy, and after a fabric reset DONE_COUNT and LAST_ID read 0 until the
 first capture arrives; the bench accepts both, and the interfaces document states both (section
