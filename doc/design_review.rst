@@ -365,7 +365,8 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        the same way: the repair had put the buffers beside their pins, and the legalizer, called
        without first setting the new fence members inside their fence, packed those standing just
        outside the merge's fence toward its corner. The stage now pulls them in first, as every
-       other stage does (run 17: RUN17).
+       other stage does. Run 17 routed with no violation in 1 h 10 min and gave hold -16.1 ps at FF
+       and -7.4 ps at SS, setup -191.0 ps and 15 slew pins at SS, and the top streams it.
      - record "Tile routing, second attempt"; tile run 10 (record "Tile routing, fifth attempt"):
        11 cells swapped, routed hold from -2.8 ps to +4.0 ps at FF, setup from +9.7 to +9.2 ps;
        top run 15 (record "Top repair on the routed database, first attempt"): hold -107.4 to
@@ -478,7 +479,9 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        leaves' registers. Splitting the leaf nets after the tree cleared the clock pins on the
        tree's estimate (178 to 0 over 60 ps) but put up to 296 ps on the branches above them at
        global route; cloning the wide gates before the tree crashed the repair. The signal pins
-       over the slew limit fall from 310 to 260 with the ECO stage's threshold swaps. The cure
+       over the slew limit fall from 310 to 260 with the ECO stage's threshold swaps, and to 15 at SS
+       with the repair stage on the routed top (run 17), the worst two of them margin 5's clock
+       pins (0.437 ns). The cure
        left is to place each margin's pixel registers within about 100 um of each other.
      - top run 12 sign-off, clocks and electrical (record "Top routing, sixth attempt"); three
        attempts, top runs 13 and 14 (record "Top routing, seventh attempt")

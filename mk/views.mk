@@ -15,25 +15,17 @@ TILE_VIEW_FILES := $(TILE_VIEWS)/sfa_tile.lef $(foreach corner,$(TILE_VIEW_CORNE
 TILE_VIEW_INPUTS := $(FLOW_OUT)/sfa_tile/$(TILE_VIEW_SOURCE).odb flow/abstract.tcl flow/platform.tcl \
   constraints/sfa_tile_func.sdc
 
-# $(1) corner
-tile_view = $(call flow_run,$(TILE_VIEWS)/sfa_tile_$(1).log,$(sfa_tile_ENV) \
-  FLOW_VIEW_SOURCE=$(TILE_VIEW_SOURCE) FLOW_VIEW_CORNER=$(1) $(call OPENROAD,views) flow/abstract.tcl)
+# $(1) folder, $(2) source database, $(3) inputs, $(4) label, $(5) corner. The slow session
+# writes the abstract too.
+define tile_view_rule
+$(if $(filter slow,$(5)),$(1)/sfa_tile.lef) $(1)/sfa_tile_$(5).lib $(1)/sfa_tile_$(5).arrival &: $(3)
+	@mkdir -p $(1)
+	@echo "$(4) sfa_tile $(5)"
+	@$$(call flow_run,$(1)/sfa_tile_$(5).log,$$(sfa_tile_ENV) FLOW_VIEW_SOURCE=$(2) FLOW_VIEW_DIR=$(1) \
+	  FLOW_VIEW_CORNER=$(5) $$(call OPENROAD,views) flow/abstract.tcl)
+endef
 
-# The slow session writes the abstract too.
-$(TILE_VIEWS)/sfa_tile.lef $(TILE_VIEWS)/sfa_tile_slow.lib $(TILE_VIEWS)/sfa_tile_slow.arrival &: $(TILE_VIEW_INPUTS)
-	@mkdir -p $(TILE_VIEWS)
-	@echo "views sfa_tile slow"
-	@$(call tile_view,slow)
-
-$(TILE_VIEWS)/sfa_tile_typical.lib $(TILE_VIEWS)/sfa_tile_typical.arrival &: $(TILE_VIEW_INPUTS)
-	@mkdir -p $(TILE_VIEWS)
-	@echo "views sfa_tile typical"
-	@$(call tile_view,typical)
-
-$(TILE_VIEWS)/sfa_tile_fast.lib $(TILE_VIEWS)/sfa_tile_fast.arrival &: $(TILE_VIEW_INPUTS)
-	@mkdir -p $(TILE_VIEWS)
-	@echo "views sfa_tile fast"
-	@$(call tile_view,fast)
+$(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call tile_view_rule,$(TILE_VIEWS),$(TILE_VIEW_SOURCE),$(TILE_VIEW_INPUTS),views,$(corner))))
 
 .PHONY: views-sfa_tile
 views-sfa_tile: $(TILE_VIEW_FILES)
@@ -50,24 +42,7 @@ TILE_SIGNOFF_VIEW_FILES := $(TILE_SIGNOFF_VIEWS)/sfa_tile.lef $(foreach corner,$
 TILE_SIGNOFF_VIEW_INPUTS := $(FLOW_OUT)/sfa_tile/final.odb $(FLOW_OUT)/sfa_tile/final.spef flow/abstract.tcl \
   flow/platform.tcl constraints/sfa_tile_func.sdc
 
-# $(1) corner
-tile_signoff_view = $(call flow_run,$(TILE_SIGNOFF_VIEWS)/sfa_tile_$(1).log,$(sfa_tile_ENV) \
-  FLOW_VIEW_SOURCE=final FLOW_VIEW_DIR=$(TILE_SIGNOFF_VIEWS) FLOW_VIEW_CORNER=$(1) $(call OPENROAD,views) flow/abstract.tcl)
-
-$(TILE_SIGNOFF_VIEWS)/sfa_tile.lef $(TILE_SIGNOFF_VIEWS)/sfa_tile_slow.lib $(TILE_SIGNOFF_VIEWS)/sfa_tile_slow.arrival &: $(TILE_SIGNOFF_VIEW_INPUTS)
-	@mkdir -p $(TILE_SIGNOFF_VIEWS)
-	@echo "sign-off views sfa_tile slow"
-	@$(call tile_signoff_view,slow)
-
-$(TILE_SIGNOFF_VIEWS)/sfa_tile_typical.lib $(TILE_SIGNOFF_VIEWS)/sfa_tile_typical.arrival &: $(TILE_SIGNOFF_VIEW_INPUTS)
-	@mkdir -p $(TILE_SIGNOFF_VIEWS)
-	@echo "sign-off views sfa_tile typical"
-	@$(call tile_signoff_view,typical)
-
-$(TILE_SIGNOFF_VIEWS)/sfa_tile_fast.lib $(TILE_SIGNOFF_VIEWS)/sfa_tile_fast.arrival &: $(TILE_SIGNOFF_VIEW_INPUTS)
-	@mkdir -p $(TILE_SIGNOFF_VIEWS)
-	@echo "sign-off views sfa_tile fast"
-	@$(call tile_signoff_view,fast)
+$(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call tile_view_rule,$(TILE_SIGNOFF_VIEWS),final,$(TILE_SIGNOFF_VIEW_INPUTS),sign-off views,$(corner))))
 
 .PHONY: signoff-views-sfa_tile
 signoff-views-sfa_tile: $(TILE_SIGNOFF_VIEW_FILES)

@@ -408,4 +408,13 @@ the stage did not produce that figure.
      - 0
      - -
      - top_repair_second.rst
-RUN17ROW
+   * - top run 17: run 16's stage with every new fence member set inside its fence before legalization, streamed
+     - sfa_top
+     - routed database (detailed route 0 after 7 iterations, stage 1 h 10 min on 12 threads, 40.3 GB); final stage
+     - -191.0 (routed and extracted; -184.5 before the stage)
+     - -17,555.9
+     - -16.1 (routed and extracted; -7.4 at SS); 15 slew pins at SS
+     - 0
+     - 0
+     - -
+     - top_repair_second.rst

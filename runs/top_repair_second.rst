@@ -93,6 +93,49 @@ prediction of the routed figures.
 Run 17
 ------
 
-Run 17 is the corrected stage (commit 889aa64) on 12 threads, alone on the machine.
+Run 17 is the corrected stage (commit 889aa64) on 12 threads, alone on the machine. The repair
+itself is the same as run 16's (6,982 new cells, 11,138 nets to route again)::
 
-RESULTS
+    fences: 1718 members set inside their fence ahead of legalization
+    repair: legalization within 40 um failed: DPL-0036        (the same 2 cells; largest move 82.5 um)
+
+    iteration          0      1     2     3     4     5     6
+    violations    32,379  1,461   994    27     8     8     0
+    elapsed (min)   29.3   27.1   4.5   3.6   0.6   0.2   0.3
+
+    repair: 0 violations after detailed routing (68.7 min)
+    repair: routed and extracted (69.5 min): hold -16.1 ps at FF, -7.4 ps at SS, setup -191.0 ps at SS (TNS -17555.9 ps), 81366 instances
+    5_repair: slow corner clock clk, 6185 registers, insertion 1097.4 ps (799.7 to 1263.0), spread 463.3 ps
+
+    pins over the slew limit at SS: 15, worst 0.437 ns at g_margin[5].px_data_hold[25]/CLK (D19); capacitance: 0
+
+The stage took 1 h 10 min at a peak of 40.3 GB. The worst setup path is tile 4's ``sf_free``
+into its return stage (-191.0 ps), as before the stage; the worst hold path at FF runs from
+``g_margin[1].rec_data_hold[17]`` into ``g_margin[1].rec_relay_data[17]`` (-16.1 ps).
+
+=========================  ===========  ==========  ==========  =========
+database                    setup, SS    hold, FF    hold, SS    slew pins
+=========================  ===========  ==========  ==========  =========
+run 14, ECO (streamed)      -184.5       -107.4      -136.0      254
+run 15, repair              -1,399.6     -19.6       -9.2        3,036
+run 16, repair              -2,576.5     -16.5       -5.0        3,466
+run 17, repair              -191.0       -16.1       -7.4        15
+=========================  ===========  ==========  ==========  =========
+
+Each row is the stage's log on the extracted SPEF of its own database: run 14's from the
+stage's starting point in run 17, on the routed tile's models, with the slew pins of run 14's
+ECO stage; run 15 on the clock-tree models; runs 16 and 17 on the routed tile's models. These
+are the flow's figures; sign-off reads its own extraction.
+
+Outcome
+-------
+
+- The top's final stage streams the repair database (``sfa_top_FINAL_SOURCE = 5_repair``).
+- Hold at FF is 16.1 ps short, on links between a merge margin's registers and its relays. The
+  repair met it on its estimate (+6.0 ps), so the routed wires of the split nets differ from
+  that estimate by up to 22 ps.
+- Setup is where the route left it: the tile outputs into the top's registers of review finding
+  D2, which buffers cannot mend.
+- The detailed router still starts over the whole die, but runs in 66 minutes on 12 threads.
+- Not run on this database: the sign-off checks, ``make check-flat-timing`` and
+  ``make check-clocks``.

@@ -38,24 +38,28 @@ registers) and hold by 107.4 ps at FF, with no hold repair at the top (run 12: 1
 Its structure, equivalence and RTL checks pass, and the scan check traces every chain on its final
 netlist. Its clock tree (D1), the merge margins' clock-pin slew (D19, three attempts), the ready
 gate of `ref_ready` (D14), the tile views' insertion offset (D20) and the hold misses remain
-(runs/top_route_seventh.rst). A repair stage on the routed top (run 15, `make repair-sfa_top`)
-buffered slew and hold and routed the changed nets again with no violation, and took hold to
--19.6 ps at FF, but its hold buffers were estimated with no wire and stood up to 175 um from the
-nets that they split, so setup fell to -1,399.6 ps; no level streams it. With placement
-estimates under the SPEF, now in the stage, a probe up to legalization kept setup at -214.6 ps
-and gave hold -51.6 ps at FF on the estimate; it has not been routed (runs/top_repair_first.rst). Every figure below names the
+(runs/top_route_seventh.rst). A repair stage on the routed top (`make repair-sfa_top`) buffers
+slew and hold on run 14's ECO database, times the tiles on the routed tile's models (the ones
+that the top's sign-off reads, finding D20), and routes again only the nets that it changes. In
+run 17 it routed with no violation in 1 h 10 min and took hold at FF from -107.4 to -16.1 ps,
+hold at SS from -136.0 to -7.4 ps and the slew pins at SS from 254 to 15, with setup at -191.0 ps
+(-184.5 ps before it on the same models); the top's final stage streams it. Runs 15 and 16 had
+lost setup (-1,399.6 and -2,576.5 ps), run 16 because the legalizer packed new hold buffers
+into a corner of the merge's fence, and run 15 most likely for the same reason (runs/top_repair_first.rst, runs/top_repair_second.rst). No sign-off
+check has run on run 17's database yet. Every figure below names the
 run that made it.
 
 Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile takes
 about 90 minutes from synthesis to GDS (run 10 from an empty folder, 66 minutes of routing; run
 11 routed in 81 minutes beside the top's stages), the top 85 minutes from the scan stage to the
 clock tree, 166 of routing, 2 of ECO and 48 of final stage in run 14 (302 minutes in all; run 12
-routed in 156, run 11 in 97; the repair stage of run 15, which no level streams, 169),
+routed in 156, run 11 in 97), 70 of repair stage in run 17 on 12 threads (169 and 142 in runs 15
+and 16 on 8),
 the tile's whole sign-off run 26 to 58 minutes, and a top sign-off run, which has not yet finished
 in one piece, more than 1 h 45 min. `make signoff` from an empty build has not been run in one
 piece, and by these figures it does not fit six hours. A top detailed route holds up to 36 GB and
 a top sign-off run up to 40 GB, so neither can run beside the other. The flow at this commit built top run 14
-from the clock tree on; the tile's clock-tree stage ran again with it and wrote a database equal
+from the clock tree on, and run 17's repair and final stages on run 14's ECO database; the tile's clock-tree stage ran again with it and wrote a database equal
 byte for byte to run 11's, so the tile's later stages did not run again.
 
 The RTL was frozen at commit eac4ca2. Since then `rtl/` has changed once, in commit 660f8b7, for
@@ -78,8 +82,8 @@ review finding or a failing test, named in its commit.
 | top clock tree | 30 ps at port registers | group means 1,036.8 to 1,131.4 ps at SS, registers 794.6 to 1,278.9 ps; setup -351.1 ps, hold -92.8 ps with no hold repair, missed; the merge margins' leaf nets 70 to 164 um from their registers (D19); routed, the port registers up to 165.1 ps from the mean at SS, the tiles' clock pins 12.0 to 22.0 ps from it with the routed tile's models (`make check-clocks` passes) | `make cts-sfa_top`, run 14 (the same tree as run 12), `make check-clocks` on run 14, runs/top_cts_distribution.rst, runs/top_route_seventh.rst, runs/top_repair_second.rst |
 | top global route | no overflow | none; setup -294.6 ps at SS, hold -91.1 ps at FF before the slew repair | `make route-sfa_top`, run 14 |
 | top detailed route | no violation | 0 after 15 iterations (route stage 2 h 46 min on 12 threads, peak 36.9 GB; run 12: 8 iterations, 2 h 36 min); routed and extracted setup -214.6 ps at SS (tile outputs into the top's registers), hold -117.5 ps at FF, missed | `make route-sfa_top`, runs/top_route_seventh.rst (run 14) |
-| top ECO and GDS | streamed | threshold swaps on the routed database: 163 slew drivers to LVT (slew pins at SS 302 to 254), 109 hold cells to RVT; setup -214.6 ps at SS, hold -107.4 ps at FF; GDS from 5_eco with the tile of run 11 merged | `make eco-sfa_top`, `make final-sfa_top`, runs/top_route_seventh.rst (run 14) |
-| top repair on the routed database | hold met, setup kept | hold -19.6 ps at FF and -9.2 ps at SS (from -107.4 and -136.0), detailed route 0 after 8 iterations over the whole die (159 min, 41.3 GB), but setup -1,399.6 ps at SS and 3,036 slew pins: 6,992 buffers estimated with no wire, some 175 um from the nets that they split; not streamed | `make repair-sfa_top`, runs/top_repair_first.rst (run 15) |
+| top ECO | threshold swaps | threshold swaps on the routed database: 163 slew drivers to LVT (slew pins at SS 302 to 254), 109 hold cells to RVT; setup -214.6 ps at SS, hold -107.4 ps at FF; streamed in run 14 (GDS from 5_eco with the tile of run 11 merged), the repair stage's input since | `make eco-sfa_top`, `make final-sfa_top`, runs/top_route_seventh.rst (run 14) |
+| top repair on the routed database and GDS | hold met, setup kept | run 17: 6,982 buffers, detailed route 0 after 7 iterations (stage 1 h 10 min on 12 threads, 40.3 GB); routed and extracted hold -16.1 ps at FF and -7.4 ps at SS (from -107.4 and -136.0), setup -191.0 ps at SS (-184.5 before), 15 slew pins at SS (from 254), hold missed; GDS from 5_repair (runs 15 and 16 lost setup to hold buffers that the legalizer moved, -1,399.6 and -2,576.5 ps) | `make repair-sfa_top`, `make final-sfa_top`, runs/top_repair_second.rst |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
 | top utilization, blocks as placed area | 52% | 51.4% placed; die 912.1 x 456.8 um (2.0:1), core sized with a growth of 3.5 for the top's cells | `make place-sfa_top`, `make check-floorplan-sfa_top` (run 11: utilization passes, six AHB-Lite pins on SRAM straps fail) |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
