@@ -130,7 +130,12 @@ are the flow's figures; sign-off reads its own extraction.
 Outcome
 -------
 
-- The top's final stage streams the repair database (``sfa_top_FINAL_SOURCE = 5_repair``).
+- The top's final stage streams the repair database (``sfa_top_FINAL_SOURCE = 5_repair``). A first
+  final stage on run 17 was stopped by the kernel's out-of-memory killer beside a sign-off run and
+  CI; the second ran beside CI alone, in 23.6 minutes at 28.3 GB. It times with the clock-tree
+  models that every stage but the repair reads, and gives setup -221.2 ps at SS and hold
+  -39.1 ps at FF (TNS -148.5 ps) there; the clock-tree models let the tiles capture their inputs
+  later, which costs hold on the top's paths into the tiles.
 - Hold at FF is 16.1 ps short, on links between a merge margin's registers and its relays. The
   repair met it on its estimate (+6.0 ps), so the routed wires of the split nets differ from
   that estimate by up to 22 ps.

@@ -14,7 +14,7 @@ registers.
 
 ![placed tile](runs/sfa_tile_place.png) ![routed tile](runs/sfa_tile_final.png) ![placed top](runs/sfa_top_place.png)
 
-The routed top of run 14 (912.1 x 456.8 um) shows M2 to M7 from its GDS, with the M7 straps in purple over the eight tiles and their SRAM columns. The routed tile's GDS (run 11) shows M2 to M6 (blue, orange, green, red, yellow), drawn by
+The routed top of run 17 (912.1 x 456.8 um) shows M2 to M7 from its GDS, with the M7 straps in purple over the eight tiles and their SRAM columns. The routed tile's GDS (run 11) shows M2 to M6 (blue, orange, green, red, yellow), drawn by
 `make picture-sfa_tile` (flow/gds_image.py, 480 pixels wide). The placed tile (127.9 x 168 um): west strip with the loader, the register-file band with its nine
 read ports, nine lane strips, and the score unit, peak fit and gather in the east strip. The placed
 top of run 6 (912.5 x 456.6 um, runs/top_route_third.rst): two rows of four slices, each two
@@ -55,7 +55,9 @@ about 90 minutes from synthesis to GDS (run 10 from an empty folder, 66 minutes 
 clock tree, 166 of routing, 2 of ECO and 48 of final stage in run 14 (302 minutes in all; run 12
 routed in 156, run 11 in 97), 70 of repair stage in run 17 on 12 threads (169 and 142 in runs 15
 and 16 on 8),
-the tile's whole sign-off run 26 to 58 minutes, and a top sign-off run, which has not yet finished
+the tile's whole sign-off run 20 to 58 minutes (20 on tile run 11 as the first step of a `make signoff`,
+whose top run was stopped after 10 minutes because beside the top's final stage it ran the machine
+out of memory), and a top sign-off run, which has not yet finished
 in one piece, more than 1 h 45 min. `make signoff` from an empty build has not been run in one
 piece, and by these figures it does not fit six hours. A top detailed route holds up to 36 GB and
 a top sign-off run up to 40 GB, so neither can run beside the other. The flow at this commit built top run 14
@@ -92,7 +94,7 @@ review finding or a failing test, named in its commit.
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 93.3% and 90% (commit 3c295a2, with the fabric-reset test of the AHB-Lite transfers), tile 90% and 80% (tile run 11) | `signoff run --only mutants` |
 | scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 11 with the ECO stage); top 9 of 9 on the final netlist of run 14 (9,601 to 10,064 stages through the tiles, 196 on `hclk`; run 12's failed on the scan outputs driven twice, D18) | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
-| tile whole sign-off run | SIGNOFF PASS | PASS: 27 checks, among them slack (setup +6.7 ps at SS, hold +6.2 ps at FF), electrical (no pin over a limit, worst slew 0.3175 ns at SS), clocks (clock-pin slew 48.1 ps at TT, port skew 43.6 ps), gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants | `signoff run signoff/sfa_tile.toml --record` on tile run 11 with the ECO stage (58 min beside the top's route), runs/tile_route_sixth.rst |
+| tile whole sign-off run | SIGNOFF PASS | PASS: 27 checks (28 passed and 6 N/A in a later whole run on the same database, 20 minutes), among them slack (setup +6.7 ps at SS, hold +6.2 ps at FF), electrical (no pin over a limit, worst slew 0.3175 ns at SS), clocks (clock-pin slew 48.1 ps at TT, port skew 43.6 ps), gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants | `signoff run signoff/sfa_tile.toml --record` on tile run 11 with the ECO stage (58 min beside the top's route), runs/tile_route_sixth.rst |
 | top whole sign-off run | SIGNOFF PASS | not made on run 14: `--only` runs passed structure (7 of 7, D18 fixed), equiv, rtl, crossings, grid (7 of 7), placement (4 of 4), power (4 of 4) and macros (15 of 15), and failed slack (setup -214.6 ps at SS on 390 endpoints, hold -136.0 ps at SS and -107.4 ps at FF, one pulse-width miss of 1.2 ps on D19's clock pin) and electrical (254 slew pins at SS; 310 in run 12); clocks had not finished, and a later run of routing, ir and clocks was stopped by the kernel's out-of-memory killer beside a detailed route, and a second one, alone, was stopped unfinished after 62 minutes at the end of a session (runs/top_repair_first.rst); flat timing fails (func SS setup -212.5 ps, FF hold -134.8 ps; run 12: -301.8 and -151.7); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_seventh.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
