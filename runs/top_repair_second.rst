@@ -142,5 +142,9 @@ Outcome
 - Setup is where the route left it: the tile outputs into the top's registers of review finding
   D2, which buffers cannot mend.
 - The detailed router still starts over the whole die, but runs in 66 minutes on 12 threads.
-- Not run on this database: the sign-off checks, ``make check-flat-timing`` and
-  ``make check-clocks``.
+- Sign-off's structure (7 of 7 items), equiv (6 of 6) and rtl (6 of 6) pass on run 17's final
+  database (``signoff run signoff/sfa_top.toml --only structure,equiv,rtl``), and so do
+  ``make check-scan-sfa_top`` (9 of 9 chains) and the top's sessions of ``make check-clocks``
+  (the tiles' clock pins 13.4 to 23.4 ps from the registers' mean at SS, 17.4 to 26.0 ps at FF,
+  against 30 ps; the port registers up to 165.0 ps away, reported). Sign-off's other checks and
+  ``make check-flat-timing`` have not run on it.

@@ -46,7 +46,8 @@ hold at SS from -136.0 to -7.4 ps and the slew pins at SS from 254 to 15, with s
 (-184.5 ps before it on the same models); the top's final stage streams it. Runs 15 and 16 had
 lost setup (-1,399.6 and -2,576.5 ps), run 16 because the legalizer packed new hold buffers
 into a corner of the merge's fence, and run 15 most likely for the same reason (runs/top_repair_first.rst, runs/top_repair_second.rst). No sign-off
-check has run on run 17's database yet. Every figure below names the
+check but structure (7 of 7), equiv and rtl, which pass, has run on run 17's database;
+`make check-scan-sfa_top` and the top's `make check-clocks` sessions pass on it. Every figure below names the
 run that made it.
 
 Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile takes
@@ -93,9 +94,9 @@ review finding or a failing test, named in its commit.
 | cells, tile and top's own | about 25,000 and 12,000 (estimates) | 72,301 and 16,789 at synthesis | `make synth-sfa_tile`, `make synth-sfa_top` |
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` |
 | mutants caught | 85% all, 70% control | top 93.3% and 90% (commit 3c295a2, with the fabric-reset test of the AHB-Lite transfers), tile 90% and 80% (tile run 11) | `signoff run --only mutants` |
-| scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 11 with the ECO stage); top 9 of 9 on the final netlist of run 14 (9,601 to 10,064 stages through the tiles, 196 on `hclk`; run 12's failed on the scan outputs driven twice, D18) | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
+| scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 11 with the ECO stage); top 9 of 9 on the final netlists of runs 14 and 17 (9,601 to 10,064 stages through the tiles, 196 on `hclk`; run 12's failed on the scan outputs driven twice, D18) | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
 | tile whole sign-off run | SIGNOFF PASS | PASS: 27 checks (28 passed and 6 N/A in a later whole run on the same database, 20 minutes), among them slack (setup +6.7 ps at SS, hold +6.2 ps at FF), electrical (no pin over a limit, worst slew 0.3175 ns at SS), clocks (clock-pin slew 48.1 ps at TT, port skew 43.6 ps), gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants | `signoff run signoff/sfa_tile.toml --record` on tile run 11 with the ECO stage (58 min beside the top's route), runs/tile_route_sixth.rst |
-| top whole sign-off run | SIGNOFF PASS | not made on run 14: `--only` runs passed structure (7 of 7, D18 fixed), equiv, rtl, crossings, grid (7 of 7), placement (4 of 4), power (4 of 4) and macros (15 of 15), and failed slack (setup -214.6 ps at SS on 390 endpoints, hold -136.0 ps at SS and -107.4 ps at FF, one pulse-width miss of 1.2 ps on D19's clock pin) and electrical (254 slew pins at SS; 310 in run 12); clocks had not finished, and a later run of routing, ir and clocks was stopped by the kernel's out-of-memory killer beside a detailed route, and a second one, alone, was stopped unfinished after 62 minutes at the end of a session (runs/top_repair_first.rst); flat timing fails (func SS setup -212.5 ps, FF hold -134.8 ps; run 12: -301.8 and -151.7); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_seventh.rst |
+| top whole sign-off run | SIGNOFF PASS | not made; on run 17 `--only` structure (7 of 7), equiv and rtl pass; on run 14 `--only` runs passed structure (7 of 7, D18 fixed), equiv, rtl, crossings, grid (7 of 7), placement (4 of 4), power (4 of 4) and macros (15 of 15), and failed slack (setup -214.6 ps at SS on 390 endpoints, hold -136.0 ps at SS and -107.4 ps at FF, one pulse-width miss of 1.2 ps on D19's clock pin) and electrical (254 slew pins at SS; 310 in run 12); clocks had not finished, and a later run of routing, ir and clocks was stopped by the kernel's out-of-memory killer beside a detailed route, and a second one, alone, was stopped unfinished after 62 minutes at the end of a session (runs/top_repair_first.rst); flat timing fails (func SS setup -212.5 ps, FF hold -134.8 ps; run 12: -301.8 and -151.7); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_seventh.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
 SRAMs, padded from the port down, whose wires keep to the corridors between and beside the rows
