@@ -86,7 +86,8 @@
       "+test=ahb",
       "+test=reset_ahb +seed=11",
       "+test=streams +seed=5",
-      "+test=mask"
+      "+test=mask",
+      "+test=status_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,13 +65,20 @@ module sfa_tb;
     end
   end
 
-  // An odd phase keeps hclk edges away from clk edges
+  // An odd phase keeps hclk edges away from clk edges. A test can lengthen
+  // one low phase by hclk_stretch_ns to move hclk against clk.
+  real hclk_stretch_ns = 0.0;
+
   initial begin
     void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
     #(0.37 * hclk_period_ns / 4.0);
     forever begin
       #(hclk_period_ns / 2.0);
       hclk = ~hclk;
+      if (!hclk && hclk_stretch_ns > 0.0) begin
+        #(hclk_stretch_ns);
+        hclk_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -726,7 +733,7 @@ module sfa_tb;
   endfunction
 
   // AHB-LITE MASTER
-  localparam int AHB_MAX = 16;
+  localparam int AHB_MAX = 128;
   bit          ahb_write_flag [AHB_MAX];
   logic [7:0]  ahb_address [AHB_MAX];
   logic [2:0]  ahb_size [AHB_MAX];
@@ -736,6 +743,7 @@ module sfa_tb;
   bit          ahb_error [AHB_MAX];
   int          ahb_waits [AHB_MAX];
   bit          ahb_done [AHB_MAX];
+  longint      ahb_cycle [AHB_MAX];    // clk cycle of the last data-phase edge
   int          ahb_count = 0;
   bit          ahb_release_reset = 1'b0;
 
@@ -824,6 +832,7 @@ module sfa_tb;
         ahb_rdata[in_data] = hrdata;
         ahb_error[in_data] = hresp;
         ahb_done[in_data] = 1'b1;
+        ahb_cycle[in_data] = cycle;
       end
       #(DRIVE_DELAY_NS);
       if (ready) begin
@@ -2290,6 +2299,147 @@ module sfa_tb;
     check_status_registers(1'b1);
   endtask
 
+  // STATUS AT THE END OF A STREAM
+  // One window or one subfield arrives alone while STATUS is read back to
+  // back. The busy vector can be wrong for a single clk cycle after the last
+  // beat, and the crossing captures it only once per round of 12 clk cycles,
+  // so the stream start steps through a whole round. Subfield beats are
+  // taken every other cycle from a start that the configuration crossing
+  // sets, so with four clk cycles to an hclk cycle the last beat always meets
+  // the captures at the same parity. Each start is therefore run again with
+  // one hclk cycle stretched by a clk period in mid-stream.
+
+  localparam int EDGE_START_DELAYS = 12;
+  localparam int EDGE_READS = 80;
+  localparam int EDGE_TAIL_CYCLES = 200;
+  localparam int EDGE_SHIFT_BEATS = 16;
+
+  int edge_wrong_reads = 0;
+  bit edge_shift = 1'b0;
+
+  task automatic edge_shift_hclk();
+    longint deadline = cycle + 1000;
+    if (edge_shift) begin
+      while (sf_beat + ref_beat < EDGE_SHIFT_BEATS && cycle < deadline) begin
+        @(posedge clk);
+      end
+      hclk_stretch_ns = clk_period_ns;
+    end
+  endtask
+
+  // Both resets at their minimum lengths. A CTRL other than the reset value
+  // is written after them and a compute reset follows, because the tiles
+  // queued under the reset value would otherwise still take the data.
+  task automatic edge_restart(string label, logic [31:0] ctrl);
+    @(posedge clk);
+    both_compute_delay = 0;
+    both_fabric_delay = 0;
+    fabric_reset_label = label;
+    fork
+      both_sweep_compute();
+      both_sweep_fabric();
+    join
+    if (ctrl != CTRL_RESET) begin
+      wait_update_taken();
+      ahb_write(ADDR_CTRL, ctrl);
+      wait_update_taken();
+      compute_reset(COMPUTE_RESET_NS);
+    end
+    wait_update_taken();
+    wait_status_idle(label);
+    requeue_jobs(0, 0);
+  endtask
+
+  // Until the first beat shows, STATUS reads idle. From then on it shows
+  // the one tile that holds the data, which is the lowest tile of the mask.
+  task automatic edge_run(string label, bit window, logic [31:0] ctrl, int delay, bit shift);
+    logic [7:0] expected = ctrl[15:8] & (~ctrl[15:8] + 8'd1);
+    logic [10:0] busy = {3'b000, expected};
+    longint last_beat;
+    bit busy_seen = 1'b0;
+    int wrong = 0;
+    int first_wrong = -1;
+    int last_wrong = -1;
+
+    label = $sformatf("%s, start delay %0d", label, delay);
+    if (shift) begin
+      label = {label, ", hclk moved"};
+    end
+    edge_restart(label, ctrl);
+    job_release[0] = cycle + delay;
+    if (window) begin
+      ref_hold = 1'b0;
+    end else begin
+      sf_hold = 1'b0;
+    end
+    for (int n = 0; n < EDGE_READS; n++) begin
+      ahb_queue(1'b0, ADDR_STATUS, '0);
+    end
+    edge_shift = shift;
+    fork
+      ahb_run();
+      edge_shift_hclk();
+    join
+    sf_hold = 1'b1;
+    ref_hold = 1'b1;
+
+    last_beat = window ? ref_last_cycle[0] : sf_last_cycle[0];
+    if (last_beat < 0) begin
+      fail($sformatf("%s: the stream did not complete during the reads", label));
+      return;
+    end
+    for (int n = 0; n < EDGE_READS; n++) begin
+      logic [10:0] status = ahb_rdata[n][10:0];
+      if (ahb_error[n] || !(status === busy || (!busy_seen && status === 11'h100))) begin
+        wrong++;
+        last_wrong = n;
+        if (first_wrong < 0) begin
+          first_wrong = n;
+        end
+      end
+      busy_seen = busy_seen || status === busy;
+    end
+    edge_wrong_reads += wrong;
+
+    if (wrong > 0) begin
+      fail($sformatf("%s: %0d of %0d STATUS reads wrong, the first %h at %0d and the last at %0d clk cycles after the last beat, expected busy %h",
+                     label, wrong, EDGE_READS, ahb_rdata[first_wrong][10:0],
+                     ahb_cycle[first_wrong] - last_beat, ahb_cycle[last_wrong] - last_beat, expected));
+    end
+    if (!busy_seen) begin
+      fail($sformatf("%s: STATUS never showed tile busy %h", label, expected));
+    end
+    if (ahb_cycle[EDGE_READS - 1] - last_beat < EDGE_TAIL_CYCLES) begin
+      fail($sformatf("%s: reads end %0d clk cycles after the last beat", label,
+                     ahb_cycle[EDGE_READS - 1] - last_beat));
+    end
+  endtask
+
+  // Every tile in the mask, then tile 6 alone, then tiles 2, 5 and 7
+  task automatic test_status_edge();
+    logic [31:0] ctrl_values [3] = '{CTRL_RESET, 32'h0000_4001, 32'h0000_a401};
+    cycle_limit = 150000;
+    add_job(JOB_NOISE, 0, 0);
+    sf_hold = 1'b1;
+    ref_hold = 1'b1;
+    start_up();
+    foreach (ctrl_values[c]) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        bit window = stream == 0;
+        string name = window ? "window" : "subfield";
+        string label = $sformatf("%s alone under CTRL %h", name, ctrl_values[c]);
+        int wrong_before = edge_wrong_reads;
+        for (int delay = 0; delay < EDGE_START_DELAYS; delay++) begin
+          edge_run(label, window, ctrl_values[c], delay, 1'b0);
+          edge_run(label, window, ctrl_values[c], delay, 1'b1);
+        end
+        $display("%s: %0d runs, %0d STATUS reads, %0d wrong", label, 2 * EDGE_START_DELAYS,
+                 2 * EDGE_START_DELAYS * EDGE_READS, edge_wrong_reads - wrong_before);
+      end
+    end
+    abandon_jobs();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2311,6 +2461,7 @@ module sfa_tb;
       "reset_ahb": test_reset_ahb();
       "streams": test_streams();
       "mask": test_mask();
+      "status_edge": test_status_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
