@@ -417,7 +417,9 @@ module sfa_feeder (
 
   // STATUS
 
-  // A tile allocated in advance counts as busy only once its data starts to arrive
+  // A tile allocated in advance counts as busy only once its data starts to arrive. In
+  // the cycle after a stream's last beat the queue head already names the next tile, so
+  // that cycle counts for the tile just written (done_tile), until its done flag sets.
   always_comb begin
     for (int t = 0; t < 8; t++) begin
       tile_busy[t] = !(job_free_reg[t] && sf_free_reg[t] && ref_free_reg[t])
@@ -425,7 +427,9 @@ module sfa_feeder (
                    || ref_done[t]
                    || job_started[t]
                    || (sf_loading && sf_head_tile == 3'(t))
-                   || (ref_loading && ref_head_tile == 3'(t));
+                   || (ref_loading && ref_head_tile == 3'(t))
+                   || (sf_done_valid && sf_done_tile == 3'(t))
+                   || (ref_done_valid && ref_done_tile == 3'(t));
     end
   end
 

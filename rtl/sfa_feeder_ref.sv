@@ -15,7 +15,8 @@ module sfa_feeder_ref (
   output logic [255:0] write_data,
   output logic         done_valid,
   output logic [2:0]   done_tile,
-  output logic         loading          // head_tile has part of its window
+  output logic         loading          // head_tile has part of its window; the cycle after
+                                        // the last beat is done_tile's
 );
 
   localparam logic [7:0] LAST_BEAT = 8'd161;
@@ -41,7 +42,7 @@ module sfa_feeder_ref (
   // Done one cycle after the last write to match the subfield stream
   assign done_valid = last_pending;
   assign done_tile = last_tile;
-  assign loading = (beat != 8'd0) || last_pending;
+  assign loading = (beat != 8'd0);
 
   // Room for one more beat counting the one that may arrive now
   always_comb begin

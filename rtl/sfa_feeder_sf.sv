@@ -16,7 +16,8 @@ module sfa_feeder_sf (
   output logic [127:0] write_data,
   output logic         done_valid,
   output logic [2:0]   done_tile,
-  output logic         loading          // head_tile has part of its subfield
+  output logic         loading          // head_tile has part of its subfield; the high word
+                                        // of the last beat is done_tile's
 );
 
   logic       ready_seen;               // ready during the cycle the port register sampled
@@ -42,7 +43,7 @@ module sfa_feeder_sf (
 
   assign done_valid = high_half && high_last;
   assign done_tile = high_tile;
-  assign loading = (beat != 7'd0) || high_half;
+  assign loading = (beat != 7'd0);
 
   // Ready at most every other cycle, never past the last beat
   assign ready_next = head_valid && sf_free[head_tile] && !ready && !pop;
