@@ -66,8 +66,8 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
      - medium
      - Allocation follows ``job_free`` (reference SRAM released), with one queue per stream. Two
        score engines cut the tail to about 130 cycles, for a period of about 37,530.
-     - workload (tile period 37,557 cycles, 213,010 subfields per second), rated and
-       ``make check-latency`` (latency 37,055 cycles for every subfield)
+     - workload (the tile period of Ratchaburi-SFA specification, section Tile pipeline and
+       schedule), rated and ``make check-latency`` (latency 37,055 cycles for every subfield)
    * - O5
      - One hardened tile placed eight times cannot know its number, so the tile field of the record
        was the same for all tiles. The listed fields also filled only 56 of 64 bits.
@@ -137,7 +137,8 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        of insertion delay.
      - medium, rejected as stated
      - Port budgets count from the mean clock arrival at the registers, so insertion cancels. What
-       remains is port register skew against the mean, which the tree holds within 30 ps.
+       remains is port register skew against the mean, which the tree is to hold within 30 ps
+       and does not yet.
      - pending: sign-off port budgets and port skew at every corner on the routed top
    * - R1
      - A tile keeps ``job_free`` high until ``job_valid``, so the allocator picked it again and a

@@ -111,12 +111,20 @@ Resets
 Each domain has its own active-low reset, and each can be asserted alone. Both clocks must run
 during their resets. Ratchaburi-SFA specification, section Resets, gives the details.
 
-===========  =======================  =========================  ==================================
-reset        minimum length           assertion                  release
-===========  =======================  =========================  ==================================
-``rst_n``    24 ns, ``clk`` running   asynchronous, at once      synchronized on ``clk``
-``hresetn``  16 ns, ``hclk`` running  at the next ``hclk`` edge  on an ``hclk`` edge, by the fabric
-===========  =======================  =========================  ==================================
+===========  ========================  =========================  ==================================
+reset        minimum length            assertion                  release
+===========  ========================  =========================  ==================================
+``rst_n``    4 ``hclk`` + 4 ``clk``    asynchronous, at once      synchronized on ``clk``
+             periods, 20 ns in
+             ``func`` (specified as
+             24 ns), 80 ns in
+             ``shift``
+``hresetn``  3 ``hclk`` + 4 ``clk``    at the next ``hclk`` edge  on an ``hclk`` edge, by the fabric
+             periods in whole
+             ``hclk`` cycles, 16 ns
+             in ``func``, 70 ns in
+             ``shift``
+===========  ========================  =========================  ==================================
 
 - ``rst_n`` forces ``sf_ready`` and ``ref_ready`` low at once. ``px_valid`` and ``rec_valid`` may
   stay high until the third rising ``clk`` edge after ``rst_n`` falls.
@@ -132,8 +140,8 @@ reset        minimum length           assertion                  release
 We suggest this order:
 
 #. Start ``clk`` and ``hclk``, and keep both running through the resets.
-#. Assert both resets together at power-up, ``rst_n`` for at least 24 ns and ``hresetn`` for at
-   least 16 ns. They may be released in either order.
+#. Assert both resets together at power-up, each for at least its minimum length in the table
+   above. They may be released in either order.
 #. Release the readout and the renderer with the same ``rst_n``. They must restart on a subfield
    boundary, because the streams carry no end marker (Ratchaburi-SFA interfaces, section Where
    requests meet).

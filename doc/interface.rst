@@ -223,8 +223,8 @@ Tile to merge
   a ``px_ready`` pulse. ``rec_valid`` is a request for the east port, made before the first gather
   read.
 - The merge grants one requesting tile with a one-cycle ``px_ready`` pulse, in round-robin order
-  starting after the last granted tile. The tile holds ``rec_data`` until it has seen the grant, and
-  the merge takes the record before then.
+  starting after the last granted tile. After the compute reset the order starts at tile 0. The
+  tile holds ``rec_data`` until it has seen the grant, and the merge takes the record before then.
 - After the grant the tile drops ``rec_valid`` and runs the gather. Its ``px_valid`` beats follow a
   fixed number of cycles after the grant, 256 consecutive beats without a stall.
 - The merge arbitrates again only after the last beat of the granted packet has passed it, so a
@@ -276,8 +276,9 @@ Jobs
      - 1
 
 - The allocator picks, one per cycle while CTRL.enable is set, the next tile in round-robin order
-  whose mask bit is set, whose ``job_free`` is high and whose allocated bit is clear. It sets the
-  allocated bit and pushes the tile into both stream queues.
+  whose mask bit is set, whose ``job_free`` is high and whose allocated bit is clear. After the
+  compute reset the order starts at tile 0. It sets the allocated bit and pushes the tile into both
+  stream queues.
 - The allocated bit clears when ``job_free`` falls after that job's ``job_valid``. Without it a tile
   would be allocated again while its first window is still loading, because ``job_free`` stays high
   until ``job_valid``.
@@ -314,7 +315,8 @@ Every ``sfa_tile`` port is registered inside the tile at the boundary.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, from the reset copy of the tile's slice
+     - synchronous reset, active low, from the reset copy of the tile's slice. Two cycles after each
+       cycle in which it is low, the tile drives ``job_free`` 0, ``sf_free`` 1 and ``ref_free`` 1.
    * - ``scan_en``
      - in
      - 1
@@ -462,8 +464,9 @@ one takes one wait state before the two-cycle ERROR response. Reserved bits read
      - ERROR
      - RW1C
      - 0
-     - [0] unmapped address, [1] size not 32-bit or write to a read-only register, [2] DONE_COUNT or
-       LAST_ID accessed during the compute reset
+     - An address that is not a register's word address sets [0] alone. Otherwise a size other
+       than 32-bit or a write to a read-only register sets [1], and DONE_COUNT or LAST_ID during
+       the compute reset sets [2], both together where both apply.
 
 - The reset value of SCORE_MIN is -32768, so no record is flagged low until it is written.
 - Tile t is busy while any of its ``job_free``, ``sf_free`` or ``ref_free`` is low, while its
@@ -471,7 +474,10 @@ one takes one wait state before the two-cycle ERROR response. Reserved bits read
   allocation alone does not make a tile busy, because the allocator takes every free enabled tile
   ahead of the data. STATUS[8] is 1 when no tile is busy and the merge is idle.
 - STATUS[10] is 1 from a write to CTRL or SCORE_MIN, or a resend after a reset, until the compute
-  side acknowledges it.
+  side acknowledges it. Outside the resets, the compute copy changes at most 4 ``hclk`` plus 4
+  ``clk`` cycles after the start of the write's last data-phase cycle, and STATUS[10] clears at most
+  7 ``hclk`` plus 4 ``clk`` cycles after it. STATUS[10] reads 1 while STATUS[9] is set, from the
+  second ``hclk`` cycle of the compute reset on.
 - STATUS[9] is the compute reset as the fabric sees it through its synchronizer. While it is set,
   accesses to DONE_COUNT and LAST_ID get an error.
 - The fabric's status snapshot clears while STATUS[9] is set, so after a compute reset DONE_COUNT and
@@ -483,10 +489,11 @@ one takes one wait state before the two-cycle ERROR response. Reserved bits read
 - The snapshot also clears during ``hresetn``. After a fabric reset, DONE_COUNT and LAST_ID read 0
   without an error until the first snapshot after the reset arrives, although the compute side's
   counts continue; STATUS[7:0] and STATUS[8] read 0 until then as well.
-- DONE_COUNT and LAST_ID read a snapshot that the compute side refreshes continuously over the status
-  crossing.
+- DONE_COUNT, LAST_ID and STATUS[8:0] read a snapshot over the status crossing. Apart from the
+  reset cases above, a read returns the compute side's state of at most 8 ``hclk`` plus 6 ``clk``
+  cycles before its last data-phase cycle.
 - An erroneous access gets the two-cycle AHB-Lite ERROR response (``hreadyout`` low with ``hresp``
-  high, then both high) and sets its ERROR bit. The access has no other effect.
+  high, then both high) and sets its ERROR bits. The access has no other effect.
 
 Configuration crosses to ``clk`` by a request and acknowledge handshake with held data, and status
 crosses back the same way or through synchronized single bits. The compute side mirrors CTRL and
@@ -525,7 +532,9 @@ Where requests meet
        cycle after the reset is taken as usual. A CTRL or SCORE_MIN write there is held until the
        resend is acknowledged.
    * - write to CTRL or SCORE_MIN while a previous update is crossing
-     - The write is held with ``hreadyout`` low until the crossing acknowledges, then completes and
+     - The write is held with ``hreadyout`` low until the crossing acknowledges. Its ``hreadyout``
+       rises one ``hclk`` cycle after STATUS[10] clears, at most 8 ``hclk`` plus 4 ``clk`` cycles
+       after the start of the previous write's last data-phase cycle, and it then completes and
        starts its own crossing. At most one update is in flight, and updates apply in write order.
    * - tile mask changed mid-stream
      - Only later allocations follow the new mask. Tiles already queued still receive their subfield

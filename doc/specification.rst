@@ -47,7 +47,8 @@ We harden two levels.
 
 The two clocks are asynchronous. In mode ``func`` ``scan_en`` is 0, and in mode ``shift`` it is 1.
 Capture uses the ``func`` timing. Setup is closed at SS 0.63 V 100 C and hold at FF and SS, with
-5% OCV, 30 ps setup uncertainty and 8 ps hold uncertainty in every mode.
+5% OCV, 30 ps setup uncertainty and 8 ps hold uncertainty in every mode. Section Resets gives each
+reset's minimum length in cycles of both clocks, since the periods differ between the modes.
 
 
 Arithmetic
@@ -216,12 +217,12 @@ after its last pixel. The scores of earlier groups are computed during the next 
      - 38,095
      - 210,000
    * - measured (testbench workload run)
-     - 37,557
-     - 213,010
+     - 37,558
+     - 213,004
 
 The workload run of the testbench measures the period of every tile and prints the figure as
 ``FIGURE subfields_per_second``. It fails when the longest tile period exceeds the limit. All eight
-tiles measure 37,557 cycles, 27 cycles more than the design estimate and within the target.
+tiles measure the same period.
 
 
 Latency
@@ -229,9 +230,10 @@ Latency
 
 Subfield latency is counted in ``clk`` cycles from the transfer edge of the later of the two last
 input beats of a subfield (subfield beat 127 and window beat 161) to the edge that samples its
-``rec_valid`` at the east port. Every phase above has a fixed length and the score engines take constant time, so the
-latency does not depend on the data. It is constant while subfields arrive no faster than one per
-4,762 cycles, because packets then leave at least 4,762 cycles apart and the merge never makes a tile
+``rec_valid`` at the east port. Every phase above has a fixed length and the score engines take
+constant time, so the latency does not depend on the data. It is constant while subfields arrive no
+faster than one per 4,762 cycles, counted between the later last input beats of consecutive
+subfields, because packets then leave at least 4,762 cycles apart and the merge never makes a tile
 wait. The rated run of the testbench measures 37,055 cycles for every subfield, and
 ``make check-latency`` measures the same over seven tiles.
 
@@ -356,22 +358,26 @@ requests meet.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for at least 24 ns with ``clk`` running.
+``rst_n`` must stay low for at least 4 ``hclk`` plus 4 ``clk`` periods with ``clk`` running, the sum
+of the steps below. That is 20 ns at the ``func`` clocks, where we specify 24 ns (six ``hclk``
+periods), and 80 ns in ``shift``.
 
-- ``rst_n_fast`` falls at once, ``rst_n_core`` two ``clk`` edges later and the slice copies two
-  edges after that. The top's own flops clear at the fifth edge, and the tile flops clear at the
-  fifth edge as before, so the last compute flop is cleared 5 ns after ``rst_n`` falls.
+- ``rst_n_fast`` falls at once, ``rst_n_core`` two ``clk`` edges later and the slice copies at the
+  fourth edge. The top's own flops clear by the fifth edge. The tile registers its ``rst_n`` pin
+  like every other port, so the tile flops clear at the sixth edge, and the last compute flop is
+  cleared within 6 ``clk`` cycles (6 ns in ``func``) after ``rst_n`` falls.
 - The fabric sees ``rst_n_core`` through a two-flop synchronizer on ``hclk``. It is certain to do so
-  when ``rst_n_core`` stays low for three ``hclk`` cycles, 12 ns, which start at most 2 ns after
-  ``rst_n`` falls.
+  when ``rst_n_core`` stays low for three ``hclk`` cycles, which start at most 2 ``clk`` cycles
+  after ``rst_n`` falls.
 - A request and acknowledge round that was in flight then settles within one ``hclk`` cycle and two
-  ``clk`` cycles, 6 ns.
-- The sum is 20 ns. We specify 24 ns, six ``hclk`` periods.
+  ``clk`` cycles.
 
-``hresetn`` must stay low for at least four ``hclk`` cycles, 16 ns, with ``hclk`` running. The first
-edge clears the fabric flops. The compute side sees ``hresetn`` through its own synchronizer within
-three ``clk`` cycles and clears its side of both crossings, and the remaining three ``hclk`` cycles
-cover that view and the settling of a crossing that was in flight.
+``hresetn`` must stay low for at least 3 ``hclk`` plus 4 ``clk`` periods, rounded up to whole
+``hclk`` cycles, with ``hclk`` running. That is four ``hclk`` cycles (16 ns) at the ``func`` clocks
+and seven (70 ns) in ``shift``. The first edge clears the fabric flops. The compute side sees
+``hresetn`` through its own synchronizer within three ``clk`` cycles and clears its side of both
+crossings at the next ``clk`` edge, and the fabric's synchronizers see those cleared flops within
+three ``hclk`` cycles more, before the fabric leaves reset.
 
 
 Scan and clock gating
@@ -689,8 +695,9 @@ Clocking
 
 The ``clk`` trunk runs west to east along the channel between the rows from the ``clk`` pin, and
 every tile's clock pin faces it. The SRAM clock branches run along the channel between each SRAM
-column and its tile. The tree keeps every top port register within 30 ps of the mean clock
-arrival, since port budgets count from that mean. ``hclk`` serves only the fabric logic near the
+column and its tile. The tree is to keep every top port register within 30 ps of the mean clock
+arrival, since port budgets count from that mean, and the layout does not yet meet this target
+(Ratchaburi-SFA README, section Status). ``hclk`` serves only the fabric logic near the
 AHB-Lite pins on the north edge.
 
 The tile's clock tree (``make cts-sfa_tile``) closes at both corners.
@@ -735,19 +742,14 @@ the groups; a hand-built binary tree from the clock port reaches the 80 group ro
 buffers, placed as high in that tree as the groups below share, bring the groups' mean arrivals
 together at SS, with the SRAMs 80 ps ahead so that the tiles' outputs to them hold. The
 distribution's wires run along the shortest path whose horizontal runs cross no tile, up or down
-to the channel between the rows or to a margin, with a repeater at each corner. This does not
-yet meet the 30 ps target: in run 6 the group means lie within 1,025.9 to 1,128.6 ps at SS, 3 of
-the 80 groups off the band (+33.2, +33.1 and -10.7 ps), and the top misses setup by 582.6 ps at SS
-and hold by 113.3 ps at FF after the tree, with no hold buffers (run records "Top clock tree:
-hand-built distribution to clock gates, regions and SRAMs" and "Top routing, third attempt",
-run 6).
+to the channel between the rows or to a margin, with a repeater at each corner.
 
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit eac4ca2, the last change to ``rtl/``. A later change needs a reason from
-a report, a review finding or a failing test, named in its commit message.
+The RTL was frozen at commit eac4ca2. Every later change to ``rtl/`` names its reason (a report, a
+review finding or a failing test) in its commit message.
 
 
 Power and IR drop
