@@ -10,8 +10,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Shift mode holds scan enable high, which also forces every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode leaves scan_en free, so that its network to every scan flop's SE pin and
+# every clock gate's test enable is timed. Each scan flop is then timed through its
+# functional input too, which the shift period covers with room and functional mode
+# checks at its own period.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
@@ -46,8 +48,11 @@ set_output_delay {*}$outside -min 0 [get_ports {px_valid px_data[*] rec_valid re
 
 # Reset and scan
 # The top share stays 600 ps at the 10000 ps shift period, so the chains that the top
-# threads between tiles keep more than 9 ns.
-set_input_delay {*}$outside -max $top_share [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
+# threads between tiles keep more than 9 ns. scan_en comes from the tester through the
+# top, so it arrives after the tester's 4000 ps and the top's share.
+set_input_delay {*}$outside -max $top_share [get_ports {rst_n scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in[*]}]
+set_input_delay {*}$outside -max [expr {4000 + $top_share}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max $top_share [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

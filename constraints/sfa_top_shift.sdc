@@ -14,8 +14,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
 
 # MODE
-# Shift mode holds scan enable high, which also forces every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode leaves scan_en free, so that its network to every scan flop's SE pin and
+# every clock gate's test enable is timed against the tester's budget below. Each scan
+# flop is then timed through its functional input too, which the shift period covers
+# with room and functional mode checks at its own period.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
@@ -72,9 +74,9 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Scan
 # Chains 0 to 7 shift on clk and chain 8 on hclk. The tester side gets 4000 ps of the
-# 10000 ps shift cycle at each scan port.
+# 10000 ps shift cycle at each scan port, scan_en among them.
 set scan_share 4000
-set_input_delay {*}$compute -max 450 [get_ports scan_en]
+set_input_delay {*}$compute -max $scan_share [get_ports scan_en]
 set_input_delay {*}$compute -min 0 [get_ports scan_en]
 set_input_delay {*}$compute -max $scan_share [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$compute -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

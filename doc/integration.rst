@@ -235,7 +235,7 @@ clock     ``func``           ``shift``          ports
                                                 ``hsize``, ``hwdata``, ``hready``, ``hresetn``
 ``hclk``  out 1,600 / 0      out 1,600 / 0      ``hreadyout``, ``hresp``, ``hrdata``
 ``clk``   in 0, bound 1,000  in 0, bound 1,000  ``rst_n``
-``clk``   in 450 / 0         in 450 / 0         ``scan_en``
+``clk``   held at 0          in 4,000 / 0       ``scan_en``
 ``clk``   hold only          in 4,000 / 0       ``scan_in[7:0]``
 ``hclk``  hold only          in 4,000 / 0       ``scan_in[8]``
 ``clk``   hold only          out 4,000 / 0      ``scan_out[7:0]``
@@ -246,10 +246,10 @@ clock     ``func``           ``shift``          ports
 - ``rst_n`` asserts asynchronously. Its 1,000 ps bound counts from the pin's own edge, without the
   tree's insertion, and hold is not checked (Ratchaburi-SFA design review, item D3).
 - ``hresetn`` also reaches a synchronizer on ``clk``, and that path is bounded to 2,600 ps.
-- In ``func`` the scan ports are checked for hold only, because they change only in shift.
-- The sign-off port tables give ``scan_in[8]`` 450 ps in ``func``, where the constraints set
-  1,600 ps on ``hclk``, and ``scan_en`` 4,000 ps in ``shift``, where they set 450 ps. The table
-  above follows the constraints.
+- In ``func`` the scan ports are checked for hold only, because they change only in shift, and
+  ``scan_en`` is held at 0.
+- In ``shift`` ``scan_en`` is left free, so its network to every scan flop and every clock gate's
+  test enable is timed against the tester's 4,000 ps, like the other scan ports.
 - The hand-off SDC files are these constraints. On the layout, ``::clock_tree_built`` must be set
   to 1 before they are read, or the budgets count from the ideal clock edge.
 

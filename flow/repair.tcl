@@ -87,6 +87,36 @@ repair_summary "after the slew repair ([elapsed])"
 repair_timing -hold -hold_margin 6 -setup_margin 5 -max_buffer_percent 15
 repair_summary "after the hold repair, new nets estimated ([elapsed])"
 
+# SCAN ENABLE HOLD
+# The functional SDC holds scan_en at 0, so no stage sees the hold of its network, which
+# shift mode checks from a minimum input delay of 0 at every SE pin and clock gate test
+# enable. On tile run 12 after the tree, the SE pins on the port buffer and the first
+# buffers of its chain missed by up to 40.8 ps at FF. With the port free, its paths get
+# ten cycles for setup, as the shift period gives them, so that the repair's setup guard
+# reads them as shift mode does, and hold is repaired once more.
+proc scan_enable_hold {corner} {
+  set ends [find_timing_paths -from [get_ports scan_en] -path_delay min -corner $corner]
+  if {![llength $ends]} {
+    error "repair: no hold path from scan_en at the $corner corner"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+proc scan_enable_summary {tag} {
+  unset_case_analysis [get_ports scan_en]
+  puts [format "repair: %s: scan_en hold %.1f ps at FF, %.1f ps at SS" $tag \
+    [scan_enable_hold fast] [scan_enable_hold slow]]
+  set_case_analysis 0 [get_ports scan_en]
+}
+scan_enable_summary "before the scan enable repair"
+unset_case_analysis [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
+repair_timing -hold -hold_margin 6 -setup_margin 5 -max_buffer_percent 15
+unset_path_exceptions -setup -hold -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+scan_enable_summary "after the scan enable repair"
+repair_summary "after the scan enable repair ([elapsed])"
+
 set changed {}
 set resized 0
 foreach inst [$block getInsts] {
@@ -228,4 +258,5 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/5_repair.spef
 }
 repair_summary "routed and extracted ([elapsed])"
+scan_enable_summary "routed and extracted"
 report_stage 5_repair

@@ -10,8 +10,8 @@ file mkdir $out
 # VIEWS OF ONE CORNER
 # OpenSTA names the suppression command differently from OpenROAD, so the platform's
 # own file is not sourced. 1212 is the kit's output-pin timing group, 1111 the split
-# arcs of the fast RVT view, 1521 the clock-gate pins set below.
-suppress_msg 1212 1111 1521
+# arcs of the fast RVT view.
+suppress_msg 1212 1111
 foreach lib [concat [cell_libs [dict get $corner_tags $corner]] [macro_views lib]] {
   read_liberty $lib
 }
@@ -45,16 +45,6 @@ if {$::env(STA_TILE_SPEF) ne ""} {
   foreach tile $tiles {
     read_spef -reduce -path [get_full_name $tile] $::env(STA_TILE_SPEF)
   }
-}
-
-# CLOCK GATES
-# With its test enable held at 1, as in shift mode, an ICG keeps only its falling arc
-# in OpenSTA, and every register behind it loses its clock. The test enables are set
-# to a rising value instead of a constant, so that the gate passes the clock in both
-# modes. This is set ahead of the SDC, whose port budgets measure the clock arrival.
-set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-if {[llength $gates]} {
-  set_case_analysis rising [get_pins -of_objects $gates -filter "name == SE"]
 }
 
 # CONSTRAINTS
