@@ -78,6 +78,10 @@ set_false_path -hold -from [get_ports rst_n]
 set scan_share 4000
 set_input_delay {*}$compute -max $scan_share [get_ports scan_en]
 set_input_delay {*}$compute -min 0 [get_ports scan_en]
+# scan_en also reaches chain 8's flops on hclk, which the tester runs at the same period.
+# Those paths cross the clocks, so they are bounded to one shift period instead of the
+# crossings' one compute period, and their hold is not checked, as for every crossing.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks hclk]
 set_input_delay {*}$compute -max $scan_share [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$compute -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$compute -max $scan_share [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
