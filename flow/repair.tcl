@@ -236,7 +236,33 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$top_layer 0.15
 global_route -end_incremental -congestion_report_file $out/5_repair_congestion.rpt
 puts "repair: global route ([elapsed])"
-detailed_route -output_drc $out/5_repair_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 20
+# The detailed router can stop on a pin without an access point (DRT-1231), on tile run
+# 12 an SE pin beside a new scan enable buffer. The nets of that pin's cell then lose their
+# wires too, and the route starts again, up to three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/5_repair_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+    -droute_end_iter 20} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    error "repair: detailed route failed: $message"
+  }
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "repair: no instance for pin $pin"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "repair: $pin has no access point, the nets of its cell are routed again ([elapsed])"
+}
 set violations 0
 if {[file exists $out/5_repair_drc.rpt]} {
   set handle [open $out/5_repair_drc.rpt]

@@ -6,9 +6,8 @@ FLOW_OUT := $(BUILD)/flow
 FLOW_LEVELS := sfa_tile sfa_top
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/adopt.tcl
-# The final stage fills and streams the repair database of each level (LEVEL_FINAL_SOURCE),
-# or the ECO or the routed database where a level's later stages are not used; the run
-# records say which.
+# The final stage fills and streams the database that LEVEL_FINAL_SOURCE names: the
+# top's repair database and the tile's ECO database.
 # The ECO stage swaps the drivers of nets over the slew limit to LVT and cells of the
 # last hold paths to RVT, and routes nothing. At the top it mends only part of either:
 # on top run 12 it took the slew pins at SS from 310 to 260 and hold at FF from -132.9
@@ -18,8 +17,10 @@ FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/adopt.tcl
 # on top run 17 it took hold at FF from -107.4 to -16.1 ps and the slew pins at SS from
 # 254 to 15, with setup at -191.0 ps against -184.5 ps before it (record "Top repair on
 # the routed database, second and third attempts"). It also repairs the hold of the
-# scan_en network, which only shift mode times, so the tile streams it too.
-sfa_tile_FINAL_SOURCE ?= 5_repair
+# scan_en network, which only shift mode times. The tile streams its ECO database: its
+# repair stage stopped on DRT-1231 in run 12 (record "Feeder busy bits and shift-mode
+# scan enable").
+sfa_tile_FINAL_SOURCE ?= 5_eco
 sfa_top_FINAL_SOURCE ?= 5_repair
 # THREADS
 # Every stage runs on a fixed number of threads, set here and not on the command line,
