@@ -257,20 +257,21 @@ clock     ``func``           ``shift``          ports
 Not checked
 -----------
 
-- The top is not signed off, and no whole sign-off run of it has finished. Top run 14 routes with
-  no violation and has a GDS. Its single-check runs passed structure, equivalence, RTL and
-  crossings, and failed slack (setup -214.6 ps at SS, hold -136.0 ps at SS and -107.4 ps at FF)
-  and electrical (254 slew pins at SS) (run record "Top routing, seventh attempt"). A later
-  single-check run on it passed the power grid, placement, power and macro checks, and was cut
-  off by the kernel's out-of-memory killer before the routing, IR-drop and clock checks had
-  finished (run record "Top repair on the routed database, first attempt").
-- DRC, LVS, IR drop, gate-level simulation, the routing check, sign-off's clock check and
-  ``make check-clocks`` were not run to the end on top run 14. Flat timing across both levels
-  (``make check-flat-timing``, tile run 11 with top run 14) fails, with setup -212.5 ps at SS and
-  hold -134.8 ps at FF. The top's scan shift is two-state.
+- The top is not signed off, and no whole sign-off run of it has finished. The layout of the
+  current RTL, top run 18, has been built only up to the clock tree (run record "Feeder busy bits
+  and shift-mode scan enable"). Every routed top so far (runs 14 and 17) holds the feeder before
+  its busy-bit mend. On run 14 single-check runs passed structure, equivalence, RTL, crossings,
+  the power grid, placement, power and macros, and failed slack and electrical (run record "Top
+  routing, seventh attempt").
+- DRC, LVS, IR drop, gate-level simulation, the routing check and sign-off's clock check have not
+  been run to the end on any top. Flat timing across both levels (``make check-flat-timing``)
+  has run only on tile run 11 with top run 14, where it failed. In shift the top misses hold from
+  ``scan_en`` by 27.6 ps at FF after the tree (run 18, placement estimates), before the repair
+  stage that mends it at the tile. The top's scan shift is two-state.
 - ``make handoff`` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from their
   final databases into ``build/handoff`` (Ratchaburi-SFA README, section Use). The top's Liberty
   models are estimates, since the SRAMs have a typical model only. The views of tile run 11 and
-  top run 14 have been written this way, and none has been read back into another tool.
+  top run 14 have been written this way, both of the RTL before the feeder's busy-bit mend, and
+  none has been read back into another tool.
 - Only R0 has been built. No other orientation, no placement on a processor's track grid and no
   row of six blocks side by side has been checked.

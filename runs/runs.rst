@@ -418,3 +418,23 @@ the stage did not produce that figure.
      - 0
      - -
      - top_repair_second.rst
+   * - tile run 12: run 11's flow from an empty folder, with the repair stage's scan_en step tried on it
+     - sfa_tile
+     - GDS from 5_eco, equal to run 11's up to the ECO stage (route stage 159.0 min beside the top's stages); the repair stage stopped on DRT-1231 in its detailed route
+     - +6.7 (routed and after the ECO); +2.1 after the tree
+     - 0
+     - +3.1 (after the ECO); scan_en in shift -14.4 at FF, +7.6 after the repair's step on estimates
+     - 0
+     - 0
+     - 10,640.6 (as run 11)
+     - tile_repair_first.rst
+   * - top run 18: the RTL of commit 319be2d (the feeder's busy bits) from an empty folder, on the clock-tree views of tile run 12
+     - sfa_top
+     - clock tree
+     - -495.2 after the tree; -490.1 placed (ref_ready, D14)
+     - -27,636.2 after the tree
+     - -109.4 after the tree, no hold repair; scan_en in shift -27.6 at FF on estimates
+     - -
+     - -
+     - -
+     - tile_repair_first.rst

@@ -23,79 +23,81 @@ feeder's east-half stages and the merge's relays.
 
 ## Status
 
-The tile is signed off and the top is not. RTL, testbench, constraints and the flow to GDS exist
-for both levels, and both levels have a GDS from the committed scripts. The tile (run 11) routes
-with no violation in 81 minutes, and its ECO stage swaps 23 cells between LVT and RVT on the
-routed database without changing a wire. Its whole sign-off run gives SIGNOFF PASS with 27
-checks passed (setup +6.7 ps, hold +6.2 ps, no slew pin over its limit, worst clock-pin slew
-48.1 ps at TT), after one tie cell per load, a slew margin in the repair on global routes and
-leaf clock buffers moved to their registers (runs/tile_route_sixth.rst). The top (run 14) has the reset constraint of finding D3, a return stage on the tiles' status
-flags (D2), the SRAM gap of D6, the port buffers of D15, its chains shared out to the nearest
-tile's chain in leaf order after the tree (D13, in part), the feeder's half-stage inverters
-beside their registers (D16), the restitch's net renamed (D18) and the ECO stage's threshold
-swaps. It routes with no violation and misses setup by 214.6 ps (tile outputs into the top's
-registers) and hold by 107.4 ps at FF, with no hold repair at the top (run 12: 198.7 and 132.9 ps).
-Its structure, equivalence and RTL checks pass, and the scan check traces every chain on its final
-netlist. Its clock tree (D1), the merge margins' clock-pin slew (D19, three attempts), the ready
-gate of `ref_ready` (D14), the tile views' insertion offset (D20) and the hold misses remain
-(runs/top_route_seventh.rst). A repair stage on the routed top (`make repair-sfa_top`) buffers
-slew and hold on run 14's ECO database, times the tiles on the routed tile's models (the ones
-that the top's sign-off reads, finding D20), and routes again only the nets that it changes. In
-run 17 it routed with no violation in 1 h 10 min and took hold at FF from -107.4 to -16.1 ps,
-hold at SS from -136.0 to -7.4 ps and the slew pins at SS from 254 to 15, with setup at -191.0 ps
-(-184.5 ps before it on the same models); the top's final stage streams it. Runs 15 and 16 had
-lost setup (-1,399.6 and -2,576.5 ps), run 16 because the legalizer packed new hold buffers
-into a corner of the merge's fence, and run 15 most likely for the same reason (runs/top_repair_first.rst, runs/top_repair_second.rst). No sign-off
-check but structure (7 of 7), equiv and rtl, which pass, has run on run 17's database;
-`make check-scan-sfa_top` and the top's `make check-clocks` sessions pass on it. Every figure below names the
-run that made it.
+Neither level is signed off at this commit. RTL, testbench, constraints and the flow to GDS exist
+for both levels, and `make final-sfa_tile final-sfa_top` builds both from an empty folder. At this
+commit the tile has been built that way to its GDS, and the top to its clock tree.
 
-Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile takes
-about 90 minutes from synthesis to GDS (run 10 from an empty folder, 66 minutes of routing; run
-11 routed in 81 minutes beside the top's stages), the top 85 minutes from the scan stage to the
-clock tree, 166 of routing, 2 of ECO and 48 of final stage in run 14 (302 minutes in all; run 12
-routed in 156, run 11 in 97), 70 of repair stage in run 17 on 12 threads (169 and 142 in runs 15
-and 16 on 8),
-the tile's whole sign-off run 20 to 58 minutes (20 on tile run 11 as the first step of a `make signoff`,
-whose top run was stopped after 10 minutes because beside the top's final stage it ran the machine
-out of memory), and a top sign-off run, which has not yet finished
-in one piece, more than 1 h 45 min. `make signoff` from an empty build has not been run in one
-piece, and by these figures it does not fit six hours. A top detailed route holds up to 36 GB and
-a top sign-off run up to 40 GB, so neither can run beside the other. The flow at this commit built top run 14
-from the clock tree on, and run 17's repair and final stages on run 14's ECO database; the tile's clock-tree stage ran again with it and wrote a database equal
-byte for byte to run 11's, so the tile's later stages did not run again.
+The tile (run 12, built from an empty folder) repeats run 11 up to the ECO stage: it routes with
+no violation, the ECO stage swaps 23 cells between LVT and RVT without changing a wire, and the
+GDS is streamed from the ECO database. Shift mode now times `scan_en`, and there the routed tile
+misses hold from it by 14.4 ps at FF and 21.5 ps at SS, at SE pins on the port buffer. The repair
+stage's `scan_en` step mends that with three buffers on the estimates (+7.6 ps at FF), but on
+run 12 its detailed route stopped on DRT-1231, a pin without an access point, after 45 minutes
+(runs/tile_repair_first.rst). A whole sign-off run of tile run 12 (41.5 minutes) passes 26 checks
+and fails only slack, on that hold: -6.3 ps at SS, -4.1 ps at TT and -4.2 ps at FF, at one SE pin
+on the port buffer (two at FF). Setup is +6.7 ps, and sdc, constrained, exceptions and clocks pass
+with `scan_en` free in shift. Tile run 11, signed off before, is the same layout under the old
+shift SDC.
 
-The RTL was frozen at commit eac4ca2. Since then `rtl/` has changed once, in commit 660f8b7, for
-review finding D2 (the status flags' return stage); the bench, the mutants, `make check-latency`
-and `make check-reset-x` passed after it. A later change to `rtl/` needs a reason from a report, a
-review finding or a failing test, named in its commit.
+The feeder mend of commit 319be2d changed the top's netlist. Run 18, the top of the current RTL, has
+been built from an empty folder up to the clock tree: setup -490.1 ps at SS after placement
+(`ref_ready` through its reset gate, finding D14), and after the tree setup -495.2 ps at SS and hold
+-109.4 ps at FF before any hold repair. In shift mode `scan_en` meets setup there (+909.8 ps) and
+misses hold by 27.6 ps at FF and 80.8 ps at SS on placement estimates, at the feeder's port
+registers; the repair stage's `scan_en` step, which mends the tile's on the estimates, has not run
+at the top. Run 18 was not routed, because its route, repair and final stages (about four hours) and
+a top sign-off run did not fit in the session that built it. The last routed top, run 17, was built
+from the RTL before the mend, so its figures describe that netlist only: it routed with no violation
+and missed setup by 191.0 ps at SS (tile outputs into the top's registers) and hold by 16.1 ps at
+FF, with 15 slew pins at SS (runs/top_repair_second.rst). No whole sign-off run of the top has
+finished on any run. The top's clock tree (D1), the merge margins' clock-pin slew (D19), the ready
+gate of `ref_ready` (D14) and the setup and hold misses remain. Every figure below names the run
+that made it.
+
+Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile about 90
+minutes from synthesis to GDS when it runs alone (run 10; run 12's route stage took 159 minutes
+beside the top's stages and a CI run), the top 20 s of synthesis, 128 minutes from the scan stage to
+the clock tree beside the tile's route in run 18 (20 of them for the power grid and 55 for global
+placement), and 166 minutes of routing, 2 of ECO and 48 of final stage in run 14, and 70 of repair
+stage in run 17 on 12 threads; the tile's whole sign-off run 20 to 58 minutes, and a top sign-off
+run, which has not yet finished in one piece, more than 1 h 45 min. `make signoff` from an empty
+build has not been run in one piece, and by these figures it does not fit six hours. A top detailed
+route holds up to 36 GB and a top sign-off run up to 40 GB, so neither can run beside the other.
+
+The RTL was frozen at commit eac4ca2. Since then `rtl/` has changed twice: in commit 660f8b7 for
+review finding D2 (the status flags' return stage), and in commit 319be2d for the failing test
+`+test=status_edge` (for one `clk` cycle after a stream's last beat STATUS named the next queued
+tile instead of the one just written). After the second, every bench run, `make check-latency` and
+`make check-reset-x` pass. A later change to `rtl/` needs a reason from a report, a review finding
+or a failing test, named in its commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 210,000 subfields/s | 213,004 (tile period 37,558 cycles; 213,010 before the status flags' return stage) | testbench `+test=workload`, commit 660f8b7 |
+| throughput | 210,000 subfields/s | 213,004 (tile period 37,558 cycles) | testbench `+test=workload`, commit 319be2d |
 | subfield latency | constant | 37,055 cycles for every subfield | testbench `+test=rated`, `make check-latency` |
 | gather path | at most 10 cycles | 9, 9, 9, 10 cycles (beats 0 to 3) | `make check-latency` |
 | register-file read distance | 20 um | 10.6 um worst lane | `make check-rf-distance` |
 | tile setup slack, placed, SS | no worse than -50 ps | -7.2 ps (TNS -16.3 ps) | `make place-sfa_tile`, run 8 |
-| tile after the clock tree | 0 ps | setup +2.1 ps at SS, hold +14.9 ps at FF; 2,498 hold buffers (3,148 in run 8, 9,968 with the chains stitched before the tree) | `make cts-sfa_tile`, runs/tile_route_sixth.rst (run 11) |
+| tile after the clock tree | 0 ps | setup +2.1 ps at SS, hold +14.9 ps at FF; 2,498 hold buffers (3,148 in run 8, 9,968 with the chains stitched before the tree) | `make cts-sfa_tile`, runs/tile_route_sixth.rst (run 11; run 12 repeats it exactly) |
 | tile global route | no overflow | none; after repair setup -11.5 ps at SS, hold +9.7 ps at FF (240 hold buffers there) | `make route-sfa_tile`, run 11 |
-| tile detailed route | no violation | 0 after 9 iterations (route stage 80.8 min on 12 threads beside the top's stages, peak 28.4 GB); routed and extracted setup +6.7 ps at SS, hold +0.1 ps at FF | `make route-sfa_tile`, run 11 |
-| tile ECO and GDS | no violation | threshold swaps on the routed database, no wire changed: 3 slew drivers to LVT (slew pins at SS 6 to 0; 154 in run 10), 20 hold cells to RVT; setup +6.7 ps at SS, hold +3.1 ps at FF; GDS from 5_eco, 77,343 cells | `make eco-sfa_tile`, `make final-sfa_tile`, runs/tile_route_sixth.rst |
-| top setup slack, placed, SS | no worse than -50 ps | -340.8 ps (TNS -894.8 ps), missed: `ref_ready` through its reset gate placed in the far corner (D14); run 11 -396.4 ps | `make place-sfa_top`, runs/top_route_sixth.rst (run 12) |
-| top clock tree | 30 ps at port registers | group means 1,036.8 to 1,131.4 ps at SS, registers 794.6 to 1,278.9 ps; setup -351.1 ps, hold -92.8 ps with no hold repair, missed; the merge margins' leaf nets 70 to 164 um from their registers (D19); routed, the port registers up to 165.1 ps from the mean at SS, the tiles' clock pins 12.0 to 22.0 ps from it with the routed tile's models (`make check-clocks` passes) | `make cts-sfa_top`, run 14 (the same tree as run 12), `make check-clocks` on run 14, runs/top_cts_distribution.rst, runs/top_route_seventh.rst, runs/top_repair_second.rst |
-| top global route | no overflow | none; setup -294.6 ps at SS, hold -91.1 ps at FF before the slew repair | `make route-sfa_top`, run 14 |
-| top detailed route | no violation | 0 after 15 iterations (route stage 2 h 46 min on 12 threads, peak 36.9 GB; run 12: 8 iterations, 2 h 36 min); routed and extracted setup -214.6 ps at SS (tile outputs into the top's registers), hold -117.5 ps at FF, missed | `make route-sfa_top`, runs/top_route_seventh.rst (run 14) |
-| top ECO | threshold swaps | threshold swaps on the routed database: 163 slew drivers to LVT (slew pins at SS 302 to 254), 109 hold cells to RVT; setup -214.6 ps at SS, hold -107.4 ps at FF; streamed in run 14 (GDS from 5_eco with the tile of run 11 merged), the repair stage's input since | `make eco-sfa_top`, `make final-sfa_top`, runs/top_route_seventh.rst (run 14) |
-| top repair on the routed database and GDS | hold met, setup kept | run 17: 6,982 buffers, detailed route 0 after 7 iterations (stage 1 h 10 min on 12 threads, 40.3 GB); routed and extracted hold -16.1 ps at FF and -7.4 ps at SS (from -107.4 and -136.0), setup -191.0 ps at SS (-184.5 before), 15 slew pins at SS (from 254), hold missed; GDS from 5_repair (runs 15 and 16 lost setup to hold buffers that the legalizer moved, -1,399.6 and -2,576.5 ps) | `make repair-sfa_top`, `make final-sfa_top`, runs/top_repair_second.rst |
+| tile detailed route | no violation | 0 after 9 iterations (route stage 80.8 min on 12 threads beside the top's stages, peak 28.4 GB); routed and extracted setup +6.7 ps at SS, hold +0.1 ps at FF | `make route-sfa_tile`, run 11; run 12 repeats its figures |
+| tile ECO and GDS | no violation | threshold swaps on the routed database, no wire changed: 3 slew drivers to LVT (slew pins at SS 6 to 0; 154 in run 10), 20 hold cells to RVT; setup +6.7 ps at SS, hold +3.1 ps at FF; GDS from 5_eco, 77,343 cells | `make eco-sfa_tile`, `make final-sfa_tile`, runs/tile_route_sixth.rst; run 12 repeats its figures |
+| top setup slack, placed, SS | no worse than -50 ps | -490.1 ps (TNS -3,707.2 ps), missed: `ref_ready` through its reset gate placed in the far corner (D14); run 12, on the RTL before commit 319be2d, -340.8 ps | `make place-sfa_top`, run 18 |
+| top clock tree | 30 ps at port registers | registers 828.3 to 1,320.2 ps at SS (mean 1,161.1 ps); setup -495.2 ps, hold -109.4 ps at FF with no hold repair, missed; on run 14 (RTL before commit 319be2d) the port registers stood up to 165.1 ps from the mean at SS once routed, and the tiles' clock pins 12.0 to 22.0 ps from it with the routed tile's models (`make check-clocks` passes there) | `make cts-sfa_top`, run 18; `make check-clocks` on run 14, runs/top_cts_distribution.rst, runs/top_repair_second.rst |
+| top global route | no overflow | on the RTL before commit 319be2d, not built again: none; setup -294.6 ps at SS, hold -91.1 ps at FF before the slew repair | `make route-sfa_top`, run 14 |
+| top detailed route | no violation | on the RTL before commit 319be2d, not built again: 0 after 15 iterations (route stage 2 h 46 min on 12 threads, peak 36.9 GB; run 12: 8 iterations, 2 h 36 min); routed and extracted setup -214.6 ps at SS (tile outputs into the top's registers), hold -117.5 ps at FF, missed | `make route-sfa_top`, runs/top_route_seventh.rst (run 14) |
+| top ECO | threshold swaps | on the RTL before commit 319be2d, not built again: threshold swaps on the routed database: 163 slew drivers to LVT (slew pins at SS 302 to 254), 109 hold cells to RVT; setup -214.6 ps at SS, hold -107.4 ps at FF; streamed in run 14 (GDS from 5_eco with the tile of run 11 merged), the repair stage's input since | `make eco-sfa_top`, `make final-sfa_top`, runs/top_route_seventh.rst (run 14) |
+| top repair on the routed database and GDS | hold met, setup kept | on the RTL before commit 319be2d, not built again: run 17: 6,982 buffers, detailed route 0 after 7 iterations (stage 1 h 10 min on 12 threads, 40.3 GB); routed and extracted hold -16.1 ps at FF and -7.4 ps at SS (from -107.4 and -136.0), setup -191.0 ps at SS (-184.5 before), 15 slew pins at SS (from 254), hold missed; GDS from 5_repair (runs 15 and 16 lost setup to hold buffers that the legalizer moved, -1,399.6 and -2,576.5 ps) | `make repair-sfa_top`, `make final-sfa_top`, runs/top_repair_second.rst |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
 | top utilization, blocks as placed area | 52% | 51.4% placed; die 912.1 x 456.8 um (2.0:1), core sized with a growth of 3.5 for the top's cells | `make place-sfa_top`, `make check-floorplan-sfa_top` (run 11: utilization passes, six AHB-Lite pins on SRAM straps fail) |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
 | SLVT share | at most 35% of cells | 0% (routed tile of run 11: LVT 36.7%, RVT 63.3%) | `make check-vt` |
 | cells, tile and top's own | about 25,000 and 12,000 (estimates) | 72,301 and 16,789 at synthesis | `make synth-sfa_tile`, `make synth-sfa_top` |
-| coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` |
-| mutants caught | 85% all, 70% control | top 93.3% and 90% (commit 3c295a2, with the fabric-reset test of the AHB-Lite transfers), tile 90% and 80% (tile run 11) | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` at commit 319be2d (top), the whole run of tile run 12 |
+| mutants caught | 85% all, 70% control | top 93.3% and 90% (commit 319be2d, the same four survivors as before), tile 90% and 80% (the whole run of tile run 12) | `signoff run --only mutants` |
 | scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 11 with the ECO stage); top 9 of 9 on the final netlists of runs 14 and 17 (9,601 to 10,064 stages through the tiles, 196 on `hclk`; run 12's failed on the scan outputs driven twice, D18) | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
-| tile whole sign-off run | SIGNOFF PASS | PASS: 27 checks (28 passed and 6 N/A in a later whole run on the same database, 20 minutes), among them slack (setup +6.7 ps at SS, hold +6.2 ps at FF), electrical (no pin over a limit, worst slew 0.3175 ns at SS), clocks (clock-pin slew 48.1 ps at TT, port skew 43.6 ps), gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, crossings and mutants | `signoff run signoff/sfa_tile.toml --record` on tile run 11 with the ECO stage (58 min beside the top's route), runs/tile_route_sixth.rst |
+| `scan_en` in shift mode | timed, no negative slack | tile: hold -14.4 ps at FF and -21.5 ps at SS on the routed ECO database that is streamed, missed; the repair stage's `scan_en` step took it to +7.6 and +45.8 ps with three buffers on the estimates, and its detailed route stopped on DRT-1231; top: setup +909.8 ps, hold -27.6 ps at FF and -80.8 ps at SS after the tree on placement estimates, missed, no repair yet | `make repair-sfa_tile`, run 12; the top's clock-tree database of run 18 with the shift SDC |
+| tile whole sign-off run | SIGNOFF PASS | FAIL: 26 checks pass, slack fails on shift-mode hold from `scan_en` (-6.3 ps at SS, -4.1 ps at TT, -4.2 ps at FF, two endpoints) now that shift mode times it; setup +6.7 ps at SS, electrical, clocks, sdc, constrained, exceptions, crossings, gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, coverage and mutants pass (run 11, the same layout under the old shift SDC: PASS) | `signoff run signoff/sfa_tile.toml --record` on tile run 12 with the ECO stage, 41.5 min, runs/tile_repair_first.rst |
 | top whole sign-off run | SIGNOFF PASS | not made; on run 17 `--only` structure (7 of 7), equiv and rtl pass; on run 14 `--only` runs passed structure (7 of 7, D18 fixed), equiv, rtl, crossings, grid (7 of 7), placement (4 of 4), power (4 of 4) and macros (15 of 15), and failed slack (setup -214.6 ps at SS on 390 endpoints, hold -136.0 ps at SS and -107.4 ps at FF, one pulse-width miss of 1.2 ps on D19's clock pin) and electrical (254 slew pins at SS; 310 in run 12); clocks had not finished, and a later run of routing, ir and clocks was stopped by the kernel's out-of-memory killer beside a detailed route, and a second one, alone, was stopped unfinished after 62 minutes at the end of a session (runs/top_repair_first.rst); flat timing fails (func SS setup -212.5 ps, FF hold -134.8 ps; run 12: -301.8 and -151.7); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_seventh.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
@@ -153,7 +155,7 @@ requests meet, states that the transfer is abandoned). The compute copy of SCORE
 after only one crossing phase (it shows only through the low-score flag of a record), and not at
 all after an abandoned write. `hreadyout` and `hresp` take the fabric reset at the first `hclk`
 edge, as a synchronous reset, so a reset asserted in a wait state shows for up to one cycle on
-the bus, and `hrdata` is not reset. The two clocks keep one phase in every test, and each sign-off
+the bus, and `hrdata` is not reset. The two clocks keep one phase in every test but `+test=status_edge`, which stretches one `hclk` cycle by 1 ns to move it against `clk`, and each sign-off
 run draws one random start state per test.
 
 ## Tools
@@ -182,8 +184,8 @@ the synthesized top. Other targets:
 | `make bench` | every run of the top testbench, as sign-off runs it |
 | `make lanes` | the tile alone at LANES = 7, 9, 11 and 12 against the model |
 | `make place-sfa_tile`, `make place-sfa_top` | synthesis, scan swap, floorplan, power grid and placement of a level |
-| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, threshold swaps on the routed database (both levels' final source), fill and GDS |
-| `make repair-LEVEL` | slew and hold buffers on the ECO database, the changed nets routed again (no level's final source; runs/top_repair_first.rst) |
+| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, threshold swaps on the routed database, fill and GDS |
+| `make repair-LEVEL` | slew, hold and `scan_en` hold buffers on the ECO database, the changed nets routed again (the top's final source) |
 | `make picture-LEVEL`, `make congestion-picture-LEVEL` | the GDS's routing layers, and the global route's overflow over the placement, as small pictures |
 | `make views-sfa_tile` | the tile's abstract and its slow, typical and fast timing views, one session each |
 | `make check-floorplan-LEVEL`, `make check-rf-distance` | floorplan and scan targets, register-file read distance |
