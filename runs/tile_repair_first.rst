@@ -67,7 +67,9 @@ The SE pin hangs on the port buffer, 12 ps from its input, and its clock arrives
 registers' mean that the port budget counts from. Sign-off reads less of a miss than the flow's
 estimate (-14.4 ps at FF). Every other check passes as on run 11, among them sdc, constrained,
 exceptions and clocks with ``scan_en`` free in shift; the timed endpoints rise from 36,850 to
-46,037, and setup stays +6.7 ps.
+46,037, and setup stays +6.7 ps. The miss is listed in signoff/pending
+(``sfa_tile:slack:hold/shift/*``), and a later ``--only slack`` run reads the check as open
+(``OPEN  slack  27 of 30 items passed``); the whole run started before the row was written.
 
 Stage times (``python3 flow/stage_times.py build/flow/sfa_tile``)::
 

@@ -36,8 +36,8 @@ run 12 its detailed route stopped on DRT-1231, a pin without an access point, af
 (runs/tile_repair_first.rst). A whole sign-off run of tile run 12 (41.5 minutes) passes 26 checks
 and fails only slack, on that hold: -6.3 ps at SS, -4.1 ps at TT and -4.2 ps at FF, at one SE pin
 on the port buffer (two at FF). Setup is +6.7 ps, and sdc, constrained, exceptions and clocks pass
-with `scan_en` free in shift. Tile run 11, signed off before, is the same layout under the old
-shift SDC.
+with `scan_en` free in shift. The miss is listed in signoff/pending, so sign-off reads it as
+open. Tile run 11, signed off before, is the same layout under the old shift SDC.
 
 The feeder mend of commit 319be2d changed the top's netlist. Run 18, the top of the current RTL, has
 been built from an empty folder up to the clock tree: setup -490.1 ps at SS after placement
