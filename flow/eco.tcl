@@ -172,6 +172,97 @@ for {set pass 1} {$pass <= $max_passes && [hold_slack] < $hold_margin} {incr pas
     $pass $changed [hold_slack] [setup_wns]]
   if {!$changed} break
 }
+
+# SCAN ENABLE HOLD BY DOWNSIZING
+# The functional SDC holds scan_en at 0, so the swaps above never see the hold of its
+# network, which shift mode checks from a minimum input delay of 0 at the registers' mean
+# clock arrival. On tile run 12 the SE pins on the port buffer missed it (sign-off -6.3 ps
+# at SS), and the repair stage's buffers for it stopped its detailed route twice on
+# DRT-1231 (record "Shift-mode scan enable hold on the routed tile"). A weaker buffer of the
+# same family in the port buffer's place delays the whole network without a new wire:
+# BUFx2 and BUFx3 have BUFx4's input pin and the near part of its output pin, so the
+# routed vias still land on them. A size is tried only if every via on its pins' nets that
+# lands on the old pins lands on the new ones, and kept only with no new slew or
+# capacitance miss and setup from the port met: the largest size that meets the margin at
+# both corners, or else the one that gains the most hold. Delay does not fall with size
+# here: on tile run 12 BUFx3 drove the port net 7.5 ps faster than BUFx4 at SS, and BUFx2
+# 10.1 ps slower. scan_en's paths get ten cycles of setup, as the shift period gives them.
+set scan_enable_margin 3.0
+set scan_enable_sizes {BUFx3 BUFx2}
+
+proc scan_enable_slack {side} {
+  set worst 1e6
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -corner $corner]
+    if {![llength $paths]} {
+      error "eco: no $side path from scan_en at the $corner corner"
+    }
+    set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+  }
+  return $worst
+}
+
+proc limit_misses {} {
+  global out
+  report_check_types -max_slew -max_capacitance -violators > $out/5_eco_limits.txt
+  set handle [open $out/5_eco_limits.txt]
+  set text [read $handle]
+  close $handle
+  return [regexp -all -line {VIOLATED} $text]
+}
+
+source [file dirname [info script]]/scan_enable_eco.tcl
+
+unset_case_analysis [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
+set hold_before [scan_enable_slack min]
+set setup_before [scan_enable_slack max]
+puts [format "eco: scan_en hold %.1f ps, setup %.1f ps (worse corner)" $hold_before $setup_before]
+if {$hold_before < $scan_enable_margin} {
+  set port_net [$block findNet scan_en]
+  set buffers {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  foreach inst $buffers {
+    set old [[$inst getMaster] getName]
+    if {![regexp {^BUFx[0-9]+[a-z]*(_ASAP7_75t_[A-Z]+)$} $old -> suffix]} continue
+    set vias [pin_vias $inst]
+    set misses [limit_misses]
+    set chosen ""
+    set best_hold [scan_enable_slack min]
+    foreach candidate $scan_enable_sizes {
+      set master [[ord::get_db] findMaster $candidate$suffix]
+      if {$master eq "NULL" || [$master getWidth] >= [[$inst getMaster] getWidth]} continue
+      if {![vias_land $inst $master $vias]} {
+        puts "eco: $candidate$suffix leaves a via of [$inst getName] off its pins"
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] $candidate$suffix
+      set hold [scan_enable_slack min]
+      set setup [scan_enable_slack max]
+      set new_misses [limit_misses]
+      puts [format "eco: [$inst getName] as %s: scan_en hold %.1f ps, setup %.1f ps, %d slew and capacitance misses (%d before)" \
+        $candidate$suffix $hold $setup $new_misses $misses]
+      replace_cell [get_cells [$inst getName]] $old
+      if {$new_misses > $misses || $setup <= 0 || $hold <= $best_hold} continue
+      set chosen $candidate$suffix
+      set best_hold $hold
+      if {$hold >= $scan_enable_margin} break
+    }
+    if {$chosen ne ""} {
+      replace_cell [get_cells [$inst getName]] $chosen
+      lappend swapped "[$inst getName] $old"
+    }
+  }
+  puts [format "eco: scan_en hold %.1f ps, setup %.1f ps after the port buffers" [scan_enable_slack min] [scan_enable_slack max]]
+}
+unset_path_exceptions -setup -hold -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+
 puts "eco: [llength $swapped] cells swapped in all"
 set handle [open $out/5_eco_swaps.txt w]
 foreach line $swapped { puts $handle $line }

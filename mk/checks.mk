@@ -3,7 +3,7 @@
 # cannot start or ends without its verdict counts as FAIL.
 CHECKS_OUT := $(BUILD)/checks
 
-.PHONY: check-reset-x check-latency check-vt
+.PHONY: check-reset-x check-latency check-vt check-eco-vias
 
 # RESET X
 # Four-state run in Icarus from unknown flops, rebuilt on every call so that a
@@ -61,4 +61,19 @@ check-vt:
 	  grep '^check-vt PASS' $(CHECKS_OUT)/vt.log; \
 	else \
 	  grep '^check-vt FAIL' $(CHECKS_OUT)/vt.log || echo "check-vt FAIL (log $(CHECKS_OUT)/vt.log)"; exit 1; \
+	fi
+
+# ECO VIAS
+# The via test of the ECO stage's port-buffer downsizing, on the tile's routed database
+ECO_ODB ?= $(BUILD)/flow/sfa_tile/5_route.odb
+
+check-eco-vias: $(ECO_ODB)
+	@mkdir -p $(CHECKS_OUT)
+	@ECO_ODB=$(ECO_ODB) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS_check) tests/eco_vias.tcl \
+	  > $(CHECKS_OUT)/eco_vias.log 2>&1; \
+	grep -v '^\[INFO\|^\[WARN' $(CHECKS_OUT)/eco_vias.log | grep -v '^check-eco-vias \(PASS\|FAIL\)' | tail -12; \
+	if grep -q '^check-eco-vias PASS' $(CHECKS_OUT)/eco_vias.log; then \
+	  echo "check-eco-vias PASS"; \
+	else \
+	  echo "check-eco-vias FAIL (log $(CHECKS_OUT)/eco_vias.log)"; exit 1; \
 	fi

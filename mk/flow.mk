@@ -17,9 +17,10 @@ FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/adopt.tcl
 # on top run 17 it took hold at FF from -107.4 to -16.1 ps and the slew pins at SS from
 # 254 to 15, with setup at -191.0 ps against -184.5 ps before it (record "Top repair on
 # the routed database, second and third attempts"). It also repairs the hold of the
-# scan_en network, which only shift mode times. The tile streams its ECO database: its
-# repair stage stopped on DRT-1231 in run 12 (record "Feeder busy bits and shift-mode
-# scan enable").
+# scan_en network, which only shift mode times. The tile streams its ECO database, whose
+# stage also takes a weaker port buffer for scan_en: the repair stage's buffers for it
+# stopped the tile's detailed route on DRT-1231 twice (record "Shift-mode scan enable hold
+# on the routed tile").
 sfa_tile_FINAL_SOURCE ?= 5_eco
 sfa_top_FINAL_SOURCE ?= 5_repair
 # THREADS
@@ -115,7 +116,7 @@ $(eval $(call flow_stamp,$(1),global,$(FLOW_OUT)/$(1)/2_pdn.odb flow/global_plac
 $(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/3_global.odb flow/place.tcl $$($(1)_BLOCK_SCRIPTS) flow/layout_image.py constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),cts,$(FLOW_OUT)/$(1)/3_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_trace.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/adopt.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
-$(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
+$(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/scan_enable_eco.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),repair,$(FLOW_OUT)/$(1)/5_eco.odb flow/repair.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED) $$($(1)_ROUTED_VIEWS)))
 $(eval $(call flow_stamp,$(1),final,$(FLOW_OUT)/$(1)/$$($(1)_FINAL_SOURCE).odb flow/final.tcl flow/stream_gds.py flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 
