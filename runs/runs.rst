@@ -438,3 +438,13 @@ the stage did not produce that figure.
      - -
      - -
      - tile_repair_first.rst
+   * - tile run 13: run 12's routed database with the ECO stage's weaker scan_en port buffer (BUFx2 for BUFx4); the repair stage's scan_en buffers stopped on DRT-1231 again
+     - sfa_tile
+     - GDS from 5_eco; SIGNOFF PASS
+     - +6.7 (routed and after the ECO)
+     - 0
+     - +3.1 (after the ECO); scan_en in shift at sign-off +2.3 at FF, +4.6 at SS
+     - 0
+     - 0
+     - 10,640.5 at sign-off (77,343 cells)
+     - tile_eco_scan_enable.rst

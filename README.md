@@ -23,21 +23,21 @@ feeder's east-half stages and the merge's relays.
 
 ## Status
 
-Neither level is signed off at this commit. RTL, testbench, constraints and the flow to GDS exist
-for both levels, and `make final-sfa_tile final-sfa_top` builds both from an empty folder. At this
-commit the tile has been built that way to its GDS, and the top to its clock tree.
+The tile is signed off at this commit; the top is not. RTL, testbench, constraints and the flow
+to GDS exist for both levels, and `make final-sfa_tile final-sfa_top` builds both from an empty
+folder. At this commit the tile has been built that way to its GDS, and the top to its clock tree.
 
-The tile (run 12, built from an empty folder) repeats run 11 up to the ECO stage: it routes with
-no violation, the ECO stage swaps 23 cells between LVT and RVT without changing a wire, and the
-GDS is streamed from the ECO database. Shift mode now times `scan_en`, and there the routed tile
-misses hold from it by 14.4 ps at FF and 21.5 ps at SS, at SE pins on the port buffer. The repair
-stage's `scan_en` step mends that with three buffers on the estimates (+7.6 ps at FF), but on
-run 12 its detailed route stopped on DRT-1231, a pin without an access point, after 45 minutes
-(runs/tile_repair_first.rst). A whole sign-off run of tile run 12 (41.5 minutes) passes 26 checks
-and fails only slack, on that hold: -6.3 ps at SS, -4.1 ps at TT and -4.2 ps at FF, at one SE pin
-on the port buffer (two at FF). Setup is +6.7 ps, and sdc, constrained, exceptions and clocks pass
-with `scan_en` free in shift. The miss is listed in signoff/pending, so sign-off reads it as
-open. Tile run 11, signed off before, is the same layout under the old shift SDC.
+The tile (run 13: run 12, built from an empty folder, with the ECO stage of this commit) repeats
+run 11 up to the route: it routes with no violation, and the ECO stage swaps 23 cells between LVT
+and RVT and puts a `BUFx2` in the place of the `BUFx4` that drives `scan_en`, without changing a
+wire; the GDS is streamed from the ECO database. Shift mode now times `scan_en`, and on run 12 the
+routed tile missed hold from it at sign-off by 6.3 ps at SS and 4.2 ps at FF, at SE pins on that
+port buffer. The weaker buffer, whose pins still take the routed vias (`make check-eco-vias`),
+delays the whole network, and a whole sign-off run of run 13 (48.3 minutes) reads SIGNOFF PASS:
+shift-mode hold from `scan_en` +4.6 ps at SS, +6.5 ps at TT and +2.3 ps at FF, setup +6.7 ps at SS,
+and every other check as on run 11 (runs/tile_eco_scan_enable.rst). The repair stage's `scan_en`
+buffers, tried first, stopped the tile's detailed route twice on DRT-1231, a pin without an access
+point (runs 12 and 13).
 
 The feeder mend of commit 319be2d changed the top's netlist. Run 18, the top of the current RTL, has
 been built from an empty folder up to the clock tree: setup -490.1 ps at SS after placement
@@ -81,7 +81,7 @@ or a failing test, named in its commit.
 | tile after the clock tree | 0 ps | setup +2.1 ps at SS, hold +14.9 ps at FF; 2,498 hold buffers (3,148 in run 8, 9,968 with the chains stitched before the tree) | `make cts-sfa_tile`, runs/tile_route_sixth.rst (run 11; run 12 repeats it exactly) |
 | tile global route | no overflow | none; after repair setup -11.5 ps at SS, hold +9.7 ps at FF (240 hold buffers there) | `make route-sfa_tile`, run 11 |
 | tile detailed route | no violation | 0 after 9 iterations (route stage 80.8 min on 12 threads beside the top's stages, peak 28.4 GB); routed and extracted setup +6.7 ps at SS, hold +0.1 ps at FF | `make route-sfa_tile`, run 11; run 12 repeats its figures |
-| tile ECO and GDS | no violation | threshold swaps on the routed database, no wire changed: 3 slew drivers to LVT (slew pins at SS 6 to 0; 154 in run 10), 20 hold cells to RVT; setup +6.7 ps at SS, hold +3.1 ps at FF; GDS from 5_eco, 77,343 cells | `make eco-sfa_tile`, `make final-sfa_tile`, runs/tile_route_sixth.rst; run 12 repeats its figures |
+| tile ECO and GDS | no violation | no wire changed: 3 slew drivers to LVT (slew pins at SS 6 to 0; 154 in run 10), 20 hold cells to RVT, and the `scan_en` port buffer from BUFx4 to BUFx2 (run 13); setup +6.7 ps at SS, hold +3.1 ps at FF; GDS from 5_eco, 77,343 cells | `make eco-sfa_tile`, `make final-sfa_tile`, runs/tile_route_sixth.rst, runs/tile_eco_scan_enable.rst |
 | top setup slack, placed, SS | no worse than -50 ps | -490.1 ps (TNS -3,707.2 ps), missed: `ref_ready` through its reset gate placed in the far corner (D14); run 12, on the RTL before commit 319be2d, -340.8 ps | `make place-sfa_top`, run 18 |
 | top clock tree | 30 ps at port registers | registers 828.3 to 1,320.2 ps at SS (mean 1,161.1 ps); setup -495.2 ps, hold -109.4 ps at FF with no hold repair, missed; on run 14 (RTL before commit 319be2d) the port registers stood up to 165.1 ps from the mean at SS once routed, and the tiles' clock pins 12.0 to 22.0 ps from it with the routed tile's models (`make check-clocks` passes there) | `make cts-sfa_top`, run 18; `make check-clocks` on run 14, runs/top_cts_distribution.rst, runs/top_repair_second.rst |
 | top global route | no overflow | on the RTL before commit 319be2d, not built again: none; setup -294.6 ps at SS, hold -91.1 ps at FF before the slew repair | `make route-sfa_top`, run 14 |
@@ -96,8 +96,8 @@ or a failing test, named in its commit.
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` at commit 319be2d (top), the whole run of tile run 12 |
 | mutants caught | 85% all, 70% control | top 93.3% and 90% (commit 319be2d, the same four survivors as before), tile 90% and 80% (the whole run of tile run 12) | `signoff run --only mutants` |
 | scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 11 with the ECO stage); top 9 of 9 on the final netlists of runs 14 and 17 (9,601 to 10,064 stages through the tiles, 196 on `hclk`; run 12's failed on the scan outputs driven twice, D18) | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
-| `scan_en` in shift mode | timed, no negative slack | tile: hold -14.4 ps at FF and -21.5 ps at SS on the routed ECO database that is streamed, missed; the repair stage's `scan_en` step took it to +7.6 and +45.8 ps with three buffers on the estimates, and its detailed route stopped on DRT-1231; top: setup +909.8 ps, hold -27.6 ps at FF and -80.8 ps at SS after the tree on placement estimates, missed, no repair yet | `make repair-sfa_tile`, run 12; the top's clock-tree database of run 18 with the shift SDC |
-| tile whole sign-off run | SIGNOFF PASS | FAIL: 26 checks pass, slack fails on shift-mode hold from `scan_en` (-6.3 ps at SS, -4.1 ps at TT, -4.2 ps at FF, two endpoints) now that shift mode times it; setup +6.7 ps at SS, electrical, clocks, sdc, constrained, exceptions, crossings, gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, coverage and mutants pass (run 11, the same layout under the old shift SDC: PASS) | `signoff run signoff/sfa_tile.toml --record` on tile run 12 with the ECO stage, 41.5 min, runs/tile_repair_first.rst |
+| `scan_en` in shift mode | timed, no negative slack | tile: hold at sign-off +4.6 ps at SS, +6.5 ps at TT, +2.3 ps at FF, setup +3,252.7 ps at SS (run 13; run 12 with BUFx4: -6.3, -4.1 and -4.2 ps); top: setup +909.8 ps, hold -27.6 ps at FF and -80.8 ps at SS after the tree on placement estimates, missed, no repair yet | `signoff run` on tile run 13, runs/tile_eco_scan_enable.rst; the top's clock-tree database of run 18 with the shift SDC |
+| tile whole sign-off run | SIGNOFF PASS | PASS: 27 checks pass (7 not applicable), among them slack (setup +6.7 ps at SS, hold +2.3 ps, the worst being shift-mode hold from `scan_en` at FF), electrical, clocks, sdc, constrained, exceptions, crossings, gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, coverage and mutants | `signoff run signoff/sfa_tile.toml --record` on tile run 13, 48.3 min, runs/tile_eco_scan_enable.rst |
 | top whole sign-off run | SIGNOFF PASS | not made; on run 17 `--only` structure (7 of 7), equiv and rtl pass; on run 14 `--only` runs passed structure (7 of 7, D18 fixed), equiv, rtl, crossings, grid (7 of 7), placement (4 of 4), power (4 of 4) and macros (15 of 15), and failed slack (setup -214.6 ps at SS on 390 endpoints, hold -136.0 ps at SS and -107.4 ps at FF, one pulse-width miss of 1.2 ps on D19's clock pin) and electrical (254 slew pins at SS; 310 in run 12); clocks had not finished, and a later run of routing, ir and clocks was stopped by the kernel's out-of-memory killer beside a detailed route, and a second one, alone, was stopped unfinished after 62 minutes at the end of a session (runs/top_repair_first.rst); flat timing fails (func SS setup -212.5 ps, FF hold -134.8 ps; run 12: -301.8 and -151.7); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_seventh.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
@@ -142,7 +142,7 @@ gatesim, routing and size did not run to the end; the last figures of those come
 to 22.0 ps from the registers' mean at SS, 16.4 to 25.0 ps at FF) and fails with the clock-tree
 models that the top's stages use (53.6 to 68.3 ps); it reports the top's port registers without
 a limit, and the worst stands 165.1 ps from the mean at SS. The tile's ECO stage aims at 6 ps of hold margin for the top's flat
-timing and reached +3.1 ps in the flow's view of run 11 (+6.2 ps at sign-off). After a compute reset the first status
+timing and reached +3.1 ps in the flow's view of run 11 (+6.2 ps at sign-off). Shift-mode hold from `scan_en` on tile run 13 has only +2.3 ps at FF at sign-off (+4.6 ps at SS), below that margin, and the flow's own view of it reads -10.7 ps, so only sign-off's figure shows it met. After a compute reset the first status
 snapshot may show every tile busy, and after a fabric reset DONE_COUNT and LAST_ID read 0 until the
 first capture arrives; the bench accepts both, and the interfaces document states both (section
 Control registers); no test checks either. The
@@ -184,12 +184,12 @@ the synthesized top. Other targets:
 | `make bench` | every run of the top testbench, as sign-off runs it |
 | `make lanes` | the tile alone at LANES = 7, 9, 11 and 12 against the model |
 | `make place-sfa_tile`, `make place-sfa_top` | synthesis, scan swap, floorplan, power grid and placement of a level |
-| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, threshold swaps on the routed database, fill and GDS |
+| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, threshold swaps and a weaker `scan_en` port buffer on the routed database (no wire changed), fill and GDS |
 | `make repair-LEVEL` | slew, hold and `scan_en` hold buffers on the ECO database, the changed nets routed again (the top's final source) |
 | `make picture-LEVEL`, `make congestion-picture-LEVEL` | the GDS's routing layers, and the global route's overflow over the placement, as small pictures |
 | `make views-sfa_tile` | the tile's abstract and its slow, typical and fast timing views, one session each |
 | `make check-floorplan-LEVEL`, `make check-rf-distance` | floorplan and scan targets, register-file read distance |
-| `make check-reset-x`, `make check-latency`, `make check-vt` | four-state reset run, gather and subfield latency, Vt mix |
+| `make check-reset-x`, `make check-latency`, `make check-vt`, `make check-eco-vias` | four-state reset run, gather and subfield latency, Vt mix, the ECO stage's via rule on the tile's routed port buffer |
 | `make check-scan` | traces every scan chain of both levels and flushes a pattern through each in gate-level simulation |
 | `make check-flat-timing` | OpenSTA on the top with all eight tile netlists and their SPEFs, both modes, SS and FF |
 | `make check-clocks` | insertion delay, spread and skew of each level's clocks, and each tile's clock pin against the top's registers |
