@@ -430,14 +430,14 @@ the stage did not produce that figure.
      - tile_repair_first.rst
    * - top run 18: the RTL of commit 319be2d (the feeder's busy bits) from an empty folder, on the clock-tree views of tile run 12
      - sfa_top
-     - clock tree
-     - -495.2 after the tree; -490.1 placed (ref_ready, D14)
-     - -27,636.2 after the tree
-     - -109.4 after the tree, no hold repair; scan_en in shift -27.6 at FF on estimates
+     - detailed route, iteration 1, unfinished at the end of a session (the first route stage killed by the kernel for memory beside the tile's sign-off run)
+     - -603.8 global route; -495.2 after the tree; -490.1 placed (ref_ready, D14)
+     - -38,524.3 global route
+     - -207.5 global route, -109.4 after the tree, no hold repair; scan_en in shift -27.6 at FF on estimates after the tree
+     - 0
+     - 14,826 after iteration 0
      - -
-     - -
-     - -
-     - tile_repair_first.rst
+     - tile_repair_first.rst, tile_eco_scan_enable.rst
    * - tile run 13: run 12's routed database with the ECO stage's weaker scan_en port buffer (BUFx2 for BUFx4); the repair stage's scan_en buffers stopped on DRT-1231 again
      - sfa_tile
      - GDS from 5_eco; SIGNOFF PASS

@@ -104,7 +104,11 @@ ended with no overflow::
 Its detailed route ran beside the tile's whole sign-off run, and the kernel killed it at 34.3 GB
 in iteration 0 (60%, 18,196 violations, 39 minutes in). The stage was started again alone.
 
-TOP_ROUTE
+Alone but for the project's CI at the lowest priority, its detailed route left 14,826 violations
+after iteration 0 (run 14: 13,912), in 77 minutes (run 14: 41.9; paused for three of them while the CI ran a tile sign-off step beside it), and stood at 8,531 at 40% of
+iteration 1 when this record was written. It did not end in the session, and the stage's
+database was not written; the ECO stage's port buffer step, the repair and final stages and a
+sign-off run of the top are still to come.
 
 The top's shift-mode hold of -265.0 ps at FF after the tree (record "Feeder busy bits and
 shift-mode scan enable") was traced on the clock-tree database: its worst paths are the merge
@@ -119,4 +123,8 @@ Not run
 -------
 
 - The top's ECO, repair and final stages of run 18 and a top sign-off run.
-- ``make check-flat-timing`` and the hand-off on tile run 13.
+- ``make check-flat-timing``, ``make check-clocks`` and the hand-off on tile run 13 (the first two
+  need a top of the same RTL with its final stage).
+
+``make check-scan-sfa_tile`` on run 13's final netlist passes: four chains of 2,257 and 2,258
+stages, traced and flushed in Icarus (2,514 shift cycles, 325 s).
