@@ -76,12 +76,20 @@ set_false_path -hold -from [get_ports rst_n]
 # Chains 0 to 7 shift on clk and chain 8 on hclk. The tester side gets 4000 ps of the
 # 10000 ps shift cycle at each scan port, scan_en among them.
 set scan_share 4000
+# scan_en reaches the scan flops and clock gates of both clocks without a synchronizer,
+# and the tester drives it and both shift clocks from one timing set. It therefore gets
+# the tester's budget against each clock, and each domain's SE pins and test enables are
+# timed, setup and hold, against their own clock's launch.
 set_input_delay {*}$compute -max $scan_share [get_ports scan_en]
 set_input_delay {*}$compute -min 0 [get_ports scan_en]
-# scan_en also reaches chain 8's flops on hclk, which the tester runs at the same period.
-# Those paths cross the clocks, so they are bounded to one shift period instead of the
-# crossings' one compute period, and their hold is not checked, as for every crossing.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks hclk]
+set_input_delay {*}$fabric -max $scan_share -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+# The launch against the other clock is the same tester edge seen across the asynchronous
+# clocks. Like every crossing it keeps a bound without clock latency and no hold check
+# (the false holds above); the bound is one shift period, since the tester's share alone
+# exceeds the crossings' one compute period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 set_input_delay {*}$compute -max $scan_share [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$compute -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$compute -max $scan_share [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

@@ -212,10 +212,9 @@ proc limit_misses {} {
 }
 
 source [file dirname [info script]]/scan_enable_eco.tcl
+source [file dirname [info script]]/scan_enable_mode.tcl
 
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+scan_enable_free
 set hold_before [scan_enable_slack min]
 set setup_before [scan_enable_slack max]
 puts [format "eco: scan_en hold %.1f ps, setup %.1f ps (worse corner)" $hold_before $setup_before]
@@ -260,8 +259,7 @@ if {$hold_before < $scan_enable_margin} {
   }
   puts [format "eco: scan_en hold %.1f ps, setup %.1f ps after the port buffers" [scan_enable_slack min] [scan_enable_slack max]]
 }
-unset_path_exceptions -setup -hold -from [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_en]
+scan_enable_hold_low
 
 puts "eco: [llength $swapped] cells swapped in all"
 set handle [open $out/5_eco_swaps.txt w]

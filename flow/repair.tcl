@@ -101,19 +101,17 @@ proc scan_enable_hold {corner} {
   }
   return [get_property [lindex $ends 0] slack]
 }
+source [file dirname [info script]]/scan_enable_mode.tcl
 proc scan_enable_summary {tag} {
-  unset_case_analysis [get_ports scan_en]
+  scan_enable_free
   puts [format "repair: %s: scan_en hold %.1f ps at FF, %.1f ps at SS" $tag \
     [scan_enable_hold fast] [scan_enable_hold slow]]
-  set_case_analysis 0 [get_ports scan_en]
+  scan_enable_hold_low
 }
 scan_enable_summary "before the scan enable repair"
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+scan_enable_free
 repair_timing -hold -hold_margin 6 -setup_margin 5 -max_buffer_percent 15
-unset_path_exceptions -setup -hold -from [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_en]
+scan_enable_hold_low
 scan_enable_summary "after the scan enable repair"
 repair_summary "after the scan enable repair ([elapsed])"
 

@@ -116,8 +116,8 @@ $(eval $(call flow_stamp,$(1),global,$(FLOW_OUT)/$(1)/2_pdn.odb flow/global_plac
 $(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/3_global.odb flow/place.tcl $$($(1)_BLOCK_SCRIPTS) flow/layout_image.py constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),cts,$(FLOW_OUT)/$(1)/3_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_trace.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/adopt.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
-$(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/scan_enable_eco.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
-$(eval $(call flow_stamp,$(1),repair,$(FLOW_OUT)/$(1)/5_eco.odb flow/repair.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED) $$($(1)_ROUTED_VIEWS)))
+$(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/scan_enable_eco.tcl flow/scan_enable_mode.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
+$(eval $(call flow_stamp,$(1),repair,$(FLOW_OUT)/$(1)/5_eco.odb flow/repair.tcl flow/scan_enable_mode.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED) $$($(1)_ROUTED_VIEWS)))
 $(eval $(call flow_stamp,$(1),final,$(FLOW_OUT)/$(1)/$$($(1)_FINAL_SOURCE).odb flow/final.tcl flow/stream_gds.py flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 
 $(FLOW_OUT)/$(1)/1_synth.v: $(FLOW_OUT)/$(1)/synth.stamp

@@ -1,0 +1,37 @@
+# SCAN ENABLE AS SHIFT MODE TIMES IT
+# The functional SDC holds scan_en at 0 and gives it an input delay against clk alone.
+# The ECO and repair stages free it to see the hold of its network, as shift mode checks
+# it. scan_en reaches the scan flops and clock gates of both clocks at the top without a
+# synchronizer, so shift mode gives it an input delay against each clock and times each
+# domain's SE pins and test enables against its own clock's launch; the launch against
+# the other clock is bounded as a crossing and its hold is not checked. These procedures
+# do the same in the flow's session: without the launch on hclk, the false hold between
+# the clocks would hide the hold of chain 8's SE pins and the hclk clock gates' test
+# enables. Setup from scan_en gets ten cycles, as the shift period gives it.
+proc scan_enable_two_clocks {} {
+  return [expr {[llength [get_clocks -quiet clk]] && [llength [get_clocks -quiet hclk]]}]
+}
+
+proc scan_enable_free {} {
+  unset_case_analysis [get_ports scan_en]
+  if {[scan_enable_two_clocks]} {
+    # the functional SDC's maximum against clk, 450 ps, again against hclk
+    set_input_delay {*}[at_mean_arrival hclk] -max 450 -add_delay [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival hclk] -min 0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+  }
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+
+# Back to the functional SDC's scan_en
+proc scan_enable_hold_low {} {
+  unset_path_exceptions -setup -hold -from [get_ports scan_en]
+  if {[scan_enable_two_clocks]} {
+    unset_path_exceptions -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    unset_path_exceptions -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+    unset_input_delay -clock hclk [get_ports scan_en]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+}
