@@ -100,3 +100,19 @@ check-clocks: $(addprefix clocks-,$(CLOCKS_SESSIONS))
 	  $(sta_verdict); \
 	done; \
 	if [ $$ok = 1 ]; then echo "check-clocks PASS"; else echo "check-clocks FAIL"; exit 1; fi
+
+# PORT PATHS BETWEEN THE CLOCKS
+# A report, not a check: the ports whose paths run between clk and hclk and fall under
+# the false hold between them, with their endpoints, and the hold and setup reports from
+# scan_en to a scan flop on hclk. CROSSINGS_ODB is any top database from global placement
+# on (its chains stitched), CROSSINGS_SDC the SDC read.
+CROSSINGS_ODB ?= $(FLOW_OUT)/sfa_top/3_place.odb
+CROSSINGS_SDC ?= constraints/sfa_top_shift.sdc
+CROSSINGS_LOG ?= $(STA_OUT)/shift_crossings.log
+
+.PHONY: report-shift-crossings
+report-shift-crossings: $(call sta_inputs,$(CROSSINGS_ODB)) flow/shift_crossings.tcl
+	@mkdir -p $(STA_OUT)
+	@$(call flow_run,$(CROSSINGS_LOG),$(sfa_top_ENV) FLOW_SDC=$(CROSSINGS_SDC) FLOW_ODB=$(CROSSINGS_ODB) \
+	  $(call OPENROAD,check) flow/shift_crossings.tcl)
+	@grep '^crossings: ' $(CROSSINGS_LOG)
