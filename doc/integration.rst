@@ -235,7 +235,7 @@ clock     ``func``           ``shift``          ports
                                                 ``hsize``, ``hwdata``, ``hready``, ``hresetn``
 ``hclk``  out 1,600 / 0      out 1,600 / 0      ``hreadyout``, ``hresp``, ``hrdata``
 ``clk``   in 0, bound 1,000  in 0, bound 1,000  ``rst_n``
-``clk``   held at 0          in 4,000 / 0       ``scan_en``
+both      held at 0          in 4,000 / 0       ``scan_en``, against ``clk`` and against ``hclk``
 ``clk``   hold only          in 4,000 / 0       ``scan_in[7:0]``
 ``hclk``  hold only          in 4,000 / 0       ``scan_in[8]``
 ``clk``   hold only          out 4,000 / 0      ``scan_out[7:0]``
@@ -249,7 +249,11 @@ clock     ``func``           ``shift``          ports
 - In ``func`` the scan ports are checked for hold only, because they change only in shift, and
   ``scan_en`` is held at 0.
 - In ``shift`` ``scan_en`` is left free, so its network to every scan flop and every clock gate's
-  test enable is timed against the tester's 4,000 ps, like the other scan ports.
+  test enable is timed against the tester's 4,000 ps, like the other scan ports. It reaches both
+  clocks' scan flops without a synchronizer, so it has the budget against each clock, and each
+  domain's SE pins are checked for setup and hold against their own clock's launch (chain 8's
+  against ``hclk``). The launch against the other clock is bounded to 10,000 ps without clock
+  latency, as a crossing, and its hold is not checked.
 - The hand-off SDC files are these constraints. On the layout, ``::clock_tree_built`` must be set
   to 1 before they are read, or the budgets count from the ideal clock edge.
 

@@ -37,13 +37,6 @@ foreach side {min max} {
 }
 
 # Every port's paths between the clocks
-proc endpoint_names {paths} {
-  set names {}
-  foreach path $paths {
-    lappend names [get_full_name [get_property $path endpoint]]
-  }
-  return [lsort -unique $names]
-}
 set clocks {clk hclk}
 set found 0
 proc port_names {ports} {
@@ -53,45 +46,41 @@ proc port_names {ports} {
   }
   return [lsort $names]
 }
-# Paths are taken from each port and sorted by their launch and capture clocks: a search
-# from a clock through the port found none for hresetn once wires were estimated.
-foreach port [port_names [all_inputs]] {
-  if {$port in $clocks} continue
-  set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000000 -endpoint_path_count 4]
+# {launch capture} -> names of the paths' ends (endpoint or startpoint), for paths whose
+# launch and capture clocks differ
+proc cross_clock_ends {paths end} {
   set ends [dict create]
   foreach path $paths {
     set launch [get_property $path startpoint_clock]
     set capture [get_property $path endpoint_clock]
     if {$launch eq "NULL" || $capture eq "NULL"} continue
-    set launch [get_name $launch]
-    set capture [get_name $capture]
-    if {$launch eq $capture} continue
-    dict set ends "$launch $capture" [get_full_name [get_property $path endpoint]] 1
+    if {[get_name $launch] eq [get_name $capture]} continue
+    dict set ends "[get_name $launch] [get_name $capture]" [get_full_name [get_property $path $end]] 1
   }
-  dict for {pair names} $ends {
-    lassign $pair launch capture_clock
+  return $ends
+}
+proc first_names {names} {
+  return "[lrange $names 0 7][expr {[llength $names] > 8 ? { ...} : {}}]"
+}
+# Paths are taken from or to each port and sorted by their launch and capture clocks: a
+# search from a clock through the port found none for hresetn once wires were estimated.
+foreach port [port_names [all_inputs]] {
+  if {$port in $clocks} continue
+  set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000000 -endpoint_path_count 4]
+  dict for {pair names} [cross_clock_ends $paths endpoint] {
+    lassign $pair launch capture
     set names [lsort [dict keys $names]]
     incr found
-    puts "crossings: input $port launched on $launch reaches [llength $names] endpoints on $capture_clock: [lrange $names 0 7][expr {[llength $names] > 8 ? { ...} : {}}]"
+    puts "crossings: input $port launched on $launch reaches [llength $names] endpoints on $capture: [first_names $names]"
   }
 }
 foreach port [port_names [all_outputs]] {
   set paths [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1000000 -endpoint_path_count 1000000]
-  set starts [dict create]
-  foreach path $paths {
-    set launch [get_property $path startpoint_clock]
-    set capture [get_property $path endpoint_clock]
-    if {$launch eq "NULL" || $capture eq "NULL"} continue
-    set launch [get_name $launch]
-    set capture [get_name $capture]
-    if {$launch eq $capture} continue
-    dict set starts "$launch $capture" [get_full_name [get_property $path startpoint]] 1
-  }
-  dict for {pair names} $starts {
-    lassign $pair launch capture_clock
+  dict for {pair names} [cross_clock_ends $paths startpoint] {
+    lassign $pair launch capture
     set names [lsort [dict keys $names]]
     incr found
-    puts "crossings: output $port, set on $capture_clock, is reached from [llength $names] startpoints on $launch: [lrange $names 0 7][expr {[llength $names] > 8 ? { ...} : {}}]"
+    puts "crossings: output $port, set on $capture, is reached from [llength $names] startpoints on $launch: [first_names $names]"
   }
 }
 puts "crossings: $found port and clock pairs with paths between the clocks"
