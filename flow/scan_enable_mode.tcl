@@ -12,12 +12,18 @@ proc scan_enable_two_clocks {} {
   return [expr {[llength [get_clocks -quiet clk]] && [llength [get_clocks -quiet hclk]]}]
 }
 
+# The launch on hclk is set once a session: an input delay with a reference pin cannot
+# be unset (/opt/signoff/sdc.tcl refuses), and with scan_en held at 0 it times nothing.
+set ::scan_enable_on_hclk 0
 proc scan_enable_free {} {
   unset_case_analysis [get_ports scan_en]
   if {[scan_enable_two_clocks]} {
-    # the functional SDC's maximum against clk, 450 ps, again against hclk
-    set_input_delay {*}[at_mean_arrival hclk] -max 450 -add_delay [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival hclk] -min 0 -add_delay [get_ports scan_en]
+    if {!$::scan_enable_on_hclk} {
+      # the functional SDC's maximum against clk, 450 ps, again against hclk
+      set_input_delay {*}[at_mean_arrival hclk] -max 450 -add_delay [get_ports scan_en]
+      set_input_delay {*}[at_mean_arrival hclk] -min 0 -add_delay [get_ports scan_en]
+      set ::scan_enable_on_hclk 1
+    }
     set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
     set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
   }
@@ -25,13 +31,12 @@ proc scan_enable_free {} {
   set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
-# Back to the functional SDC's scan_en
+# Back to the functional SDC's scan_en, held at 0
 proc scan_enable_hold_low {} {
   unset_path_exceptions -setup -hold -from [get_ports scan_en]
   if {[scan_enable_two_clocks]} {
     unset_path_exceptions -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
     unset_path_exceptions -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
-    unset_input_delay -clock hclk [get_ports scan_en]
   }
   set_case_analysis 0 [get_ports scan_en]
 }
