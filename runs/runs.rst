@@ -448,3 +448,23 @@ the stage did not produce that figure.
      - 0
      - 10,640.5 at sign-off (77,343 cells)
      - tile_eco_scan_enable.rst
+   * - tile run 14: run 13's flow from an empty folder on a new machine, with the scan enable step that names hclk where a level has it
+     - sfa_tile
+     - GDS from 5_eco (detailed route 0 after 9 iterations, route stage 69.5 min beside the top's stages); picture byte-identical to run 13's
+     - +6.7 (routed and after the ECO)
+     - 0
+     - +3.1 (after the ECO)
+     - 0
+     - 0
+     - -
+     - top_scan_enable_hclk.rst
+   * - top run 19: the current RTL and the shift SDC that times scan_en against hclk too, from an empty folder, on the clock-tree views of tile run 14
+     - sfa_top
+     - routed database after the repair stage (detailed route 0 after 5 iterations in both the route stage, 124.4 min, and the repair stage, 82.8 min); final stage not run
+     - -489.9 (routed and after the ECO); -527.0 global route, -495.2 after the tree, -490.1 placed (as run 18)
+     - -43,852.6 (after the ECO)
+     - -136.0 (after the ECO; -149.7 routed); scan_en in shift -33.0 at FF, -88.6 at SS after the ECO (the flow's view)
+     - 0
+     - 0
+     - -
+     - top_scan_enable_hclk.rst
