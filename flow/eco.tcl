@@ -1,3 +1,4 @@
+source [file dirname [info script]]/routed_views.tcl
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/stage_report.tcl
 

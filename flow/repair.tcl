@@ -1,26 +1,4 @@
-# TIMING VIEWS OF THE ROUTED BLOCKS
-# The stages up to the ECO stage time the tiles on views of the tile's clock-tree
-# database, so that they can run while the tile routes; those carry a tree latency 42 ps
-# longer at SS than the routed tile's (review finding D20), which hid that much hold on
-# every tile output into the top's registers. This stage closes hold and slew on the
-# routed database, and reads the routed tile's models instead (FLOW_ROUTED_VIEWS, from
-# make signoff-views-sfa_tile, the models that the top's sign-off reads). The abstract
-# stays the one that the layout was built on.
-if {[info exists ::env(FLOW_ROUTED_VIEWS)]} {
-  rename read_liberty read_liberty_of_view
-  proc read_liberty {args} {
-    set file [lindex $args end]
-    set folder [file dirname $file]
-    if {[file tail $folder] eq "views" && [file tail [file dirname $folder]] in $::env(FLOW_BLOCKS)} {
-      set file $::env(FLOW_ROUTED_VIEWS)/[file tail $file]
-      if {![file exists $file]} {
-        error "repair: $file is missing; make signoff-views-sfa_tile writes it"
-      }
-      puts "repair: timing model $file"
-    }
-    read_liberty_of_view {*}[lreplace $args end end $file]
-  }
-}
+source [file dirname [info script]]/routed_views.tcl
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/stage_report.tcl
 source [file dirname [info script]]/adopt.tcl
@@ -50,11 +28,9 @@ foreach corner {slow fast} {
 }
 report_stage 5_repair_before
 
+source [file dirname [info script]]/hold_repair.tcl
 proc repair_summary {tag} {
-  puts [format "repair: %s: hold %.1f ps at FF, %.1f ps at SS, setup %.1f ps at SS (TNS %.1f ps), %d instances" $tag \
-    [expr {1e12 * [sta::worst_slack_scene fast min]}] [expr {1e12 * [sta::worst_slack_scene slow min]}] \
-    [expr {1e12 * [sta::worst_slack_scene slow max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd slow max]}] \
-    [llength [[ord::get_db_block] getInsts]]]
+  hold_summary repair $tag
 }
 set started [clock seconds]
 proc elapsed {} {
@@ -63,10 +39,8 @@ proc elapsed {} {
 }
 
 set before [inst_names]
-set status [dict create]
 set master_before [dict create]
 foreach inst [$block getInsts] {
-  dict set status [$inst getName] [$inst getPlacementStatus]
   dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 
@@ -88,31 +62,8 @@ repair_timing -hold -hold_margin 6 -setup_margin 5 -max_buffer_percent 15
 repair_summary "after the hold repair, new nets estimated ([elapsed])"
 
 # SCAN ENABLE HOLD
-# The functional SDC holds scan_en at 0, so no stage sees the hold of its network, which
-# shift mode checks from a minimum input delay of 0 at every SE pin and clock gate test
-# enable. On tile run 12 after the tree, the SE pins on the port buffer and the first
-# buffers of its chain missed by up to 40.8 ps at FF. With the port free, its paths get
-# ten cycles for setup, as the shift period gives them, so that the repair's setup guard
-# reads them as shift mode does, and hold is repaired once more.
-proc scan_enable_hold {corner} {
-  set ends [find_timing_paths -from [get_ports scan_en] -path_delay min -corner $corner]
-  if {![llength $ends]} {
-    error "repair: no hold path from scan_en at the $corner corner"
-  }
-  return [get_property [lindex $ends 0] slack]
-}
 source [file dirname [info script]]/scan_enable_mode.tcl
-proc scan_enable_summary {tag} {
-  scan_enable_free
-  puts [format "repair: %s: scan_en hold %.1f ps at FF, %.1f ps at SS" $tag \
-    [scan_enable_hold fast] [scan_enable_hold slow]]
-  scan_enable_hold_low
-}
-scan_enable_summary "before the scan enable repair"
-scan_enable_free
-repair_timing -hold -hold_margin 6 -setup_margin 5 -max_buffer_percent 15
-scan_enable_hold_low
-scan_enable_summary "after the scan enable repair"
+repair_scan_enable_hold repair
 repair_summary "after the scan enable repair ([elapsed])"
 
 set changed {}
@@ -132,83 +83,7 @@ foreach inst $changed {
 puts "repair: [expr {[llength $changed] - $resized}] new cells, $resized resized: $masters"
 
 # PLACEMENT OF THE NEW CELLS
-# A hold buffer stands beside the register or port buffer that it delays, which may be
-# just outside that cell's fence, or outside the core beside a port; the legalizer then
-# finds no site for it outside the fences within reach (566 cells in the first attempt).
-# A new cell whose loads all lie in one fence joins that fence when it stands within
-# 20 um of it; the rest join the fence that they stand in (adopt_in_place).
-set fence_boxes [dict create]
-foreach region [$block getRegions] {
-  if {[$region getRegionType] ne "EXCLUSIVE"} continue
-  set group [lindex [$region getGroups] 0]
-  if {$group eq ""} continue
-  dict set fence_boxes [$group getName] [list $group [$region getBoundaries]]
-}
-set reach [expr {20 * [$block getDbUnitsPerMicron]}]
-set joined_by_load 0
-# Chains of new cells join from the load end, a pass at a time.
-for {set pass 0} {$pass < 50} {incr pass} {
-  set joined_before $joined_by_load
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] || [$inst getGroup] ne "NULL"} continue
-    set groups [dict create]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal]} continue
-        set group [[$load getInst] getGroup]
-        dict set groups [expr {$group eq "NULL" ? "-" : [$group getName]}] 1
-      }
-    }
-    if {[dict size $groups] != 1 || [lindex [dict keys $groups] 0] eq "-"} continue
-    lassign [dict get $fence_boxes [lindex [dict keys $groups] 0]] group boxes
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach fence $boxes {
-      set dx [expr {$x < [$fence xMin] ? [$fence xMin] - $x : ($x > [$fence xMax] ? $x - [$fence xMax] : 0)}]
-      set dy [expr {$y < [$fence yMin] ? [$fence yMin] - $y : ($y > [$fence yMax] ? $y - [$fence yMax] : 0)}]
-      if {$dx + $dy <= $reach} {
-        $group addInst $inst
-        incr joined_by_load
-        break
-      }
-    }
-  }
-  if {$joined_by_load == $joined_before} break
-}
-puts "repair: $joined_by_load new cells joined their loads' fence"
-adopt_in_place $before
-
-# Every old cell is held through legalization, so that only the new and resized cells
-# move. A few new cells find no site within 40 um (3 of 6,996 in the recorded run, up to
-# 85.5 um away in the second pass).
-set location [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst isPlaced]} {
-    dict set location [$inst getName] [$inst getLocation]
-    $inst setPlacementStatus LOCKED
-  }
-}
-if {[catch {legalize {40 40}} message]} {
-  puts "repair: legalization within 40 um failed: $message"
-  legalize {150 150}
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $status [$inst getName]]} {
-    $inst setPlacementStatus [dict get $status [$inst getName]]
-  }
-}
-set moved 0
-dict for {name point} $location {
-  if {[[$block findInst $name] getLocation] ne $point} {
-    incr moved
-  }
-}
-if {$moved} {
-  error "repair: $moved old cells moved in legalization"
-}
-check_placement -verbose
+place_new_cells $before repair
 puts "repair: placed ([elapsed])"
 
 # ROUTING OF THE CHANGED NETS
@@ -282,5 +157,5 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/5_repair.spef
 }
 repair_summary "routed and extracted ([elapsed])"
-scan_enable_summary "routed and extracted"
+scan_enable_summary repair "routed and extracted"
 report_stage 5_repair

@@ -1,3 +1,4 @@
+source [file dirname [info script]]/routed_views.tcl
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/stage_report.tcl
 source [file dirname [info script]]/adopt.tcl
@@ -69,7 +70,8 @@ set sizes [full_fence_sizes]
 repair_design_and_scan_enable -slew_margin 15
 # At the top, setup repair on global routes worked for over 15 minutes on 767 endpoints
 # without an end in sight; the paths that it would work on miss by up to 530 ps for their
-# length, which sizing does not mend. The top repairs slew and capacitance only here.
+# length, which sizing does not mend. The top repairs slew and capacitance here, and
+# hold once the margin taps stand (flow/route_hold.tcl).
 if {!$at_top} {
   repair_timing -setup -setup_margin 5 -max_passes 10
   # Hold is repaired here too: the tree's estimate clocks the register file's slot-gate
@@ -102,6 +104,9 @@ if {$at_top} {
 global_route -end_incremental -congestion_report_file $out/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage 5_global_repair
+if {$at_top} {
+  source [file dirname [info script]]/route_hold.tcl
+}
 
 # ANTENNAS
 # Diodes are inserted only where the technology LEF has antenna rules. ASAP7 has none,

@@ -6,23 +6,22 @@ FLOW_OUT := $(BUILD)/flow
 FLOW_LEVELS := sfa_tile sfa_top
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/adopt.tcl
-# The final stage fills and streams the database that LEVEL_FINAL_SOURCE names: the
-# top's repair database and the tile's ECO database.
-# The ECO stage swaps the drivers of nets over the slew limit to LVT and cells of the
-# last hold paths to RVT, and routes nothing. At the top it mends only part of either:
-# on top run 12 it took the slew pins at SS from 310 to 260 and hold at FF from -132.9
-# to -123.0 ps in two minutes; the rest needs buffers (record "Top routing, seventh
-# attempt"). The repair stage (make repair-LEVEL, flow/repair.tcl) buffers the rest on
-# the ECO database and routes the nets that it changes, and the top streams its database:
-# on top run 17 it took hold at FF from -107.4 to -16.1 ps and the slew pins at SS from
-# 254 to 15, with setup at -191.0 ps against -184.5 ps before it (record "Top repair on
-# the routed database, second and third attempts"). It also repairs the hold of the
-# scan_en network, which only shift mode times. The tile streams its ECO database, whose
-# stage also takes a weaker port buffer for scan_en: the repair stage's buffers for it
-# stopped the tile's detailed route on DRT-1231 twice (record "Shift-mode scan enable hold
-# on the routed tile").
+# The final stage fills and streams the database that LEVEL_FINAL_SOURCE names: the ECO
+# database at both levels. The ECO stage swaps the drivers of nets over the slew limit
+# to LVT and cells of the last hold paths to RVT, and routes nothing. At the top it
+# mends only part of either: on top run 12 it took the slew pins at SS from 310 to 260
+# and hold at FF from -132.9 to -123.0 ps in two minutes; the rest needs buffers (record
+# "Top routing, seventh attempt"). The top's route stage therefore repairs hold on the
+# global routes, ahead of its detailed route (flow/route_hold.tcl). The repair stage
+# (make repair-LEVEL, flow/repair.tcl) buffers on the routed ECO database instead and
+# routes the nets that it changes once more; it is not part of the build, since with it
+# the top did not reach sign-off in one session from an empty build folder (top run 19:
+# 82.8 minutes after 124.4 of detailed routing). It runs at commit 5759628. The tile's
+# ECO stage also takes a weaker port buffer for scan_en: the repair stage's buffers for
+# it stopped the tile's detailed route on DRT-1231 twice (record "Shift-mode scan enable
+# hold on the routed tile").
 sfa_tile_FINAL_SOURCE ?= 5_eco
-sfa_top_FINAL_SOURCE ?= 5_repair
+sfa_top_FINAL_SOURCE ?= 5_eco
 # THREADS
 # Every stage runs on a fixed number of threads, set here and not on the command line,
 # so that a build from an empty folder repeats the recorded runs (the run records name
@@ -70,6 +69,9 @@ sfa_tile_TIMED := $(FLOW_COMMON)
 # Scripts that the stages read only at a level with hardened blocks.
 sfa_tile_BLOCK_SCRIPTS :=
 sfa_top_BLOCK_SCRIPTS := flow/cts_blocks.tcl flow/margin_taps.tcl flow/half_stages.tcl
+# Scripts that only the top's route stage reads
+sfa_tile_ROUTE_SCRIPTS :=
+sfa_top_ROUTE_SCRIPTS := flow/route_hold.tcl flow/hold_repair.tcl flow/scan_enable_mode.tcl
 sfa_top_COMMON := $(FLOW_COMMON) $(FLOW_OUT)/sfa_tile/views/sfa_tile.lef
 sfa_top_VIEWS := $(foreach corner,slow typical fast,$(FLOW_OUT)/sfa_tile/views/sfa_tile_$(corner).lib \
   $(FLOW_OUT)/sfa_tile/views/sfa_tile_$(corner).arrival)
@@ -79,8 +81,9 @@ sfa_top_TIMED := $(sfa_top_COMMON) $(sfa_top_VIEWS)
 # empty build, the top's scan stage otherwise started before the typical and fast views
 # existed.
 sfa_tile_VIEWS :=
-# The repair stage times the tiles on the routed tile's models (mk/views.mk, TILE
-# SIGNOFF VIEWS), which the top's sign-off reads too.
+# The route, ECO and repair stages time the tiles on the routed tile's models
+# (mk/views.mk, TILE SIGNOFF VIEWS, flow/routed_views.tcl), which the top's sign-off
+# reads too.
 sfa_tile_ROUTED_VIEWS :=
 sfa_top_ROUTED_VIEWS := $(foreach corner,slow typical fast,$(FLOW_OUT)/sfa_tile/views_final/sfa_tile_$(corner).lib)
 
@@ -115,9 +118,9 @@ $(eval $(call flow_stamp,$(1),pdn,$(FLOW_OUT)/$(1)/2_floorplan.odb flow/pdn.tcl 
 $(eval $(call flow_stamp,$(1),global,$(FLOW_OUT)/$(1)/2_pdn.odb flow/global_place.tcl flow/scan_chains.tcl flow/scan_trace.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),place,$(FLOW_OUT)/$(1)/3_global.odb flow/place.tcl $$($(1)_BLOCK_SCRIPTS) flow/layout_image.py constraints/$(1)_func.sdc $$($(1)_TIMED)))
 $(eval $(call flow_stamp,$(1),cts,$(FLOW_OUT)/$(1)/3_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_trace.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
-$(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/adopt.tcl $$($(1)_BLOCK_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
-$(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/scan_enable_eco.tcl flow/scan_enable_mode.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
-$(eval $(call flow_stamp,$(1),repair,$(FLOW_OUT)/$(1)/5_eco.odb flow/repair.tcl flow/scan_enable_mode.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED) $$($(1)_ROUTED_VIEWS)))
+$(eval $(call flow_stamp,$(1),route,$(FLOW_OUT)/$(1)/4_cts.odb flow/route.tcl flow/routed_views.tcl flow/adopt.tcl $$($(1)_BLOCK_SCRIPTS) $$($(1)_ROUTE_SCRIPTS) flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED) $$($(1)_ROUTED_VIEWS)))
+$(eval $(call flow_stamp,$(1),eco,$(FLOW_OUT)/$(1)/5_route.odb flow/eco.tcl flow/routed_views.tcl flow/scan_enable_eco.tcl flow/scan_enable_mode.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED) $$($(1)_ROUTED_VIEWS)))
+$(eval $(call flow_stamp,$(1),repair,$(FLOW_OUT)/$(1)/5_eco.odb flow/repair.tcl flow/routed_views.tcl flow/hold_repair.tcl flow/scan_enable_mode.tcl flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED) $$($(1)_ROUTED_VIEWS)))
 $(eval $(call flow_stamp,$(1),final,$(FLOW_OUT)/$(1)/$$($(1)_FINAL_SOURCE).odb flow/final.tcl flow/stream_gds.py flow/stage_report.tcl constraints/$(1)_func.sdc $$($(1)_TIMED)))
 
 $(FLOW_OUT)/$(1)/1_synth.v: $(FLOW_OUT)/$(1)/synth.stamp
@@ -150,11 +153,11 @@ $(FLOW_OUT)/$(1)/4_cts.odb: $(FLOW_OUT)/$(1)/cts.stamp
 
 $(FLOW_OUT)/$(1)/5_route.odb: $(FLOW_OUT)/$(1)/route.stamp
 	@echo "route $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_route.log,$$($(1)_ENV) $(ROUTE_LOCK) $$(call OPENROAD,route) flow/route.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_route.log,$$($(1)_ENV) $$(if $$($(1)_ROUTED_VIEWS),FLOW_ROUTED_VIEWS=$(FLOW_OUT)/sfa_tile/views_final) $(ROUTE_LOCK) $$(call OPENROAD,route) flow/route.tcl)
 
 $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/eco.stamp
 	@echo "eco $(1)"
-	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_eco.log,$$($(1)_ENV) $$(call OPENROAD,eco) flow/eco.tcl)
+	@$$(call flow_run,$(FLOW_OUT)/$(1)/5_eco.log,$$($(1)_ENV) $$(if $$($(1)_ROUTED_VIEWS),FLOW_ROUTED_VIEWS=$(FLOW_OUT)/sfa_tile/views_final) $$(call OPENROAD,eco) flow/eco.tcl)
 
 $(FLOW_OUT)/$(1)/5_repair.odb: $(FLOW_OUT)/$(1)/repair.stamp
 	@echo "repair $(1)"
