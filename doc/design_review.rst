@@ -367,12 +367,17 @@ on the top as now pipelined, or on a routed top, does not exist yet and is marke
        without first setting the new fence members inside their fence, packed those standing just
        outside the merge's fence toward its corner. The stage now pulls them in first, as every
        other stage does. Run 17 routed with no violation in 1 h 10 min and gave hold -16.1 ps at FF
-       and -7.4 ps at SS, setup -191.0 ps and 15 slew pins at SS, and the top streams it.
+       and -7.4 ps at SS, setup -191.0 ps and 15 slew pins at SS. Since its second detailed
+       route kept the top from its GDS and sign-off in one session, the top now repairs hold the
+       same way on the global routes, ahead of its one detailed route (flow/route_hold.tcl), and
+       streams its ECO database: run 20 routed with no violation and gave hold -32.0 ps at FF,
+       setup -454.5 ps and 242 slew pins at SS (record "Top hold repair on the global routes").
      - record "Tile routing, second attempt"; tile run 10 (record "Tile routing, fifth attempt"):
        11 cells swapped, routed hold from -2.8 ps to +4.0 ps at FF, setup from +9.7 to +9.2 ps;
        top run 15 (record "Top repair on the routed database, first attempt"): hold -107.4 to
        -19.6 ps at FF, setup -214.6 to -1,399.6 ps at SS; top runs 16 and 17 (record "Top repair
-       on the routed database, second and third attempts")
+       on the routed database, second and third attempts"); top run 20 (record "Top hold repair on
+       the global routes")
    * - D10
      - Four tile ports (``job_valid``, ``px_ready``, ``scan_out[0]``, ``scan_out[3]``) meet logic
        without a buffer.

@@ -262,18 +262,17 @@ Not checked
 -----------
 
 - The top is not signed off, and no whole sign-off run of it has finished. The layout of the
-  current RTL and constraints, top run 19, has been routed with no violation and taken through
-  its ECO and repair stages; its final stage has not run (run record "Scan enable into the hclk
-  domain"). The routed tops before it (runs 14 and 17) hold the feeder before its busy-bit
-  mend. On run 14 single-check runs passed structure, equivalence, RTL, crossings, the power
-  grid, placement, power and macros, and failed slack and electrical (run record "Top routing,
-  seventh attempt").
+  current RTL, constraints and flow, top run 20, has been built from an empty folder to its GDS
+  (run record "Top hold repair on the global routes"); routed and extracted it misses setup by
+  454.5 ps at SS and hold by 32.0 ps at FF, with 242 pins over the slew limit at SS. The routed
+  tops before run 19 hold the feeder before its busy-bit mend. On run 14 single-check runs passed
+  structure, equivalence, RTL, crossings, the power grid, placement, power and macros, and failed
+  slack and electrical (run record "Top routing, seventh attempt").
 - DRC, LVS, IR drop, gate-level simulation, the routing check and sign-off's clock check have not
   been run to the end on any top. Flat timing across both levels (``make check-flat-timing``)
-  has run only on tile run 11 with top run 14, where it failed. In shift the top missed hold from
-  ``scan_en`` by 33.0 ps at FF and 88.6 ps at SS on run 19's routed database after the ECO stage
-  (the flow's view, the scan flops of both clocks), and met it by 6.6 ps at FF and 19.3 ps at SS
-  after the repair stage's ``scan_en`` step, routed and extracted; sign-off has not read it.
+  has run only on tile run 11 with top run 14, where it failed. In shift the top meets hold from
+  ``scan_en`` at the scan flops of both clocks by 17.4 ps at the worse corner on run 20, routed
+  and extracted after the ECO stage, in the flow's view; sign-off has not read it.
   The top's scan shift is two-state.
 - ``make handoff`` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels from their
   final databases into ``build/handoff`` (Ratchaburi-SFA README, section Use). The top's Liberty

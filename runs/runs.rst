@@ -468,3 +468,23 @@ the stage did not produce that figure.
      - 0
      - -
      - top_scan_enable_hclk.rst
+   * - tile run 15: run 14's flow from an empty folder, with the top's hold hook in the route stage (not read at the tile) and the final stage's stream beside its timing report
+     - sfa_tile
+     - GDS from 5_eco; picture byte-identical to run 13's; whole sign-off run SIGNOFF PASS (22 min)
+     - +6.7 (routed and after the ECO; sign-off +6.7)
+     - 0
+     - +3.1 (after the ECO); sign-off +2.3
+     - 0
+     - 0
+     - 10,640.5 at sign-off
+     - top_route_hold.rst
+   * - top run 20: the current RTL and constraints, hold repaired on the global routes ahead of the one detailed route, the routed tile's models from the route stage on, from an empty folder with tile run 15
+     - sfa_top
+     - GDS from 5_eco (detailed route 0 after 5 iterations, route stage 98.7 min); no sign-off run
+     - -454.5 (routed and after the ECO); -500.9 global route after the hold step, -495.2 after the tree, -490.1 placed (as runs 18 and 19)
+     - -56,433.6 (after the ECO)
+     - -32.0 (routed and after the ECO; -0.2 on the global routes after the hold step); scan_en in shift +17.4 at the worse corner after the ECO (the flow's view)
+     - 0
+     - 0
+     - -
+     - top_route_hold.rst

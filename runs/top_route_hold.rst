@@ -1,0 +1,92 @@
+Top hold repair on the global routes (tile run 15, top run 20)
+==============================================================
+
+From an empty build folder the top did not reach its GDS and sign-off in one session: top run 19
+took about 70 minutes to the tree beside the tile's route, 124.4 minutes of route stage, then
+82.8 minutes of repair stage, whose detailed router worked over the whole die again for the
+14,768 nets that the hold buffers changed, and the final stage (48 minutes on run 14) did not
+fit (record "Scan enable into the hclk domain"). Both runs here were built from an empty folder
+on a new machine of the same kind (15 cores, 47 GB) by ``make -k -j3 final-sfa_top``.
+
+Flow change
+-----------
+
+The top's route stage now repairs hold on the global routes, after the slew repair and the
+margin taps and ahead of its one detailed route (flow/route_hold.tcl). The repair is the repair
+stage's: a margin of 6 ps at both corners with setup guarded by 5 ps, then once more with
+``scan_en`` free as shift mode times it; the new cells join their loads' fence and are legalized
+with every old cell held in place (flow/hold_repair.tcl, shared with the repair stage). The route
+and ECO stages time the tiles on the routed tile's models, as the repair stage did
+(flow/routed_views.tcl), so the top's route now waits for the tile's final stage. The final
+stage streams the ECO database, as at the tile, and writes the GDS beside its timing report. The
+repair stage stays in the tree (``make repair-sfa_top``) and is not part of the build; top run 19
+ran it at commit 5759628.
+
+Two first versions failed on the top and were stopped:
+
+- With the global routes' own estimate as the repair's parasitics, the resizer routed each new
+  net globally as it went. After 20 minutes the repair had printed no iteration past the first;
+  the stage was stopped.
+- The global routes' estimate is now written to a SPEF (``estimate_parasitics -global_routing
+  -spef_file``) and read over placement estimates, as the repair stage reads the extracted SPEF,
+  so that new nets are estimated from their pins. With the incremental global route started
+  after the repair, the first cell that the fence step moved crashed the router
+  (``grt::GlobalRouter::addDirtyNet``, signal 11), on a copy of the tile's clock-tree database.
+  It now starts ahead of the repair, as in the repair stage. On that copy the step then took hold
+  at FF from -21.4 to +6.4 ps and ``scan_en`` hold from -17.9 to +15.2 ps (133 cells).
+
+Tile run 15
+-----------
+
+The tile's inputs did not change; its route stage reads the new hook only at a level with
+hardened blocks. It routed with no violation (setup +6.7 ps at SS, hold +3.1 ps at FF after the
+ECO stage), and ``make picture-sfa_tile`` gives a PNG byte-identical to runs/sfa_tile_final.png.
+A whole sign-off run (``signoff run signoff/sfa_tile.toml -j 8``, 22 minutes beside the top's
+global route) reads::
+
+    SIGNOFF PASS sfa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    figures: ... power_mw=13.935 period_ns=1 setup_slack_ns=0.006729 hold_slack_ns=0.00226 timed_endpoints=46037
+
+the figures of run 13 (runs/signoff.csv). Stage times: 76.5 minutes from synthesis to the views
+of the routed tile.
+
+Top run 20
+----------
+
+Placement and the tree repeat runs 18 and 19: setup -490.1 ps at SS placed, -495.2 ps after the
+tree, hold -109.4 ps at FF. Stage times (``python3 flow/stage_times.py build/flow/sfa_top``)::
+
+    1_synth 0.2 m   1_scan 0.1 m   2_floorplan 1.1 m   2_pdn 10.8 m (8.2 GB)   3_global 24.3 m
+    3_place 15.5 m   4_cts 4.5 m   5_route 98.7 m (36.6 GB)   5_eco 1.1 m
+
+The global route leaves no overflow. On the routed tile's models it reads setup -503.7 ps at SS
+and hold -191.6 ps at FF, and -501.5 ps after the slew repair (1,132 buffers, 99 cells resized).
+The hold step::
+
+    route: before the hold repair: hold -191.6 ps at FF, -221.9 ps at SS, setup -501.5 ps at SS (TNS -42404.8 ps), 75778 instances
+    route: global routes' parasitics read over placement estimates: hold -191.2 ps at FF, -220.1 ps at SS, setup -497.9 ps at SS (TNS -40563.3 ps), 75778 instances
+    route: after the hold repair: hold -137.2 ps at FF, -139.4 ps at SS, setup -458.6 ps at SS (TNS -42155.2 ps), 84976 instances
+    route: before the scan enable repair: scan_en hold -51.7 ps at FF, -117.2 ps at SS
+    route: after the scan enable repair: scan_en hold 9.8 ps at FF, 38.4 ps at SS
+    route: 7465 new cells joined their loads' fence
+    route: hold buffers placed and routed globally: hold -0.2 ps at FF, -17.7 ps at SS, setup -500.9 ps at SS (TNS -49815.2 ps), 87224 instances
+
+The first repair stopped with RSZ-0064 at -139.4 ps; the second, with ``scan_en`` free, went on
+over every hold endpoint and reached -17.3 ps in its own estimate. The step added 11,446 cells
+(instances 75,778 to 87,224), and legalization moved no old cell (largest move of a new cell
+32.8 um).
+
+The detailed router reached no violation in five iterations (16,060, 1,633, 1,177, 14, 0); the
+stage took 98.7 minutes on 12 threads at up to 36.6 GB, against 124.4 + 82.8 minutes of route and
+repair stages on run 19. Routed and extracted::
+
+    5_route: slow corner setup WNS -454.5 ps, TNS -56473.3 ps
+    5_route: fast corner hold WNS -32.0 ps, TNS -4196.6 ps
+    5_route: slow corner clock clk, 6185 registers, insertion 1176.4 ps (816.1 to 1425.6), spread 609.5 ps
+
+ECO stage: 140 slew drivers to LVT (pins over the slew limit at SS from 290 to 242), 38 hold
+cells to RVT over three passes without a change in the worst hold (-32.0 ps at FF), and
+``scan_en`` hold +17.4 ps at the worse corner; setup -454.5 ps at SS (TNS -56,433.6 ps). Against
+run 19 after its repair stage: setup 45 ps better, hold 0.9 ps worse at FF, and 242 slew pins at
+SS where the repair stage's slew repair on the routed database left 15 (run 17); the route stage
+repairs slew on the global routes only, 15% under the limit.

@@ -25,9 +25,13 @@ feeder's east-half stages and the merge's relays.
 
 The tile is signed off at this commit; the top is not. RTL, testbench, constraints and the flow
 to GDS exist for both levels, and `make final-sfa_tile final-sfa_top` builds both from an empty
-folder. At this commit the tile has been built that way to its GDS, and the top through its repair stage (routed with no violation; its final stage has not run).
+folder. At this commit both have been built that way to their GDS in one session (tile run 15,
+top run 20, runs/top_route_hold.rst); the tile's whole sign-off run reads SIGNOFF PASS, and no
+whole sign-off run of the top has been made.
 
-The tile (run 13, built from an empty folder up to the route; run 14 repeats it from an empty folder with a byte-identical picture, runs/top_scan_enable_hclk.rst) routes with no violation; its ECO
+The tile (run 13; runs 14 and 15 repeat it from an empty folder with a byte-identical picture,
+and run 15's whole sign-off run passes again with the same figures, runs/top_route_hold.rst)
+routes with no violation; its ECO
 stage swaps 23 cells between LVT and RVT and puts a `BUFx2` in the place of the `BUFx4` that
 drives `scan_en`, on the same vias (`make check-eco-vias`), without changing a wire; the GDS is
 streamed from the ECO database. A whole sign-off run (48.3 minutes) reads SIGNOFF PASS: setup
@@ -37,31 +41,32 @@ and +2.3 ps at FF (runs/tile_eco_scan_enable.rst).
 The feeder mend of commit 319be2d changed the top's netlist, and shift mode now times hold from
 `scan_en` at the scan flops of both clocks (before, the false hold between the clocks hid it at
 chain 8's 196 flops on `hclk`; `make report-shift-crossings` lists every port with paths between
-the clocks, and only `hresetn`, into its synchronizer, and `scan_en` have any). Run 19, the top of
-the current RTL and constraints, was built from an empty folder with tile run 14 (which repeats
-run 13): setup -490.1 ps at SS after placement (`ref_ready` through its reset gate, finding D14)
-and -495.2 ps after the tree, as in run 18; routed with no violation in five iterations, setup
--489.9 ps at SS (merge margin 4's pixel registers into its relays, D19) and hold -149.7 ps at FF
-before any hold repair; the ECO stage's threshold swaps took hold to -136.0 ps, and its weaker
-`scan_en` port buffer the shift-mode hold from `scan_en` from -92.3 to -88.6 ps. The repair stage (10,006 slew and hold buffers, 14,768 nets routed again, no violation) took hold, routed and extracted, to -31.1 ps at FF and -23.7 ps at SS (TNS at FF from -59,256.0 to -2,662.5 ps) and the shift-mode hold from `scan_en` to +6.6 ps at FF and +19.3 ps at SS (from -33.0 and -88.6 ps), in the flow's view, with setup at -499.5 ps at SS (TNS -51,813.5 ps).
-The final stage and a top sign-off run did not fit in the session (runs/top_scan_enable_hclk.rst). The last streamed top, run 17, was built
-from the RTL before the mend, so its figures describe that netlist only: it routed with no violation
-and missed setup by 191.0 ps at SS (tile outputs into the top's registers) and hold by 16.1 ps at
-FF, with 15 slew pins at SS (runs/top_repair_second.rst). No whole sign-off run of the top has
-finished on any run. The top's clock tree (D1), the merge margins' clock-pin slew (D19), the ready
-gate of `ref_ready` (D14) and the setup and hold misses remain. Every figure below names the run
-that made it.
+the clocks, and only `hresetn`, into its synchronizer, and `scan_en` have any). Top run 20 is the
+current RTL, constraints and flow, built from an empty folder with tile run 15: setup -490.1 ps
+at SS after placement (`ref_ready` through its reset gate, finding D14) and -495.2 ps after the
+tree, hold -109.4 ps at FF, as in runs 18 and 19. The route stage repairs hold on the global
+routes ahead of its one detailed route (11,446 cells; hold -0.2 ps at FF and `scan_en` hold
++9.8 ps at FF on the global routes), and routes with no violation in five iterations. Routed and
+extracted, after the ECO stage's threshold swaps, the top misses setup by 454.5 ps at SS (TNS
+-56,433.6 ps) and hold by 32.0 ps at FF, with 242 pins over the slew limit at SS; shift-mode hold
+from `scan_en` reads +17.4 ps at the worse corner in the flow's view. The GDS is streamed from
+the ECO database. The repair stage, which buffered hold on the routed database and routed the
+changed nets a second time, is out of the build and stays in the tree (`make repair-sfa_top`);
+it ran last at commit 5759628 on top run 19 (hold -31.1 ps at FF, setup -499.5 ps at SS, 15 slew
+pins on run 17). No whole sign-off run of the top has finished on any run. The top's clock tree
+(D1), the merge margins' clock-pin slew (D19), the ready gate of `ref_ready` (D14) and the setup,
+hold and slew misses remain. Every figure below names the run that made it.
 
-Runtime on this machine (15 cores, 47 GB), from the stages' own time records: the tile about 90
-minutes from synthesis to GDS when it runs alone (run 10; run 12's route stage took 159 minutes
-beside the top's stages and a CI run), the top 20 s of synthesis, 69 minutes from the scan stage to
-the clock tree beside the tile's route in run 19 (13 of them for the power grid, 29 for global
-placement and 19 for detailed placement; run 18, beside more, 128), 124 minutes of routing and 1.4
-of ECO in run 19 (run 14: 166 minutes of routing), 48 minutes of final stage in run 14, and
-83 of repair stage in run 19 on 12 threads (38.5 GB); the tile's whole sign-off run 20 to 58 minutes, and a top sign-off
-run, which has not yet finished in one piece, more than 1 h 45 min. `make signoff` from an empty
-build has not been run in one piece, and by these figures it does not fit six hours. A top detailed
-route holds up to 36 GB and a top sign-off run up to 40 GB, so neither can run beside the other.
+Runtime on this machine (15 cores, 47 GB), from the stages' own time records of runs 15 and 20,
+built together from an empty folder by `make -k -j3 final-sfa_top`: the tile 76.5 minutes from
+synthesis to the views of the routed tile (69.5 of them routing on run 14), the top 57 minutes
+from synthesis to the clock tree beside the tile's route (11 of them for the power grid, 24 for
+global placement and 16 for detailed placement), then, once the tile's views are written, 98.7
+minutes of route stage on 12 threads (36.6 GB) and 1.1 of ECO. Run 19 took 124.4 minutes of
+route stage and 82.8 of repair stage in their place. The tile's whole sign-off run takes 20 to 58
+minutes; a top sign-off run, which has not yet finished in one piece, more than 1 h 45 min. A top
+detailed route holds up to 37 GB and a top sign-off run up to 40 GB, so neither can run beside
+the other.
 
 The RTL was frozen at commit eac4ca2. Since then `rtl/` has changed twice: in commit 660f8b7 for
 review finding D2 (the status flags' return stage), and in commit 319be2d for the failing test
@@ -83,10 +88,10 @@ or a failing test, named in its commit.
 | tile ECO and GDS | no violation | no wire changed: 3 slew drivers to LVT (slew pins at SS 6 to 0; 154 in run 10), 20 hold cells to RVT, and the `scan_en` port buffer from BUFx4 to BUFx2 (run 13); setup +6.7 ps at SS, hold +3.1 ps at FF; GDS from 5_eco, 77,343 cells | `make eco-sfa_tile`, `make final-sfa_tile`, runs/tile_route_sixth.rst, runs/tile_eco_scan_enable.rst |
 | top setup slack, placed, SS | no worse than -50 ps | -490.1 ps (TNS -3,707.2 ps), missed: `ref_ready` through its reset gate placed in the far corner (D14); run 12, on the RTL before commit 319be2d, -340.8 ps | `make place-sfa_top`, runs 18 and 19 |
 | top clock tree | 30 ps at port registers | registers 828.3 to 1,320.2 ps at SS (mean 1,161.1 ps); setup -495.2 ps, hold -109.4 ps at FF with no hold repair, missed; on run 14 (RTL before commit 319be2d) the port registers stood up to 165.1 ps from the mean at SS once routed, and the tiles' clock pins 12.0 to 22.0 ps from it with the routed tile's models (`make check-clocks` passes there) | `make cts-sfa_top`, runs 18 and 19; `make check-clocks` on run 14, runs/top_cts_distribution.rst, runs/top_repair_second.rst |
-| top global route | no overflow | run 19 (current RTL): none; after its repair setup -527.0 ps at SS, hold -177.8 ps at FF with no hold repair, missed (run 18, the same clock-tree figures: -603.8 and -207.5 ps); run 14 (RTL before commit 319be2d): none, setup -294.6 ps, hold -91.1 ps before the slew repair | `make route-sfa_top`, runs/top_scan_enable_hclk.rst (run 19), runs/top_route_seventh.rst (run 14) |
-| top detailed route | no violation | run 19 (current RTL): 0 after 5 iterations (route stage 124.4 min on 12 threads, peak 35.6 GB); routed and extracted setup -489.9 ps at SS (merge margin 4's pixel registers into its relays, D19), hold -149.7 ps at FF before any hold repair, missed; run 14, on the RTL before commit 319be2d: 0 after 15 iterations (route stage 2 h 46 min on 12 threads, peak 36.9 GB; run 12: 8 iterations, 2 h 36 min); routed and extracted setup -214.6 ps at SS (tile outputs into the top's registers), hold -117.5 ps at FF, missed | `make route-sfa_top`, runs/top_scan_enable_hclk.rst (run 19), runs/top_route_seventh.rst (run 14) |
-| top ECO | threshold swaps | run 19 (current RTL): 148 slew drivers to LVT (slew pins at SS 305 to 262), 72 hold cells to RVT and the `scan_en` port buffer from BUFx4 to BUFx2; setup -489.9 ps at SS, hold -136.0 ps at FF; run 14, on the RTL before commit 319be2d: 163 slew drivers to LVT (slew pins at SS 302 to 254), 109 hold cells to RVT; setup -214.6 ps at SS, hold -107.4 ps at FF; streamed in run 14 (GDS from 5_eco with the tile of run 11 merged), the repair stage's input since | `make eco-sfa_top`, `make final-sfa_top`, runs/top_scan_enable_hclk.rst (run 19), runs/top_route_seventh.rst (run 14) |
-| top repair on the routed database and GDS | hold met, setup kept | run 19 (current RTL): 10,006 buffers, 14,768 nets routed again, detailed route 0 after 5 iterations (stage 82.8 min on 12 threads, 38.5 GB); routed and extracted hold -31.1 ps at FF and -23.7 ps at SS (from -136.0 ps at FF), setup -499.5 ps at SS (-489.9 before), hold missed; not streamed (final stage not run); on the RTL before commit 319be2d: run 17: 6,982 buffers, detailed route 0 after 7 iterations (stage 1 h 10 min on 12 threads, 40.3 GB); routed and extracted hold -16.1 ps at FF and -7.4 ps at SS (from -107.4 and -136.0), setup -191.0 ps at SS (-184.5 before), 15 slew pins at SS (from 254), hold missed; GDS from 5_repair (runs 15 and 16 lost setup to hold buffers that the legalizer moved, -1,399.6 and -2,576.5 ps) | `make repair-sfa_top`, `make final-sfa_top`, runs/top_scan_enable_hclk.rst (run 19), runs/top_repair_second.rst |
+| top global route | no overflow | run 20: none; on the routed tile's models setup -501.5 ps at SS after the slew repair and hold -191.6 ps at FF before the hold step; after it (11,446 cells, no old cell moved) hold -0.2 ps at FF and -17.7 ps at SS, setup -500.9 ps at SS | `make route-sfa_top`, runs/top_route_hold.rst |
+| top detailed route | no violation | run 20: 0 after 5 iterations (route stage 98.7 min on 12 threads, peak 36.6 GB); routed and extracted setup -454.5 ps at SS (TNS -56,473.3 ps), hold -32.0 ps at FF (TNS -4,196.6 ps), missed | `make route-sfa_top`, runs/top_route_hold.rst |
+| top ECO and GDS | threshold swaps | run 20: 140 slew drivers to LVT (slew pins at SS 290 to 242), 38 hold cells to RVT with no change in the worst hold; setup -454.5 ps at SS, hold -32.0 ps at FF, missed; GDS from 5_eco | `make eco-sfa_top`, `make final-sfa_top`, runs/top_route_hold.rst |
+| top repair on the routed database (`make repair-sfa_top`, out of the build) | hold met, setup kept | last run at commit 5759628 on run 19: 10,006 buffers, 14,768 nets routed again (stage 82.8 min, 38.5 GB); routed and extracted hold -31.1 ps at FF, setup -499.5 ps at SS; on run 17 (RTL before commit 319be2d) 15 slew pins at SS | runs/top_scan_enable_hclk.rst, runs/top_repair_second.rst |
 | tile utilization | 52% | 47.1% placed (sized for 52% after the tree and repair) | `make place-sfa_tile` |
 | top utilization, blocks as placed area | 52% | 51.4% placed; die 912.1 x 456.8 um (2.0:1), core sized with a growth of 3.5 for the top's cells | `make place-sfa_top`, `make check-floorplan-sfa_top` (run 11: utilization passes, six AHB-Lite pins on SRAM straps fail) |
 | channels between hard blocks | at most 12 um | 6.0, 6.0 and 10.0 um | `make floorplan-sfa_top` |
@@ -95,9 +100,9 @@ or a failing test, named in its commit.
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` at commit 319be2d (top), the whole run of tile run 12 |
 | mutants caught | 85% all, 70% control | top 93.3% and 90% (commit 319be2d, the same four survivors as before), tile 90% and 80% (the whole run of tile run 12) | `signoff run --only mutants` |
 | scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 13; 2,514 shift cycles, 325 s in Icarus); top 9 of 9 on the final netlists of runs 14 and 17 (9,601 to 10,064 stages through the tiles, 196 on `hclk`; run 12's failed on the scan outputs driven twice, D18) | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
-| `scan_en` in shift mode | timed, no negative slack | tile: hold at sign-off +4.6 ps at SS, +6.5 ps at TT, +2.3 ps at FF, setup +3,252.7 ps at SS (run 13; run 12 with BUFx4: -6.3, -4.1 and -4.2 ps); top, at the scan flops of both clocks (chain 8's hold from `scan_en` was not timed before: 'No paths found' at its first flop, +708.7 ps on run 19's placed top after the change): hold -33.0 ps at FF and -88.6 ps at SS on run 19's routed database after the ECO stage's BUFx2 port buffer (-92.3 ps before it), setup +4,470.6 ps, in the flow's view; after the repair stage's `scan_en` step, routed and extracted, +6.6 ps at FF and +19.3 ps at SS in the flow's view, not yet read by sign-off | `signoff run` on tile run 13, runs/tile_eco_scan_enable.rst; `make eco-sfa_top`, `make repair-sfa_top`, `make report-shift-crossings`, runs/top_scan_enable_hclk.rst (run 19) |
-| tile whole sign-off run | SIGNOFF PASS | PASS: 27 checks pass (7 not applicable), among them slack (setup +6.7 ps at SS, hold +2.3 ps, the worst being shift-mode hold from `scan_en` at FF), electrical, clocks, sdc, constrained, exceptions, crossings, gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, coverage and mutants | `signoff run signoff/sfa_tile.toml --record` on tile run 13, 48.3 min, runs/tile_eco_scan_enable.rst |
-| top whole sign-off run | SIGNOFF PASS | not made; run 19 (current RTL) has no final stage yet; on run 17 `--only` structure (7 of 7), equiv and rtl pass; on run 14 `--only` runs passed structure (7 of 7, D18 fixed), equiv, rtl, crossings, grid (7 of 7), placement (4 of 4), power (4 of 4) and macros (15 of 15), and failed slack (setup -214.6 ps at SS on 390 endpoints, hold -136.0 ps at SS and -107.4 ps at FF, one pulse-width miss of 1.2 ps on D19's clock pin) and electrical (254 slew pins at SS; 310 in run 12); clocks had not finished, and a later run of routing, ir and clocks was stopped by the kernel's out-of-memory killer beside a detailed route, and a second one, alone, was stopped unfinished after 62 minutes at the end of a session (runs/top_repair_first.rst); flat timing fails (func SS setup -212.5 ps, FF hold -134.8 ps; run 12: -301.8 and -151.7); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_seventh.rst |
+| `scan_en` in shift mode | timed, no negative slack | tile: hold at sign-off +4.6 ps at SS, +6.5 ps at TT, +2.3 ps at FF, setup +3,252.7 ps at SS (runs 13 and 15); top, at the scan flops of both clocks (chain 8's hold from `scan_en` was not timed before: 'No paths found' at its first flop, +708.7 ps on run 19's placed top after the change): run 20, route stage's `scan_en` step on the global routes from -51.7 ps at FF and -117.2 ps at SS to +9.8 and +38.4 ps; routed and after the ECO stage +17.4 ps at the worse corner, setup +4,358.8 ps, in the flow's view; not read by sign-off | `signoff run` on tile runs 13 and 15, runs/tile_eco_scan_enable.rst; `make route-sfa_top`, `make eco-sfa_top`, `make report-shift-crossings`, runs/top_route_hold.rst, runs/top_scan_enable_hclk.rst |
+| tile whole sign-off run | SIGNOFF PASS | PASS: 28 checks pass (6 not applicable), among them slack (setup +6.7 ps at SS, hold +2.3 ps, the worst being shift-mode hold from `scan_en` at FF), electrical, clocks, sdc, constrained, exceptions, crossings, gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, coverage and mutants | `signoff run signoff/sfa_tile.toml` on tile run 15 (22 min; run 13 with `--record`, 48.3 min), runs/top_route_hold.rst, runs/tile_eco_scan_enable.rst |
+| top whole sign-off run | SIGNOFF PASS | not made on run 20 (current RTL, constraints and flow); on earlier tops of the RTL before commit 319be2d: on run 17 `--only` structure (7 of 7), equiv and rtl pass; on run 14 structure, equiv, rtl, crossings, grid, placement, power and macros passed and slack (setup -214.6 ps at SS) and electrical (254 slew pins at SS) failed; flat timing fails there (func SS setup -212.5 ps, FF hold -134.8 ps); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_seventh.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
 SRAMs, padded from the port down, whose wires keep to the corridors between and beside the rows
@@ -183,8 +188,8 @@ the synthesized top. Other targets:
 | `make bench` | every run of the top testbench, as sign-off runs it |
 | `make lanes` | the tile alone at LANES = 7, 9, 11 and 12 against the model |
 | `make place-sfa_tile`, `make place-sfa_top` | synthesis, scan swap, floorplan, power grid and placement of a level |
-| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing, threshold swaps and a weaker `scan_en` port buffer on the routed database (no wire changed), fill and GDS |
-| `make repair-LEVEL` | slew, hold and `scan_en` hold buffers on the ECO database, the changed nets routed again (the top's final source) |
+| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock tree, routing (at the top with a hold repair on the global routes ahead of the detailed route), threshold swaps and a weaker `scan_en` port buffer on the routed database (no wire changed), fill and GDS from the ECO database |
+| `make repair-LEVEL` | slew, hold and `scan_en` hold buffers on the ECO database, the changed nets routed again; out of the build, last run at commit 5759628 (top run 19) |
 | `make picture-LEVEL`, `make congestion-picture-LEVEL` | the GDS's routing layers, and the global route's overflow over the placement, as small pictures |
 | `make views-sfa_tile` | the tile's abstract and its slow, typical and fast timing views, one session each |
 | `make check-floorplan-LEVEL`, `make check-rf-distance` | floorplan and scan targets, register-file read distance |
