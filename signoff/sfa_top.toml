@@ -122,3 +122,26 @@ from = ["rst_n_core"]
 to = ["u_compute_reset_sync.meta"]
 modes = ["func"]
 reason = "the compute reset as the fabric side sees it, through a two-flop synchronizer on hclk"
+
+# The same resets in shift mode, which leaves them free: the tester holds them inactive while
+# it shifts, and each still reaches its synchronizer alone (no scan chain ends on a first stage)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_first", "u_reset_sync.u_second"]
+modes = ["shift"]
+reason = "asynchronous compute reset, held inactive by the tester during shift: asserted at once on both stages' clear pins, released through two flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.meta"]
+modes = ["shift"]
+reason = "the fabric reset, held inactive by the tester during shift, as the compute side sees it, through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n_core"]
+to = ["u_compute_reset_sync.meta"]
+modes = ["shift"]
+reason = "the compute reset, held inactive during shift, as the fabric side sees it, through a two-flop synchronizer on hclk"
