@@ -90,3 +90,15 @@ cells to RVT over three passes without a change in the worst hold (-32.0 ps at F
 run 19 after its repair stage: setup 45 ps better, hold 0.9 ps worse at FF, and 242 slew pins at
 SS where the repair stage's slew repair on the routed database left 15 (run 17); the route stage
 repairs slew on the global routes only, 15% under the limit.
+
+Final stage: 22.5 minutes at up to 27.0 GB (run 14: 47.6); of these, the fill took 2.1 minutes,
+the placement and power grid checks 17.7, and the GDS stream (699 MB, beside the timing report)
+1.4. It reads setup -454.5 ps at SS (TNS -57,209.6 ps) and hold -32.0 ps at FF (TNS -3,835.0 ps).
+The picture (``make picture-sfa_top``) is runs/sfa_top_final.png.
+
+``make check-scan-sfa_top`` on run 20's final netlists traces and flushes all nine chains (9,618 to
+10,072 stages on ``clk`` through the tiles, 196 on ``hclk``; 10,328 shift cycles; 4.4 minutes)::
+
+    chain 0 on clk: traced 10072 non-inverting, measured 10072 non-inverting, PASS
+    chain 8 on hclk: traced 196 non-inverting, measured 196 non-inverting, PASS
+    check-scan-sfa_top PASS
