@@ -62,8 +62,9 @@ built together from an empty folder by `make -k -j3 final-sfa_top`: the tile 76.
 synthesis to the views of the routed tile (69.5 of them routing on run 14), the top 57 minutes
 from synthesis to the clock tree beside the tile's route (11 of them for the power grid, 24 for
 global placement and 16 for detailed placement), then, once the tile's views are written, 98.7
-minutes of route stage on 12 threads (36.6 GB) and 1.1 of ECO. Run 19 took 124.4 minutes of
-route stage and 82.8 of repair stage in their place. The tile's whole sign-off run takes 20 to 58
+minutes of route stage on 12 threads (36.6 GB), 1.1 of ECO and 22.5 of final stage: about 3 h
+from an empty folder to the top's GDS. Run 19 took 124.4 minutes of route stage and 82.8 of
+repair stage in place of the route stage, and run 14 47.6 minutes of final stage. The tile's whole sign-off run takes 20 to 58
 minutes; a top sign-off run, which has not yet finished in one piece, more than 1 h 45 min. A top
 detailed route holds up to 37 GB and a top sign-off run up to 40 GB, so neither can run beside
 the other.
@@ -99,7 +100,7 @@ or a failing test, named in its commit.
 | cells, tile and top's own | about 25,000 and 12,000 (estimates) | 72,301 and 16,789 at synthesis | `make synth-sfa_tile`, `make synth-sfa_top` |
 | coverage | 90% of lines and branches | top 100% and 99.8%, tile 100% and 99.7% | `signoff run --only coverage` at commit 319be2d (top), the whole run of tile run 12 |
 | mutants caught | 85% all, 70% control | top 93.3% and 90% (commit 319be2d, the same four survivors as before), tile 90% and 80% (the whole run of tile run 12) | `signoff run --only mutants` |
-| scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 13; 2,514 shift cycles, 325 s in Icarus); top 9 of 9 on the final netlists of run 20 (9,618 to 10,072 stages through the tiles, 196 on `hclk`; 10,328 shift cycles, 4.4 min in Verilator), and of runs 14 and 17 before it ( run 12's failed on the scan outputs driven twice, D18) | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
+| scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 13; 2,514 shift cycles, 325 s in Icarus); top 9 of 9 on the final netlists of run 20 (9,618 to 10,072 stages through the tiles, 196 on `hclk`; 10,328 shift cycles, 4.4 min in Verilator), and of runs 14 and 17 before it (run 12's failed on the scan outputs driven twice, D18) | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
 | `scan_en` in shift mode | timed, no negative slack | tile: hold at sign-off +4.6 ps at SS, +6.5 ps at TT, +2.3 ps at FF, setup +3,252.7 ps at SS (runs 13 and 15); top, at the scan flops of both clocks (chain 8's hold from `scan_en` was not timed before: 'No paths found' at its first flop, +708.7 ps on run 19's placed top after the change): run 20, route stage's `scan_en` step on the global routes from -51.7 ps at FF and -117.2 ps at SS to +9.8 and +38.4 ps; routed and after the ECO stage +17.4 ps at the worse corner, setup +4,358.8 ps, in the flow's view; not read by sign-off | `signoff run` on tile runs 13 and 15, runs/tile_eco_scan_enable.rst; `make route-sfa_top`, `make eco-sfa_top`, `make report-shift-crossings`, runs/top_route_hold.rst, runs/top_scan_enable_hclk.rst |
 | tile whole sign-off run | SIGNOFF PASS | PASS: 28 checks pass (6 not applicable), among them slack (setup +6.7 ps at SS, hold +2.3 ps, the worst being shift-mode hold from `scan_en` at FF), electrical, clocks, sdc, constrained, exceptions, crossings, gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, coverage and mutants | `signoff run signoff/sfa_tile.toml` on tile run 15 (22 min; run 13 with `--record`, 48.3 min), runs/top_route_hold.rst, runs/tile_eco_scan_enable.rst |
 | top whole sign-off run | SIGNOFF PASS | not made on run 20 (current RTL, constraints and flow); on earlier tops of the RTL before commit 319be2d: on run 17 `--only` structure (7 of 7), equiv and rtl pass; on run 14 structure, equiv, rtl, crossings, grid, placement, power and macros passed and slack (setup -214.6 ps at SS) and electrical (254 slew pins at SS) failed; flat timing fails there (func SS setup -212.5 ps, FF hold -134.8 ps); no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, `make check-flat-timing`, runs/top_route_seventh.rst |
