@@ -264,7 +264,8 @@ Not checked
 - The top is not signed off, and no whole sign-off run of it has finished. The layout of the
   current RTL, constraints and flow, top run 20, has been built from an empty folder to its GDS
   (run record "Top hold repair on the global routes"); routed and extracted it misses setup by
-  454.5 ps at SS and hold by 32.0 ps at FF, with 242 pins over the slew limit at SS. The routed
+  454.5 ps at SS and hold by 32.0 ps at FF, with 242 pins over the slew limit at SS; sign-off's
+  single-check runs on it fail slack and electrical and pass twelve other checks. The routed
   tops before run 19 hold the feeder before its busy-bit mend. On run 14 single-check runs passed
   structure, equivalence, RTL, crossings, the power grid, placement, power and macros, and failed
   slack and electrical (run record "Top routing, seventh attempt").

@@ -102,3 +102,35 @@ The picture (``make picture-sfa_top``) is runs/sfa_top_final.png.
     chain 0 on clk: traced 10072 non-inverting, measured 10072 non-inverting, PASS
     chain 8 on hclk: traced 196 non-inverting, measured 196 non-inverting, PASS
     check-scan-sfa_top PASS
+
+Sign-off, single-check runs
+---------------------------
+
+No whole sign-off run of the top fitted in the session. Three ``--only`` runs on 4 jobs each
+(``signoff run signoff/sfa_top.toml --only ... -j 4 --out build/signoff/top_...``) ran side by
+side on run 20's final database, from 02:27:
+
+- lock, size, structure, equiv, rtl and levels pass (levels reads tile run 15's SIGNOFF PASS);
+  crossings failed 9 of 10 items in ``shift``, where the three reset crossings had entries for
+  ``func`` only (4 crossings with no entry). With entries for ``shift`` and their reasons
+  (signoff/sfa_top.toml) ``--only crossings`` passes 13 of 13.
+- corners and parasitics pass. slack fails 12 of 42 items and electrical 6 of 13::
+
+    fail setup/func/SS: -0.45447 ns, u_merge/g_margin[4].px_data_hold[2]$_DFF_P_/QN to u_merge/g_margin[4].px_relay_data[2]$_DFF_P_/D; 687 of 19235 endpoints miss, by 56.17 ns in all
+    fail output_setup/func/SS: -0.11887 ns, u_feeder/u_ref/ready$_SDFF_PN0_/QN to ref_ready; 2 of 230 endpoints miss
+    fail hold/func/SS: -0.041672 ns, ref_data[167] to u_feeder/ref_data_reg[167]$_DFF_P_/D; 70 of 19238 endpoints miss
+    fail pulse_width/func/SS: -0.029318 ns, u_merge/g_margin[1].px_data_hold[14]$_DFF_P_/CLK; 5 of 6357 endpoints miss
+    fail setup/func/TT: -0.22174 ns (57 endpoints); setup/func/FF: -0.079139 ns (7 endpoints)
+    fail hold/func/FF: -0.027869 ns, u_feeder/job_id[37]$_DFF_P_/QN to u_merge/g_margin[6].px_data_hold[95]$_DFF_P_/SI; 196 of 19238 endpoints miss
+    fail hold/shift/SS, TT, FF: as func (-41.7, -23.2 and -27.9 ps)
+    fail slew/func/SS: 242 pins over; worst wire45198/A 0.5042 ns (at most 0.32)
+
+  Setup in ``shift`` passes at every corner. The worst hold paths that sign-off lists in ``shift``
+  (build/signoff/top_timing/timing/shift/CORNER/hold.rpt) include none from ``scan_en``; its own
+  figure there was not read. Sign-off's hold at SS (-41.7 ps, an input port into the feeder's
+  reference register) is worse than the flow's (-17.7 ps on the global routes); the flow's
+  routed figure at SS was not printed.
+- placement, grid and power pass.
+
+What these runs did not reach is listed in the README and signoff/pending: drc, lvs and gatesim
+were not run on run 20, and a whole run has not been made.
