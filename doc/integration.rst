@@ -265,8 +265,8 @@ Not checked
   current RTL, constraints and flow, top run 20, has been built from an empty folder to its GDS
   (run record "Top hold repair on the global routes"); routed and extracted it misses setup by
   454.5 ps at SS and hold by 32.0 ps at FF, with 242 pins over the slew limit at SS; sign-off's
-  single-check runs on it fail slack and electrical and pass twelve other checks. The routed
-  tops before run 19 hold the feeder before its busy-bit mend. On run 14 single-check runs passed
+  single-check runs on it fail slack, electrical, clocks and exceptions and pass fourteen other
+  checks. The routed tops before run 19 hold the feeder before its busy-bit mend. On run 14 single-check runs passed
   structure, equivalence, RTL, crossings, the power grid, placement, power and macros, and failed
   slack and electrical (run record "Top routing, seventh attempt").
 - DRC, LVS, IR drop, gate-level simulation, the routing check and sign-off's clock check have not

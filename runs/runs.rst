@@ -480,7 +480,7 @@ the stage did not produce that figure.
      - top_route_hold.rst
    * - top run 20: the current RTL and constraints, hold repaired on the global routes ahead of the one detailed route, the routed tile's models from the route stage on, from an empty folder with tile run 15
      - sfa_top
-     - GDS from 5_eco (detailed route 0 after 5 iterations, route stage 98.7 min); sign-off --only runs: slack and electrical fail, 12 others pass
+     - GDS from 5_eco (detailed route 0 after 5 iterations, route stage 98.7 min); sign-off --only runs: slack, electrical, clocks and exceptions fail, 14 others pass
      - -454.5 (routed and after the ECO); -500.9 global route after the hold step, -495.2 after the tree, -490.1 placed (as runs 18 and 19)
      - -56,433.6 (after the ECO)
      - -32.0 (routed and after the ECO; -0.2 on the global routes after the hold step); scan_en in shift +17.4 at the worse corner after the ECO (the flow's view)

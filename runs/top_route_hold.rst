@@ -130,7 +130,20 @@ side on run 20's final database, from 02:27:
   figure there was not read. Sign-off's hold at SS (-41.7 ps, an input port into the feeder's
   reference register) is worse than the flow's (-17.7 ps on the global routes); the flow's
   routed figure at SS was not printed.
-- placement, grid and power pass.
+- constrained and sdc pass. clocks fails 2 of 16 items: the clock slew at TT reaches 423.1 ps
+  (at most 60 ps) at ``u_merge/g_margin[1].px_data_hold[14]$_DFF_P_/CLK``, 254 of 6,357 clock
+  pins over, in both modes (the merge margins' long leaf nets, D19). exceptions fails 1 of 3
+  items::
 
-What these runs did not reach is listed in the README and signoff/pending: drc, lvs and gatesim
-were not run on run 20, and a whole run has not been made.
+    fail paths: 2 of 19 exceptions match no path in any mode: set_max_delay at constraints/sfa_top_shift.sdc:91, set_max_delay at constraints/sfa_top_shift.sdc:92
+
+  These are the bounds of the ``scan_en`` launch against the other clock in ``shift``. The same
+  item fails on an ``--early`` run on the synthesized top on this machine, while the CI's
+  ``--early`` run listed the check with two items and passed; the cause was not traced. The
+  timing run took 50 minutes.
+- placement, grid and power pass. The kernel's out-of-memory killer then stopped that run
+  (its Python process at 31 GB, beside the timing run), so macros, routing and ir were not
+  judged.
+
+What these runs did not reach is listed in the README and signoff/pending: drc, lvs, gatesim,
+macros, routing and ir were not run to the end on run 20, and a whole run has not been made.

@@ -56,9 +56,12 @@ it ran last at commit 5759628 on top run 19 (hold -31.1 ps at FF, setup -499.5 p
 pins on run 17). No whole sign-off run of the top has finished on any run. The top's clock tree
 (D1), the merge margins' clock-pin slew (D19), the ready gate of `ref_ready` (D14) and the setup,
 hold and slew misses remain. On run 20 sign-off's single-check runs pass lock, size, structure,
-equivalence, RTL, crossings, levels, corners, parasitics, placement, the power grid and power, and
-fail slack (setup -454.5 ps at SS, hold -41.7 ps at SS and -27.9 ps at FF, pulse width -29.3 ps)
-and electrical (242 slew pins at SS); DRC, LVS and gate-level simulation were not run on it.
+equivalence, RTL, crossings, levels, corners, parasitics, constrained, sdc, placement, the power
+grid and power, and fail slack (setup -454.5 ps at SS, hold -41.7 ps at SS and -27.9 ps at FF,
+pulse width -29.3 ps), electrical (242 slew pins at SS), clocks (clock slew 423.1 ps at the merge
+margins' registers, D19) and exceptions (the two bounds of the `scan_en` launch against the other
+clock in shift match no path); DRC, LVS, gate-level simulation, macros, routing and IR drop were
+not run to the end on it.
 Every figure below names the run that made it.
 
 Runtime on this machine (15 cores, 47 GB), from the stages' own time records of runs 15 and 20,
@@ -107,7 +110,7 @@ or a failing test, named in its commit.
 | scan chains flushed | every chain | tile 4 of 4 (2,257 and 2,258 stages, final netlist of tile run 13; 2,514 shift cycles, 325 s in Icarus); top 9 of 9 on the final netlists of run 20 (9,618 to 10,072 stages through the tiles, 196 on `hclk`; 10,328 shift cycles, 4.4 min in Verilator), and of runs 14 and 17 before it (run 12's failed on the scan outputs driven twice, D18) | `make check-scan-sfa_tile`, `make check-scan-sfa_top` |
 | `scan_en` in shift mode | timed, no negative slack | tile: hold at sign-off +4.6 ps at SS, +6.5 ps at TT, +2.3 ps at FF, setup +3,252.7 ps at SS (runs 13 and 15); top, at the scan flops of both clocks (chain 8's hold from `scan_en` was not timed before: 'No paths found' at its first flop, +708.7 ps on run 19's placed top after the change): run 20, route stage's `scan_en` step on the global routes from -51.7 ps at FF and -117.2 ps at SS to +9.8 and +38.4 ps; routed and after the ECO stage +17.4 ps at the worse corner, setup +4,358.8 ps, in the flow's view; not read by sign-off | `signoff run` on tile runs 13 and 15, runs/tile_eco_scan_enable.rst; `make route-sfa_top`, `make eco-sfa_top`, `make report-shift-crossings`, runs/top_route_hold.rst, runs/top_scan_enable_hclk.rst |
 | tile whole sign-off run | SIGNOFF PASS | PASS: 28 checks pass (6 not applicable), among them slack (setup +6.7 ps at SS, hold +2.3 ps, the worst being shift-mode hold from `scan_en` at FF), electrical, clocks, sdc, constrained, exceptions, crossings, gatesim, DRC, LVS, routing, IR drop, power (13.9 mW), equivalence, coverage and mutants | `signoff run signoff/sfa_tile.toml` on tile run 15 (22 min; run 13 with `--record`, 48.3 min), runs/top_route_hold.rst, runs/tile_eco_scan_enable.rst |
-| top whole sign-off run | SIGNOFF PASS | not made; `--only` runs on run 20 (current RTL, constraints and flow): lock, size, structure (7 of 7), equiv, rtl, crossings (13 of 13, once the reset crossings were listed for shift mode too), levels, corners, parasitics, placement, grid and power pass; slack fails (setup -454.5 ps at SS on 687 endpoints, merge margin 4's pixel registers into their relays, D19; `ref_ready` output -118.9 ps, D14; hold -41.7 ps at SS from `ref_data[167]` and -27.9 ps at FF on a scan link into merge margin 6; pulse width -29.3 ps at SS on 5 merge margin clock pins, D19) and electrical fails (242 slew pins at SS); drc, lvs, gatesim and the rest were not run on run 20; flat timing has not run since run 14; no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, runs/top_route_hold.rst |
+| top whole sign-off run | SIGNOFF PASS | not made; `--only` runs on run 20 (current RTL, constraints and flow): lock, size, structure (7 of 7), equiv, rtl, crossings (13 of 13, once the reset crossings were listed for shift mode too), levels, corners, parasitics, constrained, sdc, placement, grid and power pass; slack fails (setup -454.5 ps at SS on 687 endpoints, merge margin 4's pixel registers into their relays, D19; `ref_ready` output -118.9 ps, D14; hold -41.7 ps at SS from `ref_data[167]` and -27.9 ps at FF on a scan link into merge margin 6; pulse width -29.3 ps at SS on 5 merge margin clock pins, D19) and electrical fails (242 slew pins at SS); clocks fails (clock slew 423.1 ps at TT, 254 merge margin clock pins over 60 ps, D19) and exceptions fails (the two `scan_en` cross-launch bounds of the shift SDC match no path); constrained and sdc pass; drc, lvs, gatesim, macros, routing and ir were not run to the end on run 20 (the out-of-memory killer stopped the layout run); flat timing has not run since run 14; no row in runs/signoff.csv | `signoff run signoff/sfa_top.toml --only ...`, runs/top_route_hold.rst |
 
 The top's clock tree is a hand-built distribution to its clock gates, register regions and
 SRAMs, padded from the port down, whose wires keep to the corridors between and beside the rows
